@@ -101,6 +101,8 @@ def tiles_from_words(words, with_open=False):
                 value = word & 15
                 if 1 <= value <= MAX_CLUSTERS:
                     limit_register = value
+                    if not tile_started:
+                        tile.limit = value
                 else:
                     tile.status |= STATUS_BAD_CONFIG
             elif context == REG_TILE_END:

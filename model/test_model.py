@@ -164,10 +164,17 @@ class Framing(unittest.TestCase):
         words += full_tile(rng)
         words += full_tile(rng)
         tiles = model.tiles_from_words(words)
-        self.assertEqual([t.limit for t in tiles], [8, 2, 2, 5])
+        self.assertEqual([t.limit for t in tiles], [8, 2, 5, 5])
         output, starts = model.encode_words(words)
         headers = decoder.check_output(words, output)
-        self.assertEqual([h.k for h in headers], [8, 2, 2, 5])
+        self.assertEqual([h.k for h in headers], [8, 2, 5, 5])
+
+    def test_limit_in_initial_state(self):
+        rng = random.Random(23)
+        words = [model.config_word(LIMIT, 3)] + full_tile(rng)
+        words += [model.config_word(LIMIT, 7), model.config_word(LIMIT, 1)] + full_tile(rng)
+        tiles = model.tiles_from_words(words)
+        self.assertEqual([t.limit for t in tiles], [3, 1])
 
     def test_tile_end(self):
         rng = random.Random(22)

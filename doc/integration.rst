@@ -1,0 +1,75 @@
+.. ----------------------------------------------------------------------
+.. integration.rst  Notes for chip integration
+.. ----------------------------------------------------------------------
+
+=====================================
+Quarto-ANS Integration Notes
+=====================================
+
+1. Placement on the chip
+========================
+
+The chip carries two copies of the block. Each copy is placed in
+orientation R0 only, because its power grid, bump feed points and clock
+entry were designed and analysed for that orientation.
+
+The chip's bump array has a pitch of 50 um and alternates VDD and VSS in a
+checkerboard. Taking a VDD bump as the array's origin, the bump at
+(50 i, 50 j) um is VDD when i + j is even and VSS when it is odd. The
+block's origin (the lower-left corner of its die area) must lie at
+
+    (50 a + X0, 50 b + Y0) um, with a + b even,
+
+where (X0, Y0) is the bump offset given in the block specification,
+section 8. The condition that a + b is even places a VDD bump, not a VSS
+bump, at the analysed position, so that every bump above the block carries
+the net that the IR analysis assumed. A copy moved by 50 um in one
+direction only would exchange every VDD and VSS bump above it, and is not
+allowed. Two copies therefore differ in position by (50 a, 50 b) um with
+a + b even, for example 100 um along a row.
+
+2. Clocks and resets
+====================
+
+clk_core enters at the north edge beside the northwest corner, where the
+chip's clock spine ends. clk_out enters on the east edge. The two clocks
+are asynchronous to each other.
+
+Both resets are synchronized inside the block, so both clocks must run
+while a reset is asserted. At power-up both resets must be asserted
+together for at least 8 cycles of each clock. A reset of one domain alone
+is allowed at any time and has the effect given in the Quarto-ANS
+Interface document, section 7.
+
+3. Port timing
+==============
+
+The port budgets below are measured from the mean clock arrival at the
+block's registers, at the slow corner, and include the 5% OCV derate.
+
+.. table:: Port budgets
+
+   ==========  ===============  ===============  ================================
+   Ports       Input delay      Output delay     Driver and load
+   ==========  ===============  ===============  ================================
+   tok_*       380 ps of 943    380 ps of 943    BUFx2_ASAP7_75t_R, 10 fF
+   out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
+   ==========  ===============  ===============  ================================
+
+4. Test
+=======
+
+The block has eight scan chains, from scan_in[i] to scan_out[i] on the
+south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
+carry the same 100 MHz tester clock. Each chain inverts the shifted data
+at every flip-flop, because SDFHx1 has only an inverting output. The chain
+order is written by the flow into the build folder with each layout.
+
+5. Power
+========
+
+The block's supply pins are its M9 straps under the bump array. Its IR
+analysis uses one feed point on each strap that crosses a 16 um square
+centred on a bump of the strap's net. The drop limit of 3% per rail
+(2% at clock-tree cells) is the block's share. Drop in the chip's bumps and
+package adds to it, and the chip's own budget must allow for that.

@@ -1,0 +1,294 @@
+.. ----------------------------------------------------------------------
+.. spec.rst  Quarto-ANS block specification
+.. ----------------------------------------------------------------------
+
+==============================
+Quarto-ANS Block Specification
+==============================
+
+1. Design
+=========
+
+Quarto-ANS is the JPEG XL ANS entropy encoder of the image-server encoder
+chip, which carries two copies. It takes tokens from a 32-bit valid/ready
+link, counts them per context in two histogram lanes, clusters the 32
+contexts into up to 8 clusters by entropy cost, normalizes each cluster to
+a total of 4096 with a 32-bucket alias table, and rANS-encodes each tile
+last token first with one 32-bit state per group. The encoded tile leaves
+as 64-bit words on a second clock through an asynchronous FIFO.
+
+A tile is 8 groups of up to 256 tokens (2,048 tokens) that share one set of
+codes. Tiles pass through overlapped stages, so that intake of one tile,
+clustering of the one before and encoding of the one before that run at the
+same time. The block must sustain one full tile per 2,500 clk_core cycles.
+
+The block is one flat level, ``quarto_ans``, in ASAP7 with the kit's
+fakeram macros. Ports, word formats, registers and the order of conflicting
+requests are given in the Quarto-ANS Interface document. This document
+gives the micro-architecture, the schedule, the floorplan, clocking, power
+and test.
+
+2. Targets
+==========
+
+The block is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+and for hold also at the fast corner. Its targets are listed below.
+
+.. table:: Targets
+
+   ========================================  =====================================
+   Item                                      Target
+   ========================================  =====================================
+   clk_core                                  943 ps (1.06 GHz), setup uncertainty 28 ps, hold 8 ps
+   clk_out                                   1,250 ps (800 MHz), asynchronous to clk_core
+   scan shift                                10 ns (100 MHz), 8 chains
+   token link input delay                    380 ps
+   output stream output delay                625 ps
+   clock insertion delay                     350 ps or less
+   clock skew                                80 ps or less
+   SLVT cells                                32% of cells or less
+   utilization                               54%, outline 1.6:1, long side east-west
+   static IR drop                            3% per rail at 1.25 times the power-virus power
+   drop at any clock-tree cell               2% per rail, same load
+   throughput                                2,500 clk_core cycles per 2,048-token tile
+   ========================================  =====================================
+
+3. Clocks, resets and modes
+===========================
+
+Two clocks are asynchronous to each other. clk_core runs everything up to
+the write side of the output FIFO, and clk_out runs the read side and the
+output port. The only crossings are the FIFO's Gray pointers, the flush
+request and acknowledge, and the two reset pins. Each crosses through a
+two-flop synchronizer (``sync_cell``).
+
+Every internal flip-flop has a synchronous reset, because the ASAP7 scan
+flip-flops have no asynchronous one. Each reset pin is synchronized in its
+own domain by ``reset_sync``, so the clocks must run while a reset is
+asserted. In shift mode the synchronizer is bypassed and the pin drives the
+reset directly.
+
+The FIFO pointers are reset only when both domains are in reset. A reset of
+one domain alone keeps the pointers and raises a flush. FIFO writes stop
+before the request is raised. The read side sees the request through its
+synchronizer, waits at least three clk_out cycles so that the last write
+pointer change has also arrived, takes the synchronized write pointer as its
+read pointer, and acknowledges. The drain then restarts at the next tile
+header. The tile that was being drained is dropped, its header-sent flag is
+set and all of its output-buffer rows are released before the restart, so
+that clustering and encoding never wait for a tile that will not be sent.
+
+At the end of a core reset the four histogram macros are cleared in
+parallel, which takes 256 cycles, because power-up, scan shift and an
+interrupted tile leave counts in them.
+
+The block has two modes, ``func`` and ``shift``. In shift, scan_en and
+scan_mode are 1, both clock pins carry the tester's shift clock, every clock
+gate is held open through its test enable, and each reset synchronizer is
+bypassed. The RTL gates every register group that idles with an ICGx1 cell
+behind the ``clock_gate`` wrapper.
+
+4. Units
+========
+
+The RTL has one module per file. The units are listed in data-flow order.
+
+.. table:: Units
+
+   ================  ======================  =================================================================
+   Unit              Module                  Function
+   ================  ======================  =================================================================
+   Intake            tok_intake              link handshake, configuration registers, group and tile framing,
+                                             status, deals tokens alternately to the lanes
+   Histogram lane    hist_lane (2)           16-bit count read-modify-write with forwarding on the lane's macro
+                                             of the counting set; clears after reset
+   Token store       token_store             refill behind the encoder on two striped macros, read-ahead
+   Clustering        cluster_engine,         merge of the lanes, context costs, farthest-first seeds, greedy
+                     cost_lane               assignment, context map, set clear
+   u_chist port      chist_arbiter           fixed-priority access for clustering, table build and drain
+   Table build       table_build             normalization to 4096, alias tables, encoder tables
+   Encoder           ans_encoder             8 interleaved group states, reciprocal division, slot mapping,
+                                             renormalization, raw-bit packing, backward row writes
+   Output            out_drain, async_fifo   header, group streams, FIFO across to clk_out, flush
+   Wrappers          sram_*, clock_gate,     macros, ICGx1 clock gates, two-flop synchronizers
+                     sync_cell, reset_sync
+   ================  ======================  =================================================================
+
+The cost lanes are the size parameter COST_LANES (planned 8, accepted 6 to
+12). Each lane evaluates one term n L(n) per cycle with a log lookup and a
+multiplier. A cost increase needs the 32 symbol terms and the term of the
+merged total, so a separate unit of the same kind computes the total's term,
+and 8 lanes finish an evaluation in 4 cycles.
+
+The encoder updates each group state once every 8 cycles. Within those 8
+cycles fall the renormalization, the reciprocal multiply for x / f and its
+correction, the remainder, the slot mapping and the new state. The slot
+mapping needs one u_alias read and a parallel compare against the
+cluster's piece boundaries, which the table build loads into registers, so
+no search runs inside the loop.
+
+5. Memories
+===========
+
+The block has 11 macros. Their contents and access patterns are listed
+below.
+
+.. table:: Memories
+
+   =============================  ================  ================================================  =======================================
+   Instance                       Macro             Contents                                          Access
+   =============================  ================  ================================================  =======================================
+   u_hist_l0_s0, u_hist_l1_s0,    fakeram_256x64    lane 0/1 counts of histogram set 0/1,             lane read-modify-write at the full link
+   u_hist_l0_s1, u_hist_l1_s1                       4 counts of 16 bits a word, word 8 ctx + sym/4    rate, then merge, clustering reads, clear
+   u_tok_b0, u_tok_b1             fakeram7_2048x39  token store banks 0 and 1                         one write or one read a cycle each
+   u_chist                        fakeram7_128x64   cluster histograms, then frequencies, one half    clustering writes, table build reads and
+                                                    per tile parity                                   rewrites, drain reads
+   u_freq                         fakeram_256x64    per cluster and symbol: frequency, reciprocal,    table build writes, encoder reads one
+                                                    own cutoff, piece base                            entry a token
+   u_alias                        fakeram7_256x32   per cluster and bucket: alias entry               table build writes, encoder reads one
+                                                                                                      entry a token
+   u_obuf_0, u_obuf_1             fakeram_256x128   output buffer, groups 0 to 3 and 4 to 7,          encoder writes rows on even cycles,
+                                                    64 rows of 128 bits a group                       drain reads on odd cycles
+   =============================  ================  ================================================  =======================================
+
+u_freq and u_alias are single-buffered. The table build of a tile writes
+them only after the encoder has finished the tile before.
+
+The stock fakeram simulation models OR each write into the old word, and
+fakeram7_128x64 ships none, so the project keeps its own models with plain
+writes, starting at X, in ``tb/macros/``. A read returns data for exactly one
+cycle; the output is X after a write or an idle cycle.
+
+6. Tile schedule
+================
+
+6.1 Token store
+---------------
+
+The two token macros hold two tiles between them, and a tile must wait
+there through its own clustering and table build. Used as plain ping-pong
+buffers, each macro would be written for 2,048 cycles, wait through
+clustering, and be read for 2,048 cycles, which gives a period of about
+3,300 cycles. The store therefore refills behind the encoder: tile k+2
+writes each token into the slot that the encoder of tile k has just read.
+
+Each token has a position p = 256 group + index. The encoder reads step t
+at position Q(t) = 256 (t mod 8) + 255 - floor(t / 8), so it visits the 8
+groups in turn, last token first. Generation m of a tile half stores
+position p in slot Q^m(p). Q is a rotation of the 11 position bits by 3
+with the low 8 bits inverted, so Q^m is a rotation and an XOR mask that is
+updated once per tile. A slot's bank is the parity of its 11 bits and its
+word address is the tile-parity bit followed by slot bits 10 to 1.
+
+Reads and writes fall on the two banks in the same Thue-Morse pattern,
+offset in time, and want the same bank on about a third of the cycles.
+Reads therefore issue out of order: a read-ahead buffer indexed by step
+issues each cycle the earliest unread step of the next 4 that falls on the
+bank the write leaves free, and the encoder consumes the steps in order.
+Thue-Morse has no three equal values in a row, so such a step always
+exists.
+
+6.2 Period
+----------
+
+The period P is set by three bounds, where C is the clustering time, B the
+whole table build, B_w its writes after the previous encode, and d the
+distance by which tile k+2's intake trails the encoder of tile k.
+
+.. table:: Period bounds
+
+   ===============================  ==============================================  ==========
+   Bound                            Reason                                          8 lanes
+   ===============================  ==============================================  ==========
+   P >= C                           one clustering engine                           see 6.3
+   P >= 2,048 + B_w                 u_freq and u_alias are single-buffered           see 6.3
+   2P >= 2,048 + C + B + d          tile k+2 trails the encoder of tile k           see 6.3
+   ===============================  ==============================================  ==========
+
+6.3 Measured cycles
+-------------------
+
+The schedule model and the RTL give the cycle counts below. They are filled
+from the named runs.
+
+7. Output buffer
+================
+
+Each group has a fixed region of 64 rows of 128 bits in its u_obuf macro,
+which holds the worst case of 7,216 bits. The encoder assembles each
+group's stream backwards in a 128-bit holding row and writes whole rows
+downwards from the group's row pointer, with the end of the stream at bit
+127 of the first row written. The next tile's rows continue below the last
+row of the previous tile, wrapping within the region. The drain reads a
+group's rows upwards from its start row and shifts out the pad, so that
+the stream starts at bit 0 of the group's first output word.
+
+A group region counts its rows in use. The encoder stalls before it writes
+a row into a full region, and the drain releases a group's rows together
+once it has read them all. A tile's rows are therefore released in the
+order in which the drain sends its groups.
+
+.. note::
+
+   The plan wrote tile k downwards from the top of each region and tile
+   k+1 upwards from the bottom. A single downward direction with
+   wrap-around needs no reversed storage and gives the same capacity when
+   the output keeps up. Under long output back-pressure the encoder can
+   stall somewhat earlier, because a region frees its rows one group at a
+   time.
+
+8. Floorplan
+============
+
+The outline, macro placement, pins and bump offset are derived in this
+section from the synthesized cell area. (Filled from the first placement
+run.)
+
+9. Clock tree
+=============
+
+clk_core enters at the north edge beside the west corner, and most of its
+sinks lie east of the centre. The tree is built by the stock tree builder
+from the pin, with clock wire RC taken on M5 and BUFx12 buffers, because
+that builder balances gated against ungated branches. The SRAM clock pins
+hang on the register tree. clk_out has a small local tree in the east band.
+
+10. Power grid and IR
+=====================
+
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, M7
+straps, and wide M8 and M9 straps under the chip's VDD/VSS bump array at a
+50 um pitch. The array alternates VDD and VSS in a checkerboard, and each
+bump feeds the M9 straps of its net that cross a 16 um square centred on
+it. These feed points are the sources of the IR analysis.
+
+Static drop must stay within 3% per rail at 1.25 times the power-virus
+power, which is 2.4% at the measured power, and within 2% per rail (1.6%
+at the measured power) at every clock-tree cell. SRAM power for the IR
+analysis uses the estimates at full access rate: 4 mW for a 2048x39,
+2.5 mW for each 256-word macro and 1.5 mW for the 128x64. These are
+estimates, so every IR figure that rests on them is one too.
+
+11. Test
+========
+
+Full scan uses SDFHx1 flip-flops, swapped in by an odb script after the
+floorplan and stitched by location after global placement into 8 chains of
+near-equal length. The flip-flops of each chain are grouped by clock
+domain before they are ordered by location, and a lockup latch (DLLx1) is
+placed at every point where a chain crosses between clk_core and clk_out
+flip-flops, in either direction, because the two clock pins have no
+bounded skew in shift mode. No chain ends on the first stage of a
+synchronizer. SDFHx1 has only an inverting output, so every chain
+inverts at each flip-flop.
+
+12. Flow
+========
+
+Synthesis runs in OpenROAD-flow-scripts at the slow corner, with the
+flip-flops that have no scan twin excluded. The team's own Tcl stages then
+run in openroad, each reading the previous stage's database and writing
+its own: floorplan (outline, macros, pins, taps, bump offset), power grid,
+scan swap, placement with scan stitching, clock tree, routing, ECO and
+finish. Constraints are kept by mode, in ``constraints/func.sdc`` and
+``constraints/shift.sdc``.

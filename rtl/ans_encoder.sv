@@ -1,0 +1,938 @@
+// ----------------------------------------------------------------------
+// ans_encoder.sv  Eight interleaved rANS group encoders
+// ----------------------------------------------------------------------
+
+module ans_encoder (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_mode,
+
+    input  wire          ts_valid,
+    output wire          ts_ready,
+    input  wire          ts_empty,
+    input  wire          ts_last,
+    input  wire          ts_half,
+    input  wire [30:0]   ts_entry,
+
+    input  wire [95:0]   half_map0,
+    input  wire [95:0]   half_map1,
+
+    output wire          fq_ce,
+    output wire          fq_we,
+    output wire [7:0]    fq_addr,
+    output wire [63:0]   fq_wdata,
+    input  wire [63:0]   fq_rdata,
+
+    output wire          al_ce,
+    output wire          al_we,
+    output wire [7:0]    al_addr,
+    output wire [31:0]   al_wdata,
+    input  wire [31:0]   al_rdata,
+
+    output wire          ow_valid,
+    input  wire          ow_ready,
+    output wire          ow_bank,
+    output wire [7:0]    ow_addr,
+    output wire [127:0]  ow_data,
+
+    input  wire          rel_valid,
+    input  wire [2:0]    rel_group,
+    input  wire [6:0]    rel_rows,
+
+    output wire          desc_valid,
+    input  wire          desc_ready,
+    output wire          desc_half,
+    output wire [111:0]  desc_len,
+    output wire [47:0]   desc_start,
+
+    output wire          tl_free,
+    input  wire          tl_start,
+    output wire          tl_start_ready,
+    input  wire          tl_half,
+    input  wire          tl_fq_we,
+    input  wire [7:0]    tl_fq_addr,
+    input  wire [63:0]   tl_fq_wdata,
+    input  wire          tl_al_we,
+    input  wire [7:0]    tl_al_addr,
+    input  wire [31:0]   tl_al_wdata,
+    input  wire          tl_pc_shift,
+    input  wire [2:0]    tl_pc_cluster,
+    input  wire [11:0]   tl_pc_bound
+);
+
+    localparam [31:0] STATE_INIT = 32'h0013_0000;
+
+    localparam QUEUE_DEPTH = 5;
+    localparam QUEUE_BITS = 3;
+
+    localparam FQ_F   = 0;
+    localparam FQ_R   = 13;
+    localparam FQ_E   = 35;
+    localparam FQ_CUM = 39;
+
+    // ==================================================================
+    // Tile control
+    // ==================================================================
+
+    localparam T_IDLE  = 3'd0;
+    localparam T_RUN   = 3'd1;
+    localparam T_DRAIN = 3'd2;
+    localparam T_FLUSH = 3'd3;
+    localparam T_QUEUE = 3'd4;
+    localparam T_DESC  = 3'd5;
+
+    reg  [2:0]  tile_state;
+    reg         tile_half;
+    reg  [4:0]  flush_step;
+
+    wire        tile_begin = (tile_state == T_IDLE) && tl_start;
+    wire        step_take;
+    wire        last_done;
+    wire        flush_end;
+    wire        queue_idle;
+
+    assign tl_start_ready = (tile_state == T_IDLE);
+    assign tl_free = (tile_state != T_RUN) && (tile_state != T_DRAIN);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tile_state <= T_IDLE;
+            tile_half <= 1'b0;
+        end else begin
+            case (tile_state)
+                T_IDLE: begin
+                    if (tl_start) begin
+                        tile_state <= T_RUN;
+                        tile_half <= tl_half;
+                    end
+                end
+                T_RUN: begin
+                    if (step_take && ts_last)
+                        tile_state <= T_DRAIN;
+                end
+                T_DRAIN: begin
+                    if (last_done)
+                        tile_state <= T_FLUSH;
+                end
+                T_FLUSH: begin
+                    if (flush_end)
+                        tile_state <= T_QUEUE;
+                end
+                T_QUEUE: begin
+                    if (queue_idle)
+                        tile_state <= T_DESC;
+                end
+                default: begin
+                    if (desc_ready)
+                        tile_state <= T_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ==================================================================
+    // Datapath clock gate
+    // ==================================================================
+
+    wire pipe_on = (tile_state == T_RUN) || (tile_state == T_DRAIN);
+    wire pipe_clk;
+
+    clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (pipe_on | rst),
+        .test_enable (scan_mode),
+        .gated_clk   (pipe_clk)
+    );
+
+    // ==================================================================
+    // E1  step intake, map and u_freq address
+    // ==================================================================
+
+    reg         v1;
+    reg         empty1;
+    reg         last1;
+    reg  [2:0]  group1;
+    reg  [30:0] entry1;
+    reg  [2:0]  step_group;
+
+    assign ts_ready = (tile_state == T_RUN) && credit_ok;
+    assign step_take = ts_valid && ts_ready;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v1 <= 1'b0;
+        end else begin
+            v1 <= step_take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            step_group <= 3'd0;
+        else if (tile_begin)
+            step_group <= 3'd0;
+        else if (step_take)
+            step_group <= step_group + 3'd1;
+    end
+
+    always @(posedge pipe_clk) begin
+        if (step_take) begin
+            empty1 <= ts_empty;
+            last1 <= ts_last;
+            group1 <= step_group;
+            entry1 <= ts_entry;
+        end
+    end
+
+    wire [4:0]  context1 = entry1[30:26];
+    wire [4:0]  symbol1 = entry1[25:21];
+    wire [95:0] tile_map = tile_half ? half_map1 : half_map0;
+    wire [2:0]  cluster1 = tile_map[3*context1 +: 3];
+    wire        token1 = v1 && !empty1;
+
+    // ------------------------------------------------------------------
+    // Table macros, shared with the table build while idle
+    // ------------------------------------------------------------------
+
+    assign fq_ce = token1 || tl_fq_we;
+    assign fq_we = !token1 && tl_fq_we;
+    assign fq_addr = token1 ? {cluster1, symbol1} : tl_fq_addr;
+    assign fq_wdata = tl_fq_wdata;
+
+    wire        alias_read;
+    wire [7:0]  alias_read_addr;
+
+    assign al_ce = alias_read || tl_al_we;
+    assign al_we = !alias_read && tl_al_we;
+    assign al_addr = alias_read ? alias_read_addr : tl_al_addr;
+    assign al_wdata = tl_al_wdata;
+
+    // ==================================================================
+    // E2  renormalization and stream bits
+    // ==================================================================
+
+    reg         v2;
+    reg         empty2;
+    reg         last2;
+    reg  [2:0]  group2;
+    reg  [2:0]  cluster2;
+    reg  [4:0]  symbol2;
+    reg  [4:0]  count2;
+    reg  [15:0] raw2;
+
+    wire [31:0] group_state [0:7];
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v2 <= 1'b0;
+        end else begin
+            v2 <= v1;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty2 <= empty1;
+        last2 <= last1;
+        group2 <= group1;
+        cluster2 <= cluster1;
+        symbol2 <= symbol1;
+        count2 <= entry1[20:16];
+        raw2 <= entry1[15:0];
+    end
+
+    wire        token2 = v2 && !empty2;
+    wire [12:0] freq2 = fq_rdata[FQ_F +: 13];
+    wire [31:0] state2 = group_state[group2];
+    wire        renorm2 = {1'b0, state2[31:20]} >= freq2;
+    wire [31:0] shifted2 = renorm2 ? {16'd0, state2[31:16]} : state2;
+    wire [15:0] raw_mask2 = (count2 >= 5'd16) ? 16'hffff : ((16'd1 << count2) - 16'd1);
+    wire [15:0] raw_bits2 = raw2 & raw_mask2;
+    wire [31:0] push_value2 = renorm2 ? {raw_bits2, state2[15:0]} : {16'd0, raw_bits2};
+    wire [5:0]  push_count2 = {1'b0, count2} + (renorm2 ? 6'd16 : 6'd0);
+
+    // ==================================================================
+    // E3  operand shift
+    // ==================================================================
+
+    reg         v3;
+    reg         empty3;
+    reg         last3;
+    reg  [2:0]  group3;
+    reg  [2:0]  cluster3;
+    reg  [4:0]  symbol3;
+    reg  [31:0] state3;
+    reg  [12:0] freq3;
+    reg  [21:0] recip3;
+    reg  [3:0]  shift3;
+    reg  [11:0] base3;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v3 <= 1'b0;
+        end else begin
+            v3 <= v2;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty3 <= empty2;
+        last3 <= last2;
+        group3 <= group2;
+        cluster3 <= cluster2;
+        symbol3 <= symbol2;
+        state3 <= shifted2;
+        freq3 <= freq2;
+        recip3 <= fq_rdata[FQ_R +: 22];
+        shift3 <= fq_rdata[FQ_E +: 4];
+        base3 <= fq_rdata[FQ_CUM +: 12];
+    end
+
+    // The state is below f * 2^20 after renormalization, so dropping the
+    // frequency's own bit count leaves at most 21 bits.
+    wire [31:0] operand3 = state3 >> shift3;
+
+    // ==================================================================
+    // E4  partial products
+    // ==================================================================
+
+    reg         v4;
+    reg         empty4;
+    reg         last4;
+    reg  [2:0]  group4;
+    reg  [2:0]  cluster4;
+    reg  [4:0]  symbol4;
+    reg  [15:0] state4;
+    reg  [12:0] freq4;
+    reg  [21:0] recip4;
+    reg  [20:0] operand4;
+    reg  [11:0] base4;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v4 <= 1'b0;
+        end else begin
+            v4 <= v3;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty4 <= empty3;
+        last4 <= last3;
+        group4 <= group3;
+        cluster4 <= cluster3;
+        symbol4 <= symbol3;
+        state4 <= state3[15:0];
+        freq4 <= freq3;
+        recip4 <= recip3;
+        operand4 <= operand3[20:0];
+        base4 <= base3;
+    end
+
+    wire [26:0] partial4_0 = operand4 * recip4[5:0];
+    wire [26:0] partial4_1 = operand4 * recip4[11:6];
+    wire [25:0] partial4_2 = operand4 * recip4[16:12];
+    wire [25:0] partial4_3 = operand4 * recip4[21:17];
+
+    // ==================================================================
+    // E5  quotient estimate
+    // ==================================================================
+
+    reg         v5;
+    reg         empty5;
+    reg         last5;
+    reg  [2:0]  group5;
+    reg  [2:0]  cluster5;
+    reg  [4:0]  symbol5;
+    reg  [15:0] state5;
+    reg  [12:0] freq5;
+    reg  [11:0] base5;
+    reg  [26:0] partial5_0;
+    reg  [26:0] partial5_1;
+    reg  [25:0] partial5_2;
+    reg  [25:0] partial5_3;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v5 <= 1'b0;
+        end else begin
+            v5 <= v4;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty5 <= empty4;
+        last5 <= last4;
+        group5 <= group4;
+        cluster5 <= cluster4;
+        symbol5 <= symbol4;
+        state5 <= state4;
+        freq5 <= freq4;
+        base5 <= base4;
+        partial5_0 <= partial4_0;
+        partial5_1 <= partial4_1;
+        partial5_2 <= partial4_2;
+        partial5_3 <= partial4_3;
+    end
+
+    wire [43:0] product5 = {17'd0, partial5_0} +
+                           {11'd0, partial5_1, 6'd0} +
+                           {6'd0, partial5_2, 12'd0} +
+                           {1'd0, partial5_3, 17'd0};
+
+    // The estimate is short of the quotient by at most two.
+    wire [20:0] estimate5 = product5[41:21];
+
+    // ==================================================================
+    // E6  estimate times frequency, low bits
+    // ==================================================================
+
+    reg         v6;
+    reg         empty6;
+    reg         last6;
+    reg  [2:0]  group6;
+    reg  [2:0]  cluster6;
+    reg  [4:0]  symbol6;
+    reg  [15:0] state6;
+    reg  [12:0] freq6;
+    reg  [11:0] base6;
+    reg  [20:0] estimate6;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v6 <= 1'b0;
+        end else begin
+            v6 <= v5;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty6 <= empty5;
+        last6 <= last5;
+        group6 <= group5;
+        cluster6 <= cluster5;
+        symbol6 <= symbol5;
+        state6 <= state5;
+        freq6 <= freq5;
+        base6 <= base5;
+        estimate6 <= estimate5;
+    end
+
+    wire [15:0] product6 = estimate6[15:0] * freq6;
+    wire [19:0] estimate6_1 = estimate6[19:0] + 20'd1;
+    wire [19:0] estimate6_2 = estimate6[19:0] + 20'd2;
+
+    // ==================================================================
+    // E7  remainder and correction
+    // ==================================================================
+
+    reg         v7;
+    reg         empty7;
+    reg         last7;
+    reg  [2:0]  group7;
+    reg  [2:0]  cluster7;
+    reg  [4:0]  symbol7;
+    reg  [15:0] state7;
+    reg  [12:0] freq7;
+    reg  [11:0] base7;
+    reg  [19:0] estimate7;
+    reg  [19:0] estimate7_1;
+    reg  [19:0] estimate7_2;
+    reg  [15:0] product7;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v7 <= 1'b0;
+        end else begin
+            v7 <= v6;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty7 <= empty6;
+        last7 <= last6;
+        group7 <= group6;
+        cluster7 <= cluster6;
+        symbol7 <= symbol6;
+        state7 <= state6;
+        freq7 <= freq6;
+        base7 <= base6;
+        estimate7 <= estimate6[19:0];
+        estimate7_1 <= estimate6_1;
+        estimate7_2 <= estimate6_2;
+        product7 <= product6;
+    end
+
+    // The remainder of the estimate is below 3f, so 16 low bits of the
+    // state and the product give it with its sign. The three candidates
+    // and their points are formed side by side and the signs pick one.
+    wire [15:0] freq7_x1 = {3'd0, freq7};
+    wire [15:0] freq7_x2 = {2'd0, freq7, 1'b0};
+    wire [15:0] rem7_0 = state7 - product7;
+    wire [15:0] rem7_1 = state7 - product7 - freq7_x1;
+    wire [15:0] rem7_2 = state7 - product7 - freq7_x2;
+    wire [11:0] point7_0 = base7 + state7[11:0] - product7[11:0];
+    wire [11:0] point7_1 = base7 + state7[11:0] - product7[11:0] - freq7_x1[11:0];
+    wire [11:0] point7_2 = base7 + state7[11:0] - product7[11:0] - freq7_x2[11:0];
+    wire        over7_2 = !rem7_2[15];
+    wire        over7_1 = !rem7_1[15];
+    wire [11:0] fixed7 = over7_2 ? rem7_2[11:0] : over7_1 ? rem7_1[11:0] : rem7_0[11:0];
+    wire [11:0] point7 = over7_2 ? point7_2 : over7_1 ? point7_1 : point7_0;
+    wire [19:0] quotient7 = over7_2 ? estimate7_2 : over7_1 ? estimate7_1 : estimate7;
+
+    // ==================================================================
+    // E8  piece search
+    // ==================================================================
+
+    reg         v8;
+    reg         empty8;
+    reg         last8;
+    reg  [2:0]  group8;
+    reg  [2:0]  cluster8;
+    reg  [4:0]  symbol8;
+    reg  [11:0] point8;
+    reg  [19:0] quotient8;
+    reg  [11:0] remainder8;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v8 <= 1'b0;
+        end else begin
+            v8 <= v7;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty8 <= empty7;
+        last8 <= last7;
+        group8 <= group7;
+        cluster8 <= cluster7;
+        symbol8 <= symbol7;
+        point8 <= point7;
+        quotient8 <= quotient7;
+        remainder8 <= fixed7;
+    end
+
+    // ------------------------------------------------------------------
+    // Piece registers
+    // ------------------------------------------------------------------
+
+    // Each cluster keeps the start of every bucket's alias range in the
+    // cumulative order of its symbols, largest first.
+    wire [11:0] piece [0:7][0:31];
+
+    genvar cl;
+    genvar pc;
+
+    generate
+        for (cl = 0; cl < 8; cl = cl + 1) begin : g_piece
+            wire piece_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (tl_pc_shift && (tl_pc_cluster == cl)),
+                .test_enable (scan_mode),
+                .gated_clk   (piece_clk)
+            );
+
+            for (pc = 0; pc < 32; pc = pc + 1) begin : g_entry
+                reg [11:0] bound;
+
+                always @(posedge piece_clk) begin
+                    if (pc == 31)
+                        bound <= tl_pc_bound;
+                    else
+                        bound <= piece[cl][pc+1];
+                end
+
+                assign piece[cl][pc] = bound;
+            end
+        end
+    endgenerate
+
+    reg  [31:0] at_or_above8;
+    reg  [5:0]  first8;
+
+    integer k;
+
+    always @(*) begin
+        for (k = 0; k < 32; k = k + 1)
+            at_or_above8[k] = point8 >= piece[cluster8][k];
+        first8 = 6'd32;
+        for (k = 31; k >= 0; k = k - 1)
+            if (at_or_above8[k])
+                first8 = k[5:0];
+    end
+
+    assign alias_read = v8 && !empty8;
+    assign alias_read_addr = {cluster8, first8[4:0]};
+
+    // ==================================================================
+    // E9  slot and new state
+    // ==================================================================
+
+    reg         v9;
+    reg         empty9;
+    reg         last9;
+    reg  [2:0]  group9;
+    reg  [4:0]  symbol9;
+    reg  [19:0] quotient9;
+    reg  [11:0] remainder9;
+    reg         none9;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v9 <= 1'b0;
+        end else begin
+            v9 <= v8;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty9 <= empty8;
+        last9 <= last8;
+        group9 <= group8;
+        symbol9 <= symbol8;
+        quotient9 <= quotient8;
+        remainder9 <= remainder8;
+        none9 <= first8[5];
+    end
+
+    // The point lies in the symbol's own bucket when the piece found
+    // belongs to a lower symbol, or when no piece starts at or below it.
+    wire [11:0] alias_delta9 = al_rdata[11:0];
+    wire [4:0]  alias_symbol9 = al_rdata[16:12];
+    wire        own9 = none9 || (alias_symbol9 < symbol9);
+    wire [11:0] slot9 = own9 ? ({symbol9, 7'd0} + remainder9) : (remainder9 + alias_delta9);
+    wire [31:0] next_state9 = {quotient9, slot9};
+    wire        token9 = v9 && !empty9;
+
+    assign last_done = v9 && last9;
+
+    // ==================================================================
+    // Group states
+    // ==================================================================
+
+    genvar gr;
+
+    generate
+        for (gr = 0; gr < 8; gr = gr + 1) begin : g_state
+            wire state_write = token9 && (group9 == gr);
+            wire state_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (rst | tile_begin | state_write),
+                .test_enable (scan_mode),
+                .gated_clk   (state_clk)
+            );
+
+            reg [31:0] value;
+
+            always @(posedge state_clk) begin
+                if (rst || tile_begin)
+                    value <= STATE_INIT;
+                else
+                    value <= next_state9;
+            end
+
+            assign group_state[gr] = value;
+        end
+    endgenerate
+
+    // ==================================================================
+    // Row assembly
+    // ==================================================================
+
+    reg          push_valid;
+    reg          push_close;
+    reg  [2:0]   push_group;
+    reg  [31:0]  push_value;
+    reg  [5:0]   push_count;
+
+    wire [127:0] row      [0:7];
+    wire [6:0]   fill     [0:7];
+    wire [13:0]  length   [0:7];
+    wire [5:0]   pointer  [0:7];
+    reg  [7:0]   has_token;
+
+    wire         flush_push;
+    wire         flush_close;
+    wire [2:0]   flush_group;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            push_valid <= 1'b0;
+            push_close <= 1'b0;
+        end else begin
+            push_valid <= token2 || flush_push;
+            push_close <= flush_close;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (token2) begin
+            push_group <= group2;
+            push_value <= push_value2;
+            push_count <= push_count2;
+        end else if (flush_push || flush_close) begin
+            push_group <= flush_group;
+            push_value <= group_state[flush_group];
+            push_count <= 6'd32;
+        end
+    end
+
+    wire [127:0] row_now = row[push_group];
+    wire [6:0]   fill_now = fill[push_group];
+    wire [13:0]  length_now = length[push_group];
+    wire [5:0]   pointer_now = pointer[push_group];
+
+    // New bits go directly below the filled part of the row, and those
+    // that do not fit start the next row from its top.
+    wire [7:0]   total = {1'b0, fill_now} + {2'b0, push_count};
+    wire [7:0]   place = 8'd160 - total;
+    wire [191:0] window = {160'd0, push_value} << place;
+    wire [127:0] row_merged = row_now | window[159:32];
+    wire         row_full = total[7];
+    wire         close_write = push_close && (fill_now != 7'd0);
+
+    wire         enqueue = (push_valid && row_full) || close_write;
+    wire [127:0] enqueue_row = push_close ? row_now : row_merged;
+
+    reg  [127:0] row_next;
+    reg  [6:0]   fill_next;
+    reg  [13:0]  length_next;
+    reg  [5:0]   pointer_next;
+
+    always @(*) begin
+        row_next = row_merged;
+        fill_next = total[6:0];
+        length_next = length_now + {8'd0, push_count};
+        pointer_next = pointer_now;
+        if (push_close) begin
+            row_next = 128'd0;
+            fill_next = 7'd0;
+            length_next = 14'd0;
+            if (close_write)
+                pointer_next = pointer_now - 6'd1;
+        end else if (row_full) begin
+            row_next = {window[31:0], 96'd0};
+            pointer_next = pointer_now - 6'd1;
+        end
+    end
+
+    generate
+        for (gr = 0; gr < 8; gr = gr + 1) begin : g_row
+            wire row_write = (push_valid || push_close) && (push_group == gr);
+            wire row_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (rst | row_write),
+                .test_enable (scan_mode),
+                .gated_clk   (row_clk)
+            );
+
+            reg [127:0] row_bits;
+            reg [6:0]   row_fill;
+            reg [13:0]  row_length;
+            reg [5:0]   row_pointer;
+
+            always @(posedge row_clk) begin
+                if (rst) begin
+                    row_bits <= 128'd0;
+                    row_fill <= 7'd0;
+                    row_length <= 14'd0;
+                    row_pointer <= 6'd63;
+                end else begin
+                    row_bits <= row_next;
+                    row_fill <= fill_next;
+                    row_length <= length_next;
+                    row_pointer <= pointer_next;
+                end
+            end
+
+            assign row[gr] = row_bits;
+            assign fill[gr] = row_fill;
+            assign length[gr] = row_length;
+            assign pointer[gr] = row_pointer;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            has_token <= 8'd0;
+        end else begin
+            if (tile_begin)
+                has_token <= 8'd0;
+            else if (token2)
+                has_token[group2] <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Descriptor fields, taken as each group closes
+    // ------------------------------------------------------------------
+
+    reg  [13:0] desc_length [0:7];
+    reg  [5:0]  desc_row    [0:7];
+
+    always @(posedge clk) begin
+        if (push_close) begin
+            desc_length[push_group] <= length_now;
+            desc_row[push_group] <= pointer_next + 6'd1;
+        end
+    end
+
+    genvar dg;
+
+    generate
+        for (dg = 0; dg < 8; dg = dg + 1) begin : g_desc
+            assign desc_len[14*dg +: 14] = desc_length[dg];
+            assign desc_start[6*dg +: 6] = desc_row[dg];
+        end
+    endgenerate
+
+    assign desc_valid = (tile_state == T_DESC);
+    assign desc_half = tile_half;
+
+    // ==================================================================
+    // Flush: final states and partial rows
+    // ==================================================================
+
+    // Even steps push the final state of a group that had a token, odd
+    // steps write out what is left of its row.
+    wire flush_room;
+
+    assign flush_group = flush_step[3:1];
+    assign flush_push = (tile_state == T_FLUSH) && flush_room && !flush_step[4] && !flush_step[0] &&
+                        has_token[flush_group];
+    assign flush_close = (tile_state == T_FLUSH) && flush_room && !flush_step[4] && flush_step[0];
+    assign flush_end = (tile_state == T_FLUSH) && flush_step[4];
+
+    always @(posedge clk) begin
+        if (rst)
+            flush_step <= 5'd0;
+        else if (tile_state != T_FLUSH)
+            flush_step <= 5'd0;
+        else if (flush_room && !flush_step[4])
+            flush_step <= flush_step + 5'd1;
+    end
+
+    // ==================================================================
+    // Row queue and u_obuf writes
+    // ==================================================================
+
+    wire [127:0] queue_row   [0:QUEUE_DEPTH-1];
+    wire [2:0]   queue_group [0:QUEUE_DEPTH-1];
+    wire [5:0]   queue_addr  [0:QUEUE_DEPTH-1];
+    reg  [QUEUE_BITS-1:0] queue_head;
+    reg  [QUEUE_BITS-1:0] queue_tail;
+    reg  [3:0]   queue_count;
+
+    reg  [6:0]   rows_used [0:7];
+
+    wire [2:0]   head_group = queue_group[queue_head];
+    wire         head_room = (rows_used[head_group] != 7'd64);
+    wire         dequeue = ow_valid && ow_ready;
+
+    assign ow_valid = (queue_count != 4'd0) && head_room;
+    assign ow_bank = head_group[2];
+    assign ow_addr = {head_group[1:0], queue_addr[queue_head]};
+    assign ow_data = queue_row[queue_head];
+
+    genvar qe;
+
+    generate
+        for (qe = 0; qe < QUEUE_DEPTH; qe = qe + 1) begin : g_queue
+            wire queue_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (enqueue && (queue_tail == qe)),
+                .test_enable (scan_mode),
+                .gated_clk   (queue_clk)
+            );
+
+            reg [127:0] entry_row;
+            reg [2:0]   entry_group;
+            reg [5:0]   entry_addr;
+
+            always @(posedge queue_clk) begin
+                entry_row <= enqueue_row;
+                entry_group <= push_group;
+                entry_addr <= pointer_now;
+            end
+
+            assign queue_row[qe] = entry_row;
+            assign queue_group[qe] = entry_group;
+            assign queue_addr[qe] = entry_addr;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_head <= {QUEUE_BITS{1'b0}};
+            queue_tail <= {QUEUE_BITS{1'b0}};
+            queue_count <= 4'd0;
+        end else begin
+            if (enqueue)
+                queue_tail <= (queue_tail == QUEUE_DEPTH - 1) ? {QUEUE_BITS{1'b0}} : queue_tail + 1'b1;
+            if (dequeue)
+                queue_head <= (queue_head == QUEUE_DEPTH - 1) ? {QUEUE_BITS{1'b0}} : queue_head + 1'b1;
+            queue_count <= queue_count + {3'd0, enqueue} - {3'd0, dequeue};
+        end
+    end
+
+    integer g;
+
+    always @(posedge clk) begin
+        for (g = 0; g < 8; g = g + 1) begin
+            if (rst)
+                rows_used[g] <= 7'd0;
+            else
+                rows_used[g] <= rows_used[g] +
+                                ((dequeue && (head_group == g[2:0])) ? 7'd1 : 7'd0) -
+                                ((rel_valid && (rel_group == g[2:0])) ? rel_rows : 7'd0);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Credit
+    // ------------------------------------------------------------------
+
+    // The credit is registered, so it counts the rows that may still be
+    // queued one cycle ahead. A step before E2 may add a row, and from E2
+    // on it is known whether the step fills its row.
+    wire       fills2 = token2 && (({1'b0, fill[group2]} + {2'b0, push_count2}) >= 8'd128);
+    wire [3:0] count_next = queue_count + {3'd0, enqueue} - {3'd0, dequeue};
+    wire [3:0] queue_claim = count_next + {3'd0, step_take} + {3'd0, v1} + {3'd0, fills2};
+    reg        credit_ok;
+
+    always @(posedge clk) begin
+        if (rst)
+            credit_ok <= 1'b0;
+        else
+            credit_ok <= (queue_claim < QUEUE_DEPTH);
+    end
+
+    assign flush_room = (queue_count + {3'd0, push_valid | push_close}) < (QUEUE_DEPTH - 1);
+    assign queue_idle = (queue_count == 4'd0) && !push_valid && !push_close;
+
+    // ==================================================================
+    // Checks
+    // ==================================================================
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (step_take)
+                assert (ts_half == tile_half);
+            if (tl_fq_we || tl_al_we || tl_pc_shift)
+                assert (tl_free);
+            if (dequeue)
+                assert (rows_used[head_group] < 7'd64);
+            if (enqueue)
+                assert (queue_count < QUEUE_DEPTH);
+        end
+    end
+
+endmodule

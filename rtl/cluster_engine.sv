@@ -1,0 +1,1300 @@
+// ----------------------------------------------------------------------
+// cluster_engine.sv  Greedy entropy-cost context clustering
+// ----------------------------------------------------------------------
+
+module cluster_engine #(
+    parameter COST_LANES = 8
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_mode,
+
+    input  wire         tile_valid,
+    output wire         tile_ready,
+    input  wire [15:0]  tile_tileno,
+    input  wire [7:0]   tile_status,
+    input  wire [3:0]   tile_limit,
+    output reg          set_release,
+    output reg          set_release_idx,
+
+    output wire [1:0]   hc_ce,
+    output wire [1:0]   hc_we,
+    output wire [7:0]   hc_addr0,
+    output wire [7:0]   hc_addr1,
+    output wire [63:0]  hc_wdata0,
+    output wire [63:0]  hc_wdata1,
+    output wire         hc_set,
+    input  wire [63:0]  hc_rdata0,
+    input  wire [63:0]  hc_rdata1,
+
+    output wire         ch0_req,
+    output wire         ch0_we,
+    output wire [6:0]   ch0_addr,
+    output wire [63:0]  ch0_wdata,
+    input  wire         ch0_gnt,
+
+    output reg          ct_valid,
+    input  wire         ct_ready,
+    output reg          ct_half,
+    output reg  [3:0]   ct_k,
+
+    output reg  [95:0]  half_map0,
+    output reg  [95:0]  half_map1,
+    output reg  [3:0]   half_k0,
+    output reg  [3:0]   half_k1,
+    output reg  [15:0]  half_tileno0,
+    output reg  [15:0]  half_tileno1,
+    output reg  [7:0]   half_status0,
+    output reg  [7:0]   half_status1,
+    input  wire         hdr_sent,
+    input  wire         hdr_sent_half
+);
+
+    localparam LANES  = COST_LANES;
+    localparam BEATS  = (32 + LANES - 1) / LANES;
+    localparam GROUPS = (LANES + 3) / 4;
+
+    localparam [2:0] PH_IDLE   = 3'd0;
+    localparam [2:0] PH_MERGE  = 3'd1;
+    localparam [2:0] PH_DRAIN  = 3'd2;
+    localparam [2:0] PH_SEED   = 3'd3;
+    localparam [2:0] PH_ROUND  = 3'd4;
+    localparam [2:0] PH_ASSIGN = 3'd5;
+    localparam [2:0] PH_FINAL  = 3'd6;
+    localparam [2:0] PH_DONE   = 3'd7;
+
+    localparam [1:0] MODE_COST   = 2'd0;
+    localparam [1:0] MODE_SEED   = 2'd1;
+    localparam [1:0] MODE_ASSIGN = 2'd2;
+
+    genvar g;
+    genvar f;
+    integer i;
+
+    // ==================================================================
+    // Shared state
+    // ==================================================================
+
+    reg         update_now;
+    reg  [2:0]  update_cluster;
+    reg         update_bank;
+    reg  [4:0]  update_ctx;
+    reg         update_zero;
+    reg  [24:0] update_delta;
+    reg         current_bank;
+    reg  [24:0] accumulator;
+    reg         final_pending;
+    wire        seed_decide;
+    wire [4:0]  seed_winner;
+    wire        stream_reset;
+    wire        round_free;
+    wire        round_early;
+    wire        seed_update_request;
+
+    // ==================================================================
+    // Tile control
+    // ==================================================================
+
+    reg  [2:0]  phase;
+    reg         owned;
+    reg         set_index;
+    reg  [15:0] tile_number;
+    reg  [7:0]  status_reg;
+    reg  [3:0]  limit_reg;
+    reg  [3:0]  clusters;
+    reg  [95:0] map_reg;
+    reg  [31:0] is_seed;
+    reg  [1:0]  half_busy;
+
+    wire tile_accept = tile_valid && tile_ready;
+
+    assign tile_ready = phase == PH_IDLE && !rst;
+
+    // ==================================================================
+    // Merge pass
+    // ==================================================================
+
+    reg [4:0]  merge_ctx;
+    reg [3:0]  merge_step;
+    reg [47:0] merge_quad;
+    reg [11:0] merge_total;
+    reg [11:0] best_total;
+    reg [4:0]  seed_next;
+
+    wire merging     = phase == PH_MERGE;
+    wire merge_read  = merging && merge_step <= 4'd7;
+    wire merge_write = merging && merge_step >= 4'd8;
+    wire merge_store = merging && merge_step == 4'd10;
+    wire quad_arrive = merging && merge_step >= 4'd1 && merge_step <= 4'd8;
+    wire quad_write  = merging && merge_step >= 4'd2 && merge_step <= 4'd9;
+
+    wire [2:0] quad_index = merge_step[2:0] - 3'd2;
+    wire [1:0] merge_word = merge_step[1:0];
+    reg  [6:0] merge_addr;
+
+    wire [11:0] quad_sum = merge_quad[11:0] + merge_quad[23:12] + merge_quad[35:24] + merge_quad[47:36];
+
+    // Lane counts are 16 bits, but a merged count never exceeds 2048.
+    wire [47:0] lane_sum;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_lane_sum
+            wire [15:0] field_sum = hc_rdata0[16*g +: 16] + hc_rdata1[16*g +: 16];
+            assign lane_sum[12*g +: 12] = field_sum[11:0];
+        end
+    endgenerate
+
+    wire merge_clk;
+
+    clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (merging),
+        .test_enable (scan_mode),
+        .gated_clk   (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        if (quad_arrive)
+            merge_quad <= lane_sum;
+        if (merge_step == 4'd2)
+            merge_total <= quad_sum;
+        else if (quad_write)
+            merge_total <= merge_total + quad_sum;
+    end
+
+    // Packed words of context c go to 3c to 3c+2, so the write address
+    // simply counts up across contexts.
+    always @(posedge clk) begin
+        if (rst)
+            merge_addr <= 7'd0;
+        else if (tile_accept)
+            merge_addr <= 7'd0;
+        else if (merge_write)
+            merge_addr <= merge_addr + 7'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            merge_ctx <= 5'd0;
+            merge_step <= 4'd0;
+        end else if (tile_accept) begin
+            merge_ctx <= 5'd0;
+            merge_step <= 4'd0;
+        end else if (merging) begin
+            if (merge_step == 4'd10) begin
+                merge_step <= 4'd0;
+                merge_ctx <= merge_ctx + 5'd1;
+            end else begin
+                merge_step <= merge_step + 4'd1;
+            end
+        end
+    end
+
+    // First seed is the largest context, lowest index on a tie
+    always @(posedge clk) begin
+        if (rst) begin
+            best_total <= 12'd0;
+            seed_next <= 5'd0;
+        end else if (tile_accept) begin
+            best_total <= 12'd0;
+            seed_next <= 5'd0;
+        end else if (merge_store && merge_total > best_total) begin
+            best_total <= merge_total;
+            seed_next <= merge_ctx;
+        end else if (seed_decide) begin
+            seed_next <= seed_winner;
+        end
+    end
+
+    // ==================================================================
+    // Context totals, costs and nearest-seed deltas
+    // ==================================================================
+
+    reg  [11:0] ctx_total [0:31];
+    reg  [20:0] ctx_cost  [0:31];
+    reg  [24:0] ctx_dmin  [0:31];
+    reg  [31:0] used;
+
+    wire total_clk;
+
+    clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (merge_store),
+        .test_enable (scan_mode),
+        .gated_clk   (total_clk)
+    );
+
+    // Both arrays fill as shift registers in context order, so context c
+    // ends at entry c after the 32nd shift.
+    always @(posedge total_clk) begin
+        for (i = 0; i < 31; i = i + 1)
+            ctx_total[i] <= ctx_total[i + 1];
+        ctx_total[31] <= merge_total;
+        used <= {merge_total != 12'd0, used[31:1]};
+    end
+
+    wire cost_result;
+    wire cost_clk;
+
+    clock_gate u_cost_gate (
+        .clk         (clk),
+        .enable      (cost_result),
+        .test_enable (scan_mode),
+        .gated_clk   (cost_clk)
+    );
+
+    always @(posedge cost_clk) begin
+        for (i = 0; i < 31; i = i + 1)
+            ctx_cost[i] <= ctx_cost[i + 1];
+        ctx_cost[31] <= accumulator[20:0];
+    end
+
+    wire        dmin_write;
+    wire [4:0]  dmin_ctx;
+    wire [24:0] dmin_value;
+    wire        dmin_clk;
+
+    clock_gate u_dmin_gate (
+        .clk         (clk),
+        .enable      (dmin_write),
+        .test_enable (scan_mode),
+        .gated_clk   (dmin_clk)
+    );
+
+    always @(posedge dmin_clk) begin
+        ctx_dmin[dmin_ctx] <= dmin_value;
+    end
+
+    wire [31:0] candidates = used & ~is_seed;
+
+    // ==================================================================
+    // Context loader
+    // ==================================================================
+
+    reg        load_busy;
+    reg [1:0]  load_step;
+    reg [4:0]  load_ctx;
+    reg        load_bank;
+    reg        load_next_bank;
+    reg [5:0]  load_scan;
+    reg        data_valid;
+    reg        data_bank;
+    reg [1:0]  data_word;
+    reg        seed_load_started;
+    reg        seed_bank;
+
+    reg [1:0]  bank_full;
+    reg [4:0]  bank_ctx   [0:1];
+    reg        bank_last  [0:1];
+    reg [11:0] bank_total [0:1];
+    reg [20:0] bank_cost  [0:1];
+
+    wire [31:0] scan_mask = candidates & (32'hFFFFFFFF << load_scan);
+    wire        scan_found = |scan_mask;
+    reg  [4:0]  scan_ctx;
+
+    always @(*) begin
+        scan_ctx = 5'd0;
+        for (i = 31; i >= 0; i = i - 1) begin
+            if (scan_mask[i])
+                scan_ctx = i[4:0];
+        end
+    end
+
+    wire [5:0] scan_after = {1'b0, scan_ctx} + 6'd1;
+    wire       scan_last = ~|(candidates & (32'hFFFFFFFF << scan_after));
+
+    // Candidates stream into the other bank while the new seed is loaded
+    wire streaming    = phase == PH_ROUND || phase == PH_ASSIGN || (phase == PH_SEED && seed_load_started);
+    // The first new word reaches a bank two cycles after the load starts,
+    // so a seed candidate's bank may be reloaded from its next-to-last beat
+    // and an assigned context's bank from the cycle of its update.
+    wire [1:0] bank_free;
+
+    assign bank_free[0] = !bank_full[0] || (round_early && !current_bank) || (update_now && !update_bank);
+    assign bank_free[1] = !bank_full[1] || (round_early && current_bank) || (update_now && update_bank);
+
+    wire load_idle    = !load_busy || load_step == 2'd2;
+    wire stream_start = streaming && load_idle && scan_found && bank_free[load_next_bank];
+    wire single_start = phase == PH_SEED && !seed_load_started && !load_busy;
+    wire load_start   = stream_start || single_start;
+    wire load_read    = load_busy;
+    wire [4:0] start_ctx = stream_start ? scan_ctx : seed_next;
+
+    wire [6:0] start_addr = {start_ctx, 1'b0} + {2'd0, start_ctx};
+    reg  [6:0] load_addr;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            load_busy <= 1'b0;
+            load_step <= 2'd0;
+            load_next_bank <= 1'b0;
+            load_scan <= 6'd0;
+            seed_load_started <= 1'b0;
+        end else if (tile_accept) begin
+            load_busy <= 1'b0;
+            load_step <= 2'd0;
+            load_next_bank <= 1'b0;
+            load_scan <= 6'd0;
+            seed_load_started <= 1'b0;
+        end else if (stream_reset) begin
+            load_next_bank <= 1'b0;
+            load_scan <= 6'd0;
+            seed_load_started <= 1'b0;
+        end else if (load_start) begin
+            load_busy <= 1'b1;
+            load_step <= 2'd0;
+            load_next_bank <= !load_next_bank;
+            if (stream_start)
+                load_scan <= scan_after;
+            else
+                seed_load_started <= 1'b1;
+        end else if (load_busy) begin
+            load_step <= load_step + 2'd1;
+            if (load_step == 2'd2)
+                load_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_start) begin
+            load_ctx <= start_ctx;
+            load_bank <= load_next_bank;
+            load_addr <= start_addr;
+        end else if (load_busy) begin
+            load_addr <= load_addr + 7'd1;
+        end
+        if (single_start)
+            seed_bank <= load_next_bank;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            data_valid <= 1'b0;
+        else
+            data_valid <= load_read;
+    end
+
+    always @(posedge clk) begin
+        if (load_read) begin
+            data_bank <= load_bank;
+            data_word <= load_step;
+        end
+    end
+
+    // Bank bookkeeping
+    always @(posedge clk) begin
+        if (load_start) begin
+            bank_ctx[load_next_bank] <= start_ctx;
+            bank_last[load_next_bank] <= stream_start ? scan_last : 1'b1;
+        end
+        if (load_busy && load_step == 2'd0) begin
+            bank_total[load_bank] <= ctx_total[load_ctx];
+            bank_cost[load_bank] <= ctx_cost[load_ctx];
+        end
+        if (merge_store)
+            bank_total[merge_ctx[0]] <= merge_total;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bank_full <= 2'b00;
+        end else if (tile_accept) begin
+            bank_full <= 2'b00;
+        end else begin
+            if (data_valid && data_word == 2'd2)
+                bank_full[data_bank] <= 1'b1;
+            if (round_free)
+                bank_full[current_bank] <= 1'b0;
+            if (update_now)
+                bank_full[update_bank] <= 1'b0;
+        end
+    end
+
+    // ==================================================================
+    // Operand banks
+    // ==================================================================
+
+    // Two banks of 32 counts, 12 bits each, filled by the merge one quad
+    // at a time or by the loader one macro word at a time. Quads and words
+    // meet on 16-bit boundaries, so each 16-bit field has its own gate.
+    wire [383:0] bank_data [0:1];
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_bank
+            for (f = 0; f < 24; f = f + 1) begin : g_field
+                wire field_merge = quad_write && merge_ctx[0] == g && quad_index == f / 3;
+                wire field_load  = data_valid && data_bank == g && data_word == (f % 12) / 4;
+                wire field_clk;
+                reg  [15:0] field;
+
+                clock_gate u_field_gate (
+                    .clk         (clk),
+                    .enable      (field_merge || field_load),
+                    .test_enable (scan_mode),
+                    .gated_clk   (field_clk)
+                );
+
+                always @(posedge field_clk) begin
+                    if (merging)
+                        field <= merge_quad[16*(f%3) +: 16];
+                    else if (f < 12)
+                        field <= hc_rdata0[16*(f%4) +: 16];
+                    else
+                        field <= hc_rdata1[16*(f%4) +: 16];
+                end
+
+                assign bank_data[g][16*f +: 16] = field;
+            end
+        end
+    endgenerate
+
+    // ==================================================================
+    // Cluster registers
+    // ==================================================================
+
+    wire [383:0] cluster_hist  [0:7];
+    wire [11:0]  cluster_total [0:7];
+    wire [20:0]  cluster_cost  [0:7];
+
+    reg  [2:0]   select_cluster;
+    wire [383:0] select_hist  = cluster_hist[select_cluster];
+    wire [11:0]  select_total = cluster_total[select_cluster];
+    wire [20:0]  select_cost  = cluster_cost[select_cluster];
+
+    // Update of one cluster by one context
+    wire [383:0] update_base = update_zero ? 384'd0 : select_hist;
+    wire [383:0] update_hist;
+
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : g_update
+            assign update_hist[12*g +: 12] = update_base[12*g +: 12] + bank_data[update_bank][12*g +: 12];
+        end
+    endgenerate
+
+    wire [11:0] update_total = (update_zero ? 12'd0 : select_total) + bank_total[update_bank];
+    wire [20:0] update_cost  = (update_zero ? 21'd0 : select_cost + update_delta[20:0]) + bank_cost[update_bank];
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_cluster
+            wire        cluster_clk;
+            reg [383:0] hist;
+            reg [11:0]  total;
+            reg [20:0]  cost;
+
+            clock_gate u_cluster_gate (
+                .clk         (clk),
+                .enable      (update_now && update_cluster == g),
+                .test_enable (scan_mode),
+                .gated_clk   (cluster_clk)
+            );
+
+            always @(posedge cluster_clk) begin
+                hist <= update_hist;
+                total <= update_total;
+                cost <= update_cost;
+            end
+
+            assign cluster_hist[g] = hist;
+            assign cluster_total[g] = total;
+            assign cluster_cost[g] = cost;
+        end
+    endgenerate
+
+    // ==================================================================
+    // Evaluation issue
+    // ==================================================================
+
+    reg         current_valid;
+    reg  [2:0]  beat;
+    reg  [1:0]  current_mode;
+    reg  [4:0]  current_ctx;
+    reg  [2:0]  current_cluster;
+    reg         current_last;
+    reg         current_redo;
+
+    reg  [383:0] snap_hist;
+    reg  [11:0]  snap_total;
+    reg  [20:0]  snap_cost;
+
+    reg         issue_bank;
+    reg  [3:0]  issue_next;
+    reg  [4:0]  issue_seq;
+    reg  [4:0]  decide_seq;
+    reg         redo_flag;
+    reg  [2:0]  redo_cluster;
+
+    wire last_beat = current_valid && beat == BEATS - 1;
+    wire snap_free = (!current_valid || last_beat) && !update_now;
+
+    wire cost_command   = merge_store;
+    wire seed_command   = phase == PH_ROUND && bank_full[issue_bank];
+    wire assign_ready   = phase == PH_ASSIGN && bank_full[issue_bank];
+    wire assign_command = assign_ready && issue_next < clusters;
+    wire context_end    = assign_ready && issue_next == clusters && decide_seq == issue_seq;
+    wire redo_command   = context_end && redo_flag;
+
+    wire snap_take = snap_free && (cost_command || seed_command || assign_command || redo_command);
+    wire end_take  = snap_free && context_end;
+
+    reg [1:0] snap_mode;
+    reg [2:0] snap_cluster;
+    reg       snap_bank;
+    reg       snap_last;
+
+    always @(*) begin
+        snap_mode = MODE_ASSIGN;
+        snap_cluster = issue_next[2:0];
+        snap_bank = issue_bank;
+        snap_last = bank_last[issue_bank];
+        if (cost_command) begin
+            snap_mode = MODE_COST;
+            snap_bank = merge_ctx[0];
+            snap_last = 1'b0;
+        end else if (seed_command) begin
+            snap_mode = MODE_SEED;
+            snap_cluster = clusters[2:0] - 3'd1;
+        end else if (redo_command) begin
+            snap_cluster = redo_cluster;
+        end
+    end
+
+    reg       final_active;
+    reg [2:0] final_cluster;
+    reg [2:0] final_word;
+    wire      final_start;
+    wire      final_snap;
+
+    always @(*) begin
+        if (update_now)
+            select_cluster = update_cluster;
+        else if (final_start || final_active)
+            select_cluster = final_active ? final_cluster + 3'd1 : 3'd0;
+        else
+            select_cluster = snap_cluster;
+    end
+
+    // Cost evaluations of the merge take a zero second operand from the
+    // issue stage and leave the snapshot to the hand-over of the previous
+    // tile, which may still be writing u_chist.
+    wire snap_load = snap_take && snap_mode != MODE_COST;
+    wire snap_clk;
+
+    clock_gate u_snap_gate (
+        .clk         (clk),
+        .enable      (snap_load || final_snap),
+        .test_enable (scan_mode),
+        .gated_clk   (snap_clk)
+    );
+
+    always @(posedge snap_clk) begin
+        snap_hist <= select_hist;
+        snap_total <= select_total;
+        snap_cost <= select_cost;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            current_valid <= 1'b0;
+            beat <= 3'd0;
+        end else if (snap_take) begin
+            current_valid <= 1'b1;
+            beat <= 3'd0;
+        end else if (last_beat) begin
+            current_valid <= 1'b0;
+        end else if (current_valid) begin
+            beat <= beat + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (snap_take) begin
+            current_mode <= snap_mode;
+            current_bank <= snap_bank;
+            current_ctx <= snap_mode == MODE_COST ? merge_ctx : bank_ctx[snap_bank];
+            current_cluster <= snap_cluster;
+            current_last <= snap_last;
+            current_redo <= redo_command;
+        end
+    end
+
+    // A seed candidate needs its bank only while its beats issue
+    assign round_free = last_beat && current_mode == MODE_SEED;
+    assign round_early = current_valid && beat == BEATS - 2 && current_mode == MODE_SEED;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            issue_bank <= 1'b0;
+            issue_next <= 4'd0;
+            issue_seq <= 5'd0;
+            redo_flag <= 1'b0;
+        end else if (tile_accept || stream_reset) begin
+            issue_bank <= 1'b1;
+            issue_next <= 4'd0;
+            issue_seq <= 5'd0;
+            redo_flag <= 1'b0;
+        end else begin
+            if (snap_take && seed_command)
+                issue_bank <= !issue_bank;
+            if (snap_take && assign_command)
+                issue_next <= issue_next + 4'd1;
+            if (end_take) begin
+                issue_bank <= !issue_bank;
+                issue_next <= 4'd0;
+                issue_seq <= issue_seq + 5'd1;
+                redo_flag <= 1'b0;
+            end
+            if (update_now && phase == PH_ASSIGN) begin
+                redo_flag <= issue_next > {1'b0, update_cluster};
+                redo_cluster <= update_cluster;
+            end
+        end
+    end
+
+    // ==================================================================
+    // Cost lanes
+    // ==================================================================
+
+    wire [383:0] issue_counts = bank_data[current_bank];
+    wire         use_snap     = current_mode != MODE_COST;
+    wire [21:0]  lane_term [0:LANES-1];
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_lane
+            reg [11:0] operand_a;
+            reg [11:0] operand_b;
+            integer    b;
+
+            always @(*) begin
+                operand_a = 12'd0;
+                operand_b = 12'd0;
+                for (b = 0; b < BEATS; b = b + 1) begin
+                    if (beat == b && b * LANES + g < 32) begin
+                        operand_a = issue_counts[12*((b*LANES+g) % 32) +: 12];
+                        operand_b = use_snap ? snap_hist[12*((b*LANES+g) % 32) +: 12] : 12'd0;
+                    end
+                end
+            end
+
+            cost_lane u_lane (
+                .clk       (clk),
+                .rst       (rst),
+                .scan_mode (scan_mode),
+                .in_valid  (current_valid),
+                .operand_a (operand_a),
+                .operand_b (operand_b),
+                .term      (lane_term[g])
+            );
+        end
+    endgenerate
+
+    // Merged total term
+    wire [21:0] total_term;
+
+    cost_lane u_total_lane (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_mode (scan_mode),
+        .in_valid  (current_valid && beat == 3'd0),
+        .operand_a (bank_total[current_bank]),
+        .operand_b (use_snap ? snap_total : 12'd0),
+        .term      (total_term)
+    );
+
+    // ==================================================================
+    // Adder tree and accumulator
+    // ==================================================================
+
+    // Beat tags, one stage per cycle from issue to the accumulator
+    reg  [8:1] tag_valid;
+    reg  [8:1] tag_first;
+    reg  [8:1] tag_last;
+    reg  [1:0] tag_mode    [1:8];
+    reg  [4:0] tag_ctx     [1:8];
+    reg  [2:0] tag_cluster [1:8];
+    reg  [8:1] tag_bank;
+    reg  [8:1] tag_lastctx;
+    reg  [8:1] tag_redo;
+    reg [21:0] tag_cost    [1:5];
+
+    wire pipe_busy = current_valid || (|tag_valid);
+    wire pipe_clk;
+
+    clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (pipe_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (pipe_clk)
+    );
+
+    always @(posedge clk) begin
+        if (rst)
+            tag_valid <= 8'd0;
+        else
+            tag_valid <= {tag_valid[7:1], current_valid};
+    end
+
+    wire [21:0] issue_cost = current_mode == MODE_COST ? 22'd0 : {1'b0, bank_cost[current_bank]} + {1'b0, snap_cost};
+
+    always @(posedge pipe_clk) begin
+        tag_first[1] <= beat == 3'd0;
+        tag_last[1] <= beat == BEATS - 1;
+        tag_mode[1] <= current_mode;
+        tag_ctx[1] <= current_ctx;
+        tag_cluster[1] <= current_cluster;
+        tag_bank[1] <= current_bank;
+        tag_lastctx[1] <= current_last;
+        tag_redo[1] <= current_redo;
+        tag_cost[1] <= issue_cost;
+        for (i = 2; i <= 8; i = i + 1) begin
+            tag_first[i] <= tag_first[i-1];
+            tag_last[i] <= tag_last[i-1];
+            tag_mode[i] <= tag_mode[i-1];
+            tag_ctx[i] <= tag_ctx[i-1];
+            tag_cluster[i] <= tag_cluster[i-1];
+            tag_bank[i] <= tag_bank[i-1];
+            tag_lastctx[i] <= tag_lastctx[i-1];
+            tag_redo[i] <= tag_redo[i-1];
+        end
+        for (i = 2; i <= 5; i = i + 1)
+            tag_cost[i] <= tag_cost[i-1];
+    end
+
+    // Sums are kept modulo 2^25, the width of a delta
+    reg [24:0] partial [0:GROUPS-1];
+    reg [24:0] beat_sum;
+    reg [24:0] initial_value;
+    reg [24:0] dmin_read;
+    reg [24:0] group_sum [0:GROUPS-1];
+    reg [24:0] tree_sum;
+    integer    k;
+    integer    n;
+
+    always @(*) begin
+        for (k = 0; k < GROUPS; k = k + 1) begin
+            group_sum[k] = 25'd0;
+            for (n = 4 * k; n < 4 * k + 4; n = n + 1) begin
+                if (n < LANES)
+                    group_sum[k] = group_sum[k] + {3'd0, lane_term[n % LANES]};
+            end
+        end
+    end
+
+    always @(*) begin
+        tree_sum = 25'd0;
+        for (k = 0; k < GROUPS; k = k + 1)
+            tree_sum = tree_sum + partial[k];
+    end
+
+    always @(posedge pipe_clk) begin
+        for (k = 0; k < GROUPS; k = k + 1)
+            partial[k] <= group_sum[k];
+        beat_sum <= tree_sum;
+        if (tag_valid[5] && tag_first[5])
+            initial_value <= {3'd0, total_term} - {3'd0, tag_cost[5]};
+        if (tag_valid[7])
+            accumulator <= (tag_first[7] ? initial_value : accumulator) - beat_sum;
+        if (tag_valid[7])
+            dmin_read <= ctx_dmin[tag_ctx[7]];
+    end
+
+    // ==================================================================
+    // Results
+    // ==================================================================
+
+    wire result_valid = tag_valid[8] && tag_last[8];
+    wire [24:0] delta = accumulator;
+
+    assign cost_result = result_valid && tag_mode[8] == MODE_COST;
+
+    // Seed rounds: nearest-seed delta, then the farthest context
+    reg         round_valid;
+    reg  [24:0] round_value;
+    reg  [4:0]  round_ctx;
+    reg         round_last;
+    reg         seed_best_valid;
+    reg  [24:0] seed_best_value;
+    reg  [4:0]  seed_best_ctx;
+
+    wire seed_result = result_valid && tag_mode[8] == MODE_SEED;
+    wire first_round = clusters == 4'd1;
+    wire keep_delta  = first_round || $signed(delta) < $signed(dmin_read);
+
+    always @(posedge clk) begin
+        if (rst)
+            round_valid <= 1'b0;
+        else
+            round_valid <= seed_result;
+    end
+
+    always @(posedge clk) begin
+        if (seed_result) begin
+            round_value <= keep_delta ? delta : dmin_read;
+            round_ctx <= tag_ctx[8];
+            round_last <= tag_lastctx[8];
+        end
+    end
+
+    assign dmin_write = round_valid;
+    assign dmin_ctx = round_ctx;
+    assign dmin_value = round_value;
+
+    wire seed_better = !seed_best_valid || $signed(round_value) > $signed(seed_best_value);
+    assign seed_decide = round_valid && round_last;
+    assign seed_winner = seed_better ? round_ctx : seed_best_ctx;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            seed_best_valid <= 1'b0;
+        end else if (stream_reset || tile_accept) begin
+            seed_best_valid <= 1'b0;
+        end else if (round_valid && seed_better) begin
+            seed_best_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (round_valid && seed_better) begin
+            seed_best_value <= round_value;
+            seed_best_ctx <= round_ctx;
+        end
+    end
+
+    // Assignment: least delta, lowest cluster on a tie
+    reg         assign_best_valid;
+    reg  [24:0] assign_best_value;
+    reg  [2:0]  assign_best_cluster;
+    reg  [3:0]  result_count;
+    reg         expect_redo;
+    reg  [2:0]  stale_cluster;
+
+    wire assign_result = result_valid && tag_mode[8] == MODE_ASSIGN;
+    wire stale = expect_redo && tag_cluster[8] == stale_cluster && !tag_redo[8];
+    wire assign_better = !assign_best_valid
+                      || $signed(delta) < $signed(assign_best_value)
+                      || (delta == assign_best_value && tag_cluster[8] < assign_best_cluster);
+    wire assign_take = !stale && assign_better;
+    wire assign_final = result_count == clusters - 4'd1 + {3'd0, expect_redo};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            assign_best_valid <= 1'b0;
+            result_count <= 4'd0;
+        end else if (stream_reset || tile_accept) begin
+            assign_best_valid <= 1'b0;
+            result_count <= 4'd0;
+        end else if (assign_result && assign_final) begin
+            assign_best_valid <= 1'b0;
+            result_count <= 4'd0;
+        end else if (assign_result) begin
+            result_count <= result_count + 4'd1;
+            if (assign_take)
+                assign_best_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (assign_result && assign_take) begin
+            assign_best_value <= delta;
+            assign_best_cluster <= tag_cluster[8];
+        end
+    end
+
+    // ==================================================================
+    // Decisions and cluster updates
+    // ==================================================================
+
+    // The first seed overwrites a cluster register, so it waits until the
+    // previous tile has left the registers for u_chist.
+    wire seed_update = phase == PH_SEED && seed_load_started && bank_full[seed_bank] && !final_pending;
+    reg  decide_last;
+    wire seed_remaining = |candidates;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            update_now <= 1'b0;
+        end else begin
+            update_now <= (assign_result && assign_final) || seed_update_request;
+        end
+    end
+
+    // The seed update is requested one cycle ahead, like a decision
+    reg seed_update_pending;
+
+    assign seed_update_request = seed_update && !seed_update_pending;
+
+    always @(posedge clk) begin
+        if (rst)
+            seed_update_pending <= 1'b0;
+        else if (phase != PH_SEED)
+            seed_update_pending <= 1'b0;
+        else if (seed_update_request)
+            seed_update_pending <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (assign_result && assign_final) begin
+            update_cluster <= assign_take ? tag_cluster[8] : assign_best_cluster;
+            update_delta <= assign_take ? delta : assign_best_value;
+            update_bank <= tag_bank[8];
+            update_ctx <= tag_ctx[8];
+            update_zero <= 1'b0;
+            decide_last <= tag_lastctx[8];
+        end else if (seed_update_request) begin
+            update_cluster <= clusters[2:0];
+            update_delta <= 25'd0;
+            update_bank <= seed_bank;
+            update_ctx <= seed_next;
+            update_zero <= 1'b1;
+            decide_last <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            decide_seq <= 5'd0;
+            expect_redo <= 1'b0;
+        end else if (tile_accept || stream_reset) begin
+            decide_seq <= 5'd0;
+            expect_redo <= 1'b0;
+        end else if (update_now && phase == PH_ASSIGN) begin
+            decide_seq <= decide_seq + 5'd1;
+            expect_redo <= issue_next > {1'b0, update_cluster};
+            stale_cluster <= update_cluster;
+        end
+    end
+
+    // ==================================================================
+    // Phase sequence
+    // ==================================================================
+
+    wire drain_done = phase == PH_DRAIN && !pipe_busy;
+
+    // The seed leaves the candidates as soon as it is chosen, and the
+    // stream for the next round restarts while the seed is loaded.
+    assign stream_reset = seed_decide || (drain_done && best_total != 12'd0);
+
+
+    always @(posedge clk) begin
+        if (rst) begin
+            phase <= PH_IDLE;
+            clusters <= 4'd0;
+        end else begin
+            case (phase)
+                PH_IDLE: begin
+                    if (tile_accept) begin
+                        phase <= PH_MERGE;
+                        clusters <= 4'd0;
+                    end
+                end
+                PH_MERGE: begin
+                    if (merge_store && merge_ctx == 5'd31)
+                        phase <= PH_DRAIN;
+                end
+                PH_DRAIN: begin
+                    if (drain_done) begin
+                        if (best_total == 12'd0) begin
+                            clusters <= 4'd1;
+                            phase <= PH_FINAL;
+                        end else begin
+                            phase <= PH_SEED;
+                        end
+                    end
+                end
+                PH_SEED: begin
+                    if (update_now) begin
+                        clusters <= clusters + 4'd1;
+                        if (!seed_remaining)
+                            phase <= PH_FINAL;
+                        else if (clusters + 4'd1 >= limit_reg || clusters == 4'd7)
+                            phase <= PH_ASSIGN;
+                        else
+                            phase <= PH_ROUND;
+                    end
+                end
+                PH_ROUND: begin
+                    if (seed_decide)
+                        phase <= PH_SEED;
+                end
+                PH_ASSIGN: begin
+                    if (update_now && decide_last)
+                        phase <= PH_FINAL;
+                end
+                PH_FINAL: begin
+                    if (!final_pending)
+                        phase <= PH_DONE;
+                end
+                default: begin
+                    if (!owned)
+                        phase <= PH_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tile_accept) begin
+            tile_number <= tile_tileno;
+            status_reg <= tile_status;
+            limit_reg <= tile_limit;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            map_reg <= 96'd0;
+            is_seed <= 32'd0;
+        end else if (tile_accept) begin
+            map_reg <= 96'd0;
+            is_seed <= 32'd0;
+        end else begin
+            if (update_now)
+                map_reg[3*update_ctx +: 3] <= update_cluster;
+            if (stream_reset)
+                is_seed[seed_decide ? seed_winner : seed_next] <= 1'b1;
+        end
+    end
+
+    // ==================================================================
+    // Set clear and release
+    // ==================================================================
+
+    // Words 96 to 255 hold stale lane counts once the merge is done. The
+    // packed words of context c (3c to 3c+2) wait while c can still be
+    // loaded, which is while it is a candidate that the loader has not
+    // passed in the assignment.
+    reg [7:0] clear_high;
+    reg       clear_high_done;
+    reg [5:0] clear_ctx;
+    reg [1:0] clear_step;
+    reg [6:0] clear_low;
+
+    wire clear_high_ok = owned && !clear_high_done && phase != PH_IDLE && phase != PH_MERGE;
+    wire clear_late    = phase == PH_FINAL || phase == PH_DONE;
+    wire clear_passed  = phase == PH_ASSIGN && clear_ctx < load_scan;
+    wire clear_seed    = phase == PH_SEED && clear_ctx[4:0] == seed_next;
+    wire clear_dead    = clear_late || clear_passed || (!candidates[clear_ctx[4:0]] && !clear_seed);
+    wire clear_low_ok  = owned && !clear_ctx[5] && phase != PH_IDLE && phase != PH_MERGE && clear_dead;
+    wire clear_write   = !merging && !load_read && (clear_high_ok || clear_low_ok);
+    wire clear_done    = clear_high_done && clear_ctx[5];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clear_high <= 8'd96;
+            clear_high_done <= 1'b0;
+            clear_ctx <= 6'd0;
+            clear_step <= 2'd0;
+            clear_low <= 7'd0;
+        end else if (tile_accept) begin
+            clear_high <= 8'd96;
+            clear_high_done <= 1'b0;
+            clear_ctx <= 6'd0;
+            clear_step <= 2'd0;
+            clear_low <= 7'd0;
+        end else if (clear_write && clear_high_ok) begin
+            clear_high <= clear_high + 8'd1;
+            if (clear_high == 8'd255)
+                clear_high_done <= 1'b1;
+        end else if (clear_write) begin
+            clear_low <= clear_low + 7'd1;
+            if (clear_step == 2'd2) begin
+                clear_step <= 2'd0;
+                clear_ctx <= clear_ctx + 6'd1;
+            end else begin
+                clear_step <= clear_step + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            owned <= 1'b0;
+            set_index <= 1'b0;
+            set_release <= 1'b0;
+            set_release_idx <= 1'b0;
+        end else if (tile_accept) begin
+            owned <= 1'b1;
+            set_index <= tile_tileno[0];
+            set_release <= 1'b0;
+        end else if (owned && clear_done) begin
+            owned <= 1'b0;
+            set_release <= 1'b1;
+            set_release_idx <= set_index;
+        end else begin
+            set_release <= 1'b0;
+        end
+    end
+
+    // ==================================================================
+    // Histogram set port
+    // ==================================================================
+
+    reg [7:0]  port_addr;
+    reg [63:0] port_data0;
+    reg [63:0] port_data1;
+
+    wire [383:0] merge_counts = bank_data[merge_ctx[0]];
+
+    always @(*) begin
+        port_addr = {1'b0, clear_low};
+        if (merge_read)
+            port_addr = {merge_ctx, merge_step[2:0]};
+        else if (merge_write)
+            port_addr = {1'b0, merge_addr};
+        else if (load_read)
+            port_addr = {1'b0, load_addr};
+        else if (clear_high_ok)
+            port_addr = clear_high;
+    end
+
+    always @(*) begin
+        port_data0 = 64'd0;
+        port_data1 = 64'd0;
+        if (merge_write) begin
+            port_data0 = merge_counts[64*merge_word +: 64];
+            port_data1 = merge_counts[192 + 64*merge_word +: 64];
+        end
+    end
+
+    wire port_ce = merge_read || merge_write || load_read || clear_write;
+    wire port_we = merge_write || clear_write;
+
+    assign hc_ce = {port_ce, port_ce};
+    assign hc_we = {port_we, port_we};
+    assign hc_addr0 = port_addr;
+    assign hc_addr1 = port_addr;
+    assign hc_wdata0 = port_data0;
+    assign hc_wdata1 = port_data1;
+    assign hc_set = set_index;
+
+    // ==================================================================
+    // Cluster histogram write and hand-over
+    // ==================================================================
+
+    // The results move to hand-over registers, so the engine can take the
+    // next tile while u_chist is written or the half is still busy.
+    reg        final_half;
+    reg [3:0]  final_k;
+    reg        final_empty;
+    reg [95:0] final_map;
+    reg [15:0] final_tileno;
+    reg [7:0]  final_status;
+
+    wire final_take = phase == PH_FINAL && !final_pending;
+    wire final_step = final_active && ch0_gnt;
+    wire final_last = final_step && final_word == 3'd7 && final_cluster == 3'd7;
+
+    assign final_start = final_pending && !final_active && !half_busy[final_half] && !ct_valid;
+    assign final_snap = final_start || (final_step && final_word == 3'd7 && final_cluster != 3'd7);
+
+    always @(posedge clk) begin
+        if (final_take) begin
+            final_half <= tile_number[0];
+            final_k <= clusters;
+            final_empty <= best_total == 12'd0;
+            final_map <= map_reg;
+            final_tileno <= tile_number;
+            final_status <= status_reg;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            final_pending <= 1'b0;
+            final_active <= 1'b0;
+            final_cluster <= 3'd0;
+            final_word <= 3'd0;
+        end else if (final_take) begin
+            final_pending <= 1'b1;
+        end else if (final_start) begin
+            final_active <= 1'b1;
+            final_cluster <= 3'd0;
+            final_word <= 3'd0;
+        end else if (final_step) begin
+            final_word <= final_word + 3'd1;
+            if (final_word == 3'd7)
+                final_cluster <= final_cluster + 3'd1;
+            if (final_last) begin
+                final_active <= 1'b0;
+                final_pending <= 1'b0;
+            end
+        end
+    end
+
+    wire [47:0] final_counts = snap_hist[48*final_word +: 48];
+    wire        final_used   = {1'b0, final_cluster} < final_k && !final_empty;
+
+    assign ch0_req = final_active;
+    assign ch0_we = final_active;
+    assign ch0_addr = {final_half, final_cluster, final_word};
+    assign ch0_wdata = final_used ? {4'd0, final_counts[47:36], 4'd0, final_counts[35:24],
+                                     4'd0, final_counts[23:12], 4'd0, final_counts[11:0]} : 64'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ct_valid <= 1'b0;
+            ct_half <= 1'b0;
+            ct_k <= 4'd0;
+        end else if (final_last) begin
+            ct_valid <= 1'b1;
+            ct_half <= final_half;
+            ct_k <= final_k;
+        end else if (ct_ready) begin
+            ct_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            half_busy <= 2'b00;
+        end else begin
+            if (hdr_sent)
+                half_busy[hdr_sent_half] <= 1'b0;
+            if (final_start)
+                half_busy[final_half] <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            half_map0 <= 96'd0;
+            half_k0 <= 4'd0;
+            half_tileno0 <= 16'd0;
+            half_status0 <= 8'd0;
+        end else if (final_start && !final_half) begin
+            half_map0 <= final_map;
+            half_k0 <= final_k;
+            half_tileno0 <= final_tileno;
+            half_status0 <= final_status;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            half_map1 <= 96'd0;
+            half_k1 <= 4'd0;
+            half_tileno1 <= 16'd0;
+            half_status1 <= 8'd0;
+        end else if (final_start && final_half) begin
+            half_map1 <= final_map;
+            half_k1 <= final_k;
+            half_tileno1 <= final_tileno;
+            half_status1 <= final_status;
+        end
+    end
+
+    // ==================================================================
+    // Access checks
+    // ==================================================================
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(port_ce && !owned));
+            assert (!(merging && (load_read || clear_write)));
+            assert (!(load_read && clear_write));
+            assert (!(snap_take && update_now));
+            assert (!((final_start || final_active) && (snap_load || update_now)));
+        end
+    end
+
+endmodule
