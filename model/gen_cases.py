@@ -230,6 +230,20 @@ def case_framing(rng):
         words += group_of(rng, 4, uniform)
     case.tile(words)
     case.tile([config(TILE_END)] + group_of(rng, 20, uniform, end=False) + [config(TILE_END)])
+
+    # a limit written before the first token applies to that tile
+    words = [config(LIMIT, 2)]
+    for group in range(8):
+        words += group_of(rng, 12, banded)
+    case.tile(words, 0, 2)
+
+    # the last token of a tile and the first of the next fall on lane 0 with one word
+    words = []
+    for group in range(8):
+        words += group_of(rng, 2 if group == 0 else 1, uniform)
+    words[-1] = token(12, 7, 5, 0x15, True)
+    case.tile(words)
+    case.tile([token(12, 7, 5, 0x0A)] + group_of(rng, 6, uniform) + [config(TILE_END)])
     return case
 
 

@@ -65,6 +65,7 @@ module ans_encoder (
     localparam QUEUE_DEPTH = 5;
     localparam QUEUE_BITS = 3;
 
+    // u_freq entry fields
     localparam FQ_F   = 0;
     localparam FQ_R   = 13;
     localparam FQ_E   = 35;
@@ -154,6 +155,7 @@ module ans_encoder (
     reg  [2:0]  group1;
     reg  [30:0] entry1;
     reg  [2:0]  step_group;
+    reg         credit_ok;
 
     assign ts_ready = (tile_state == T_RUN) && credit_ok;
     assign step_take = ts_valid && ts_ready;
@@ -245,13 +247,16 @@ module ans_encoder (
     wire [31:0] state2 = group_state[group2];
     wire        renorm2 = {1'b0, state2[31:20]} >= freq2;
     wire [31:0] shifted2 = renorm2 ? {16'd0, state2[31:16]} : state2;
-    wire [15:0] raw_mask2 = (count2 >= 5'd16) ? 16'hffff : ((16'd1 << count2) - 16'd1);
-    wire [15:0] raw_bits2 = raw2 & raw_mask2;
-    wire [31:0] push_value2 = renorm2 ? {raw_bits2, state2[15:0]} : {16'd0, raw_bits2};
+    wire [31:0] push_value2 = renorm2 ? {raw2, state2[15:0]} : {16'd0, raw2};
     wire [5:0]  push_count2 = {1'b0, count2} + (renorm2 ? 6'd16 : 6'd0);
 
+    // The state is below f * 2^20 after renormalization, so dropping the
+    // frequency's own bit count leaves at most 21 bits.
+    wire [3:0]  shift2 = fq_rdata[FQ_E +: 4];
+    wire [31:0] operand2 = shifted2 >> shift2;
+
     // ==================================================================
-    // E3  operand shift
+    // E3  partial products
     // ==================================================================
 
     reg         v3;
@@ -260,10 +265,10 @@ module ans_encoder (
     reg  [2:0]  group3;
     reg  [2:0]  cluster3;
     reg  [4:0]  symbol3;
-    reg  [31:0] state3;
+    reg  [15:0] state3;
     reg  [12:0] freq3;
     reg  [21:0] recip3;
-    reg  [3:0]  shift3;
+    reg  [20:0] operand3;
     reg  [11:0] base3;
 
     always @(posedge pipe_clk) begin
@@ -280,19 +285,20 @@ module ans_encoder (
         group3 <= group2;
         cluster3 <= cluster2;
         symbol3 <= symbol2;
-        state3 <= shifted2;
+        state3 <= shifted2[15:0];
         freq3 <= freq2;
         recip3 <= fq_rdata[FQ_R +: 22];
-        shift3 <= fq_rdata[FQ_E +: 4];
+        operand3 <= operand2[20:0];
         base3 <= fq_rdata[FQ_CUM +: 12];
     end
 
-    // The state is below f * 2^20 after renormalization, so dropping the
-    // frequency's own bit count leaves at most 21 bits.
-    wire [31:0] operand3 = state3 >> shift3;
+    wire [26:0] partial3_0 = operand3 * recip3[5:0];
+    wire [26:0] partial3_1 = operand3 * recip3[11:6];
+    wire [25:0] partial3_2 = operand3 * recip3[16:12];
+    wire [25:0] partial3_3 = operand3 * recip3[21:17];
 
     // ==================================================================
-    // E4  partial products
+    // E4  quotient estimate
     // ==================================================================
 
     reg         v4;
@@ -303,9 +309,11 @@ module ans_encoder (
     reg  [4:0]  symbol4;
     reg  [15:0] state4;
     reg  [12:0] freq4;
-    reg  [21:0] recip4;
-    reg  [20:0] operand4;
     reg  [11:0] base4;
+    reg  [26:0] partial4_0;
+    reg  [26:0] partial4_1;
+    reg  [25:0] partial4_2;
+    reg  [25:0] partial4_3;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -321,20 +329,25 @@ module ans_encoder (
         group4 <= group3;
         cluster4 <= cluster3;
         symbol4 <= symbol3;
-        state4 <= state3[15:0];
+        state4 <= state3;
         freq4 <= freq3;
-        recip4 <= recip3;
-        operand4 <= operand3[20:0];
         base4 <= base3;
+        partial4_0 <= partial3_0;
+        partial4_1 <= partial3_1;
+        partial4_2 <= partial3_2;
+        partial4_3 <= partial3_3;
     end
 
-    wire [26:0] partial4_0 = operand4 * recip4[5:0];
-    wire [26:0] partial4_1 = operand4 * recip4[11:6];
-    wire [25:0] partial4_2 = operand4 * recip4[16:12];
-    wire [25:0] partial4_3 = operand4 * recip4[21:17];
+    wire [43:0] product4 = {17'd0, partial4_0} +
+                           {11'd0, partial4_1, 6'd0} +
+                           {6'd0, partial4_2, 12'd0} +
+                           {1'd0, partial4_3, 17'd0};
+
+    // The estimate is short of the quotient by at most two.
+    wire [19:0] estimate4 = product4[40:21];
 
     // ==================================================================
-    // E5  quotient estimate
+    // E5  estimate times frequency and the three candidates
     // ==================================================================
 
     reg         v5;
@@ -346,10 +359,7 @@ module ans_encoder (
     reg  [15:0] state5;
     reg  [12:0] freq5;
     reg  [11:0] base5;
-    reg  [26:0] partial5_0;
-    reg  [26:0] partial5_1;
-    reg  [25:0] partial5_2;
-    reg  [25:0] partial5_3;
+    reg  [19:0] estimate5;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -368,22 +378,23 @@ module ans_encoder (
         state5 <= state4;
         freq5 <= freq4;
         base5 <= base4;
-        partial5_0 <= partial4_0;
-        partial5_1 <= partial4_1;
-        partial5_2 <= partial4_2;
-        partial5_3 <= partial4_3;
+        estimate5 <= estimate4;
     end
 
-    wire [43:0] product5 = {17'd0, partial5_0} +
-                           {11'd0, partial5_1, 6'd0} +
-                           {6'd0, partial5_2, 12'd0} +
-                           {1'd0, partial5_3, 17'd0};
-
-    // The estimate is short of the quotient by at most two.
-    wire [20:0] estimate5 = product5[41:21];
+    // The remainder of the estimate is below 3f, so 16 low bits of the
+    // state and the product give it with its sign. Everything but the
+    // product is subtracted here, leaving one subtraction per candidate.
+    wire [15:0] freq5_x1 = {3'd0, freq5};
+    wire [15:0] freq5_x2 = {2'd0, freq5, 1'b0};
+    wire [15:0] product5 = estimate5[15:0] * freq5;
+    wire [15:0] state5_1 = state5 - freq5_x1;
+    wire [15:0] state5_2 = state5 - freq5_x2;
+    wire [11:0] point5_0 = base5 + state5[11:0];
+    wire [11:0] point5_1 = base5 + state5_1[11:0];
+    wire [11:0] point5_2 = base5 + state5_2[11:0];
 
     // ==================================================================
-    // E6  estimate times frequency, low bits
+    // E6  remainder and correction
     // ==================================================================
 
     reg         v6;
@@ -392,10 +403,16 @@ module ans_encoder (
     reg  [2:0]  group6;
     reg  [2:0]  cluster6;
     reg  [4:0]  symbol6;
-    reg  [15:0] state6;
-    reg  [12:0] freq6;
-    reg  [11:0] base6;
-    reg  [20:0] estimate6;
+    reg  [15:0] product6;
+    reg  [15:0] state6_0;
+    reg  [15:0] state6_1;
+    reg  [15:0] state6_2;
+    reg  [11:0] point6_0;
+    reg  [11:0] point6_1;
+    reg  [11:0] point6_2;
+    reg  [19:0] estimate6_0;
+    reg  [19:0] estimate6_1;
+    reg  [19:0] estimate6_2;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -411,18 +428,30 @@ module ans_encoder (
         group6 <= group5;
         cluster6 <= cluster5;
         symbol6 <= symbol5;
-        state6 <= state5;
-        freq6 <= freq5;
-        base6 <= base5;
-        estimate6 <= estimate5;
+        product6 <= product5;
+        state6_0 <= state5;
+        state6_1 <= state5_1;
+        state6_2 <= state5_2;
+        point6_0 <= point5_0;
+        point6_1 <= point5_1;
+        point6_2 <= point5_2;
+        estimate6_0 <= estimate5;
+        estimate6_1 <= estimate5 + 20'd1;
+        estimate6_2 <= estimate5 + 20'd2;
     end
 
-    wire [15:0] product6 = estimate6[15:0] * freq6;
-    wire [19:0] estimate6_1 = estimate6[19:0] + 20'd1;
-    wire [19:0] estimate6_2 = estimate6[19:0] + 20'd2;
+    wire [15:0] rem6_1 = state6_1 - product6;
+    wire [15:0] rem6_2 = state6_2 - product6;
+    wire [15:0] rem6_0 = state6_0 - product6;
+    wire        over6_2 = !rem6_2[15];
+    wire        over6_1 = !rem6_1[15];
+    wire [11:0] remainder6 = over6_2 ? rem6_2[11:0] : over6_1 ? rem6_1[11:0] : rem6_0[11:0];
+    wire [11:0] point6 = over6_2 ? (point6_2 - product6[11:0]) :
+                         over6_1 ? (point6_1 - product6[11:0]) : (point6_0 - product6[11:0]);
+    wire [19:0] quotient6 = over6_2 ? estimate6_2 : over6_1 ? estimate6_1 : estimate6_0;
 
     // ==================================================================
-    // E7  remainder and correction
+    // E7  piece compares
     // ==================================================================
 
     reg         v7;
@@ -431,13 +460,9 @@ module ans_encoder (
     reg  [2:0]  group7;
     reg  [2:0]  cluster7;
     reg  [4:0]  symbol7;
-    reg  [15:0] state7;
-    reg  [12:0] freq7;
-    reg  [11:0] base7;
-    reg  [19:0] estimate7;
-    reg  [19:0] estimate7_1;
-    reg  [19:0] estimate7_2;
-    reg  [15:0] product7;
+    reg  [11:0] point7;
+    reg  [19:0] quotient7;
+    reg  [11:0] remainder7;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -453,71 +478,17 @@ module ans_encoder (
         group7 <= group6;
         cluster7 <= cluster6;
         symbol7 <= symbol6;
-        state7 <= state6;
-        freq7 <= freq6;
-        base7 <= base6;
-        estimate7 <= estimate6[19:0];
-        estimate7_1 <= estimate6_1;
-        estimate7_2 <= estimate6_2;
-        product7 <= product6;
-    end
-
-    // The remainder of the estimate is below 3f, so 16 low bits of the
-    // state and the product give it with its sign. The three candidates
-    // and their points are formed side by side and the signs pick one.
-    wire [15:0] freq7_x1 = {3'd0, freq7};
-    wire [15:0] freq7_x2 = {2'd0, freq7, 1'b0};
-    wire [15:0] rem7_0 = state7 - product7;
-    wire [15:0] rem7_1 = state7 - product7 - freq7_x1;
-    wire [15:0] rem7_2 = state7 - product7 - freq7_x2;
-    wire [11:0] point7_0 = base7 + state7[11:0] - product7[11:0];
-    wire [11:0] point7_1 = base7 + state7[11:0] - product7[11:0] - freq7_x1[11:0];
-    wire [11:0] point7_2 = base7 + state7[11:0] - product7[11:0] - freq7_x2[11:0];
-    wire        over7_2 = !rem7_2[15];
-    wire        over7_1 = !rem7_1[15];
-    wire [11:0] fixed7 = over7_2 ? rem7_2[11:0] : over7_1 ? rem7_1[11:0] : rem7_0[11:0];
-    wire [11:0] point7 = over7_2 ? point7_2 : over7_1 ? point7_1 : point7_0;
-    wire [19:0] quotient7 = over7_2 ? estimate7_2 : over7_1 ? estimate7_1 : estimate7;
-
-    // ==================================================================
-    // E8  piece search
-    // ==================================================================
-
-    reg         v8;
-    reg         empty8;
-    reg         last8;
-    reg  [2:0]  group8;
-    reg  [2:0]  cluster8;
-    reg  [4:0]  symbol8;
-    reg  [11:0] point8;
-    reg  [19:0] quotient8;
-    reg  [11:0] remainder8;
-
-    always @(posedge pipe_clk) begin
-        if (rst) begin
-            v8 <= 1'b0;
-        end else begin
-            v8 <= v7;
-        end
-    end
-
-    always @(posedge pipe_clk) begin
-        empty8 <= empty7;
-        last8 <= last7;
-        group8 <= group7;
-        cluster8 <= cluster7;
-        symbol8 <= symbol7;
-        point8 <= point7;
-        quotient8 <= quotient7;
-        remainder8 <= fixed7;
+        point7 <= point6;
+        quotient7 <= quotient6;
+        remainder7 <= remainder6;
     end
 
     // ------------------------------------------------------------------
     // Piece registers
     // ------------------------------------------------------------------
 
-    // Each cluster keeps the start of every bucket's alias range in the
-    // cumulative order of its symbols, largest first.
+    // Each cluster keeps the start of every bucket's alias range, counted
+    // over the symbols in order, largest first.
     wire [11:0] piece [0:7][0:31];
 
     genvar cl;
@@ -549,14 +520,53 @@ module ans_encoder (
         end
     endgenerate
 
-    reg  [31:0] at_or_above8;
-    reg  [5:0]  first8;
+    reg  [31:0] at_or_above7;
 
     integer k;
 
     always @(*) begin
         for (k = 0; k < 32; k = k + 1)
-            at_or_above8[k] = point8 >= piece[cluster8][k];
+            at_or_above7[k] = point7 >= piece[cluster7][k];
+    end
+
+    // ==================================================================
+    // E8  alias address
+    // ==================================================================
+
+    reg         v8;
+    reg         empty8;
+    reg         last8;
+    reg  [2:0]  group8;
+    reg  [2:0]  cluster8;
+    reg  [4:0]  symbol8;
+    reg  [19:0] quotient8;
+    reg  [11:0] remainder8;
+    reg  [31:0] at_or_above8;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v8 <= 1'b0;
+        end else begin
+            v8 <= v7;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty8 <= empty7;
+        last8 <= last7;
+        group8 <= group7;
+        cluster8 <= cluster7;
+        symbol8 <= symbol7;
+        quotient8 <= quotient7;
+        remainder8 <= remainder7;
+        at_or_above8 <= at_or_above7;
+    end
+
+    // The pieces are sorted largest first, so the compares form a
+    // thermometer and the first set bit is the piece holding the point.
+    reg  [5:0]  first8;
+
+    always @(*) begin
         first8 = 6'd32;
         for (k = 31; k >= 0; k = k - 1)
             if (at_or_above8[k])
@@ -648,6 +658,8 @@ module ans_encoder (
     reg  [2:0]   push_group;
     reg  [31:0]  push_value;
     reg  [5:0]   push_count;
+    reg  [7:0]   push_total;
+    reg  [7:0]   push_place;
 
     wire [127:0] row      [0:7];
     wire [6:0]   fill     [0:7];
@@ -669,15 +681,20 @@ module ans_encoder (
         end
     end
 
+    // The fill of the group is read one cycle ahead, which is safe because
+    // a group is pushed at most once in eight cycles. A close may follow
+    // its own push directly, but it uses only the fill of its stage.
+    wire [2:0]   source_group = token2 ? group2 : flush_group;
+    wire [5:0]   source_count = token2 ? push_count2 : 6'd32;
+    wire [7:0]   source_total = {1'b0, fill[source_group]} + {2'b0, source_count};
+
     always @(posedge clk) begin
-        if (token2) begin
-            push_group <= group2;
-            push_value <= push_value2;
-            push_count <= push_count2;
-        end else if (flush_push || flush_close) begin
-            push_group <= flush_group;
-            push_value <= group_state[flush_group];
-            push_count <= 6'd32;
+        if (token2 || flush_push || flush_close) begin
+            push_group <= source_group;
+            push_value <= token2 ? push_value2 : group_state[flush_group];
+            push_count <= source_count;
+            push_total <= source_total;
+            push_place <= 8'd160 - source_total;
         end
     end
 
@@ -688,11 +705,9 @@ module ans_encoder (
 
     // New bits go directly below the filled part of the row, and those
     // that do not fit start the next row from its top.
-    wire [7:0]   total = {1'b0, fill_now} + {2'b0, push_count};
-    wire [7:0]   place = 8'd160 - total;
-    wire [191:0] window = {160'd0, push_value} << place;
+    wire [191:0] window = {160'd0, push_value} << push_place;
     wire [127:0] row_merged = row_now | window[159:32];
-    wire         row_full = total[7];
+    wire         row_full = push_total[7];
     wire         close_write = push_close && (fill_now != 7'd0);
 
     wire         enqueue = (push_valid && row_full) || close_write;
@@ -705,7 +720,7 @@ module ans_encoder (
 
     always @(*) begin
         row_next = row_merged;
-        fill_next = total[6:0];
+        fill_next = push_total[6:0];
         length_next = length_now + {8'd0, push_count};
         pointer_next = pointer_now;
         if (push_close) begin
@@ -903,10 +918,9 @@ module ans_encoder (
     // The credit is registered, so it counts the rows that may still be
     // queued one cycle ahead. A step before E2 may add a row, and from E2
     // on it is known whether the step fills its row.
-    wire       fills2 = token2 && (({1'b0, fill[group2]} + {2'b0, push_count2}) >= 8'd128);
+    wire       fills2 = token2 && source_total[7];
     wire [3:0] count_next = queue_count + {3'd0, enqueue} - {3'd0, dequeue};
     wire [3:0] queue_claim = count_next + {3'd0, step_take} + {3'd0, v1} + {3'd0, fills2};
-    reg        credit_ok;
 
     always @(posedge clk) begin
         if (rst)

@@ -54,6 +54,9 @@ module cluster_engine #(
     localparam BEATS  = (32 + LANES - 1) / LANES;
     localparam GROUPS = (LANES + 3) / 4;
 
+    localparam [2:0] LAST_BEAT = BEATS - 1;
+    localparam [2:0] NEXT_BEAT = BEATS - 2;
+
     localparam [2:0] PH_IDLE   = 3'd0;
     localparam [2:0] PH_MERGE  = 3'd1;
     localparam [2:0] PH_DRAIN  = 3'd2;
@@ -76,11 +79,12 @@ module cluster_engine #(
     // ==================================================================
 
     reg         update_now;
+    reg         update_write;
     reg  [2:0]  update_cluster;
     reg         update_bank;
     reg  [4:0]  update_ctx;
     reg         update_zero;
-    reg  [24:0] update_delta;
+    reg  [20:0] update_delta;
     reg         current_bank;
     reg  [24:0] accumulator;
     reg         final_pending;
@@ -311,8 +315,8 @@ module cluster_engine #(
     // and an assigned context's bank from the cycle of its update.
     wire [1:0] bank_free;
 
-    assign bank_free[0] = !bank_full[0] || (round_early && !current_bank) || (update_now && !update_bank);
-    assign bank_free[1] = !bank_full[1] || (round_early && current_bank) || (update_now && update_bank);
+    assign bank_free[0] = !bank_full[0] || (round_early && !current_bank) || (update_write && !update_bank);
+    assign bank_free[1] = !bank_full[1] || (round_early && current_bank) || (update_write && update_bank);
 
     wire load_idle    = !load_busy || load_step == 2'd2;
     wire stream_start = streaming && load_idle && scan_found && bank_free[load_next_bank];
@@ -406,7 +410,7 @@ module cluster_engine #(
                 bank_full[data_bank] <= 1'b1;
             if (round_free)
                 bank_full[current_bank] <= 1'b0;
-            if (update_now)
+            if (update_write)
                 bank_full[update_bank] <= 1'b0;
         end
     end
@@ -423,8 +427,11 @@ module cluster_engine #(
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_bank
             for (f = 0; f < 24; f = f + 1) begin : g_field
-                wire field_merge = quad_write && merge_ctx[0] == g && quad_index == f / 3;
-                wire field_load  = data_valid && data_bank == g && data_word == (f % 12) / 4;
+                localparam [2:0] QUAD = f / 3;
+                localparam [1:0] WORD = (f % 12) / 4;
+
+                wire field_merge = quad_write && merge_ctx[0] == g && quad_index == QUAD;
+                wire field_load  = data_valid && data_bank == g && data_word == WORD;
                 wire field_clk;
                 reg  [15:0] field;
 
@@ -457,23 +464,43 @@ module cluster_engine #(
     wire [11:0]  cluster_total [0:7];
     wire [20:0]  cluster_cost  [0:7];
 
+    // The cluster select drives some 3,300 mux inputs, so it comes straight
+    // from a register and every user sets it one cycle ahead.
     reg  [2:0]   select_cluster;
     wire [383:0] select_hist  = cluster_hist[select_cluster];
     wire [11:0]  select_total = cluster_total[select_cluster];
     wire [20:0]  select_cost  = cluster_cost[select_cluster];
 
-    // Update of one cluster by one context
-    wire [383:0] update_base = update_zero ? 384'd0 : select_hist;
+    // Update of one cluster by one context, read in one cycle and
+    // written in the next
+    reg  [383:0] base_hist;
+    reg  [11:0]  base_total;
+    reg  [20:0]  base_cost;
+    wire         base_clk;
+
+    clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (update_now),
+        .test_enable (scan_mode),
+        .gated_clk   (base_clk)
+    );
+
+    always @(posedge base_clk) begin
+        base_hist <= update_zero ? 384'd0 : select_hist;
+        base_total <= update_zero ? 12'd0 : select_total;
+        base_cost <= update_zero ? 21'd0 : select_cost;
+    end
+
     wire [383:0] update_hist;
 
     generate
         for (g = 0; g < 32; g = g + 1) begin : g_update
-            assign update_hist[12*g +: 12] = update_base[12*g +: 12] + bank_data[update_bank][12*g +: 12];
+            assign update_hist[12*g +: 12] = base_hist[12*g +: 12] + bank_data[update_bank][12*g +: 12];
         end
     endgenerate
 
-    wire [11:0] update_total = (update_zero ? 12'd0 : select_total) + bank_total[update_bank];
-    wire [20:0] update_cost  = (update_zero ? 21'd0 : select_cost + update_delta[20:0]) + bank_cost[update_bank];
+    wire [11:0] update_total = base_total + bank_total[update_bank];
+    wire [20:0] update_cost  = base_cost + update_delta + bank_cost[update_bank];
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_cluster
@@ -484,7 +511,7 @@ module cluster_engine #(
 
             clock_gate u_cluster_gate (
                 .clk         (clk),
-                .enable      (update_now && update_cluster == g),
+                .enable      (update_write && update_cluster == g),
                 .test_enable (scan_mode),
                 .gated_clk   (cluster_clk)
             );
@@ -524,8 +551,14 @@ module cluster_engine #(
     reg         redo_flag;
     reg  [2:0]  redo_cluster;
 
-    wire last_beat = current_valid && beat == BEATS - 1;
-    wire snap_free = (!current_valid || last_beat) && !update_now;
+    reg  [1:0]  snap_mode;
+    reg  [2:0]  snap_cluster;
+    reg         snap_bank;
+    reg         snap_last;
+
+    wire last_beat    = current_valid && beat == LAST_BEAT;
+    wire select_ready = select_cluster == snap_cluster;
+    wire snap_free    = (!current_valid || last_beat) && !update_now && !update_write;
 
     wire cost_command   = merge_store;
     wire seed_command   = phase == PH_ROUND && bank_full[issue_bank];
@@ -534,17 +567,20 @@ module cluster_engine #(
     wire context_end    = assign_ready && issue_next == clusters && decide_seq == issue_seq;
     wire redo_command   = context_end && redo_flag;
 
-    wire snap_take = snap_free && (cost_command || seed_command || assign_command || redo_command);
-    wire end_take  = snap_free && context_end;
+    wire snap_take = snap_free && (cost_command || ((seed_command || assign_command || redo_command) && select_ready));
+    wire end_take  = snap_free && context_end && (!redo_flag || select_ready);
 
-    reg [1:0] snap_mode;
-    reg [2:0] snap_cluster;
-    reg       snap_bank;
-    reg       snap_last;
+    always @(*) begin
+        if (phase == PH_ROUND)
+            snap_cluster = clusters[2:0] - 3'd1;
+        else if (issue_next == clusters)
+            snap_cluster = redo_cluster;
+        else
+            snap_cluster = issue_next[2:0];
+    end
 
     always @(*) begin
         snap_mode = MODE_ASSIGN;
-        snap_cluster = issue_next[2:0];
         snap_bank = issue_bank;
         snap_last = bank_last[issue_bank];
         if (cost_command) begin
@@ -553,25 +589,31 @@ module cluster_engine #(
             snap_last = 1'b0;
         end else if (seed_command) begin
             snap_mode = MODE_SEED;
-            snap_cluster = clusters[2:0] - 3'd1;
-        end else if (redo_command) begin
-            snap_cluster = redo_cluster;
         end
     end
 
     reg       final_active;
+    reg       final_snap;
     reg [2:0] final_cluster;
     reg [2:0] final_word;
     wire      final_start;
-    wire      final_snap;
+    wire      final_next;
+    wire      decide_now;
+    wire [2:0] decide_cluster;
 
-    always @(*) begin
-        if (update_now)
-            select_cluster = update_cluster;
-        else if (final_start || final_active)
-            select_cluster = final_active ? final_cluster + 3'd1 : 3'd0;
-        else
-            select_cluster = snap_cluster;
+    always @(posedge clk) begin
+        if (rst)
+            select_cluster <= 3'd0;
+        else if (decide_now)
+            select_cluster <= decide_cluster;
+        else if (seed_update_request)
+            select_cluster <= clusters[2:0];
+        else if (final_start)
+            select_cluster <= 3'd0;
+        else if (final_next)
+            select_cluster <= final_cluster + 3'd1;
+        else if (!final_active)
+            select_cluster <= snap_cluster;
     end
 
     // Cost evaluations of the merge take a zero second operand from the
@@ -620,7 +662,12 @@ module cluster_engine #(
 
     // A seed candidate needs its bank only while its beats issue
     assign round_free = last_beat && current_mode == MODE_SEED;
-    assign round_early = current_valid && beat == BEATS - 2 && current_mode == MODE_SEED;
+    assign round_early = current_valid && beat == NEXT_BEAT && current_mode == MODE_SEED;
+
+    // Context n is evaluated while the decision for n-1 is still in the
+    // pipeline. A snapshot of the chosen cluster taken before that update
+    // is stale, so its result is dropped and the cluster is evaluated
+    // once more after the other clusters of n.
 
     always @(posedge clk) begin
         if (rst) begin
@@ -644,7 +691,7 @@ module cluster_engine #(
                 issue_seq <= issue_seq + 5'd1;
                 redo_flag <= 1'b0;
             end
-            if (update_now && phase == PH_ASSIGN) begin
+            if (update_write && phase == PH_ASSIGN) begin
                 redo_flag <= issue_next > {1'b0, update_cluster};
                 redo_cluster <= update_cluster;
             end
@@ -669,7 +716,7 @@ module cluster_engine #(
                 operand_a = 12'd0;
                 operand_b = 12'd0;
                 for (b = 0; b < BEATS; b = b + 1) begin
-                    if (beat == b && b * LANES + g < 32) begin
+                    if (beat == b[2:0] && b * LANES + g < 32) begin
                         operand_a = issue_counts[12*((b*LANES+g) % 32) +: 12];
                         operand_b = use_snap ? snap_hist[12*((b*LANES+g) % 32) +: 12] : 12'd0;
                     end
@@ -738,7 +785,7 @@ module cluster_engine #(
 
     always @(posedge pipe_clk) begin
         tag_first[1] <= beat == 3'd0;
-        tag_last[1] <= beat == BEATS - 1;
+        tag_last[1] <= beat == LAST_BEAT;
         tag_mode[1] <= current_mode;
         tag_ctx[1] <= current_ctx;
         tag_cluster[1] <= current_cluster;
@@ -910,11 +957,16 @@ module cluster_engine #(
     reg  decide_last;
     wire seed_remaining = |candidates;
 
+    assign decide_now = assign_result && assign_final;
+    assign decide_cluster = assign_take ? tag_cluster[8] : assign_best_cluster;
+
     always @(posedge clk) begin
         if (rst) begin
             update_now <= 1'b0;
+            update_write <= 1'b0;
         end else begin
-            update_now <= (assign_result && assign_final) || seed_update_request;
+            update_now <= decide_now || seed_update_request;
+            update_write <= update_now;
         end
     end
 
@@ -933,16 +985,16 @@ module cluster_engine #(
     end
 
     always @(posedge clk) begin
-        if (assign_result && assign_final) begin
-            update_cluster <= assign_take ? tag_cluster[8] : assign_best_cluster;
-            update_delta <= assign_take ? delta : assign_best_value;
+        if (decide_now) begin
+            update_cluster <= decide_cluster;
+            update_delta <= assign_take ? delta[20:0] : assign_best_value[20:0];
             update_bank <= tag_bank[8];
             update_ctx <= tag_ctx[8];
             update_zero <= 1'b0;
             decide_last <= tag_lastctx[8];
         end else if (seed_update_request) begin
             update_cluster <= clusters[2:0];
-            update_delta <= 25'd0;
+            update_delta <= 21'd0;
             update_bank <= seed_bank;
             update_ctx <= seed_next;
             update_zero <= 1'b1;
@@ -957,7 +1009,7 @@ module cluster_engine #(
         end else if (tile_accept || stream_reset) begin
             decide_seq <= 5'd0;
             expect_redo <= 1'b0;
-        end else if (update_now && phase == PH_ASSIGN) begin
+        end else if (update_write && phase == PH_ASSIGN) begin
             decide_seq <= decide_seq + 5'd1;
             expect_redo <= issue_next > {1'b0, update_cluster};
             stale_cluster <= update_cluster;
@@ -1002,7 +1054,7 @@ module cluster_engine #(
                     end
                 end
                 PH_SEED: begin
-                    if (update_now) begin
+                    if (update_write) begin
                         clusters <= clusters + 4'd1;
                         if (!seed_remaining)
                             phase <= PH_FINAL;
@@ -1017,7 +1069,7 @@ module cluster_engine #(
                         phase <= PH_SEED;
                 end
                 PH_ASSIGN: begin
-                    if (update_now && decide_last)
+                    if (update_write && decide_last)
                         phase <= PH_FINAL;
                 end
                 PH_FINAL: begin
@@ -1048,7 +1100,7 @@ module cluster_engine #(
             map_reg <= 96'd0;
             is_seed <= 32'd0;
         end else begin
-            if (update_now)
+            if (update_write)
                 map_reg[3*update_ctx +: 3] <= update_cluster;
             if (stream_reset)
                 is_seed[seed_decide ? seed_winner : seed_next] <= 1'b1;
@@ -1181,11 +1233,11 @@ module cluster_engine #(
     reg [7:0]  final_status;
 
     wire final_take = phase == PH_FINAL && !final_pending;
-    wire final_step = final_active && ch0_gnt;
+    wire final_step = final_active && !final_snap && ch0_gnt;
     wire final_last = final_step && final_word == 3'd7 && final_cluster == 3'd7;
 
     assign final_start = final_pending && !final_active && !half_busy[final_half] && !ct_valid;
-    assign final_snap = final_start || (final_step && final_word == 3'd7 && final_cluster != 3'd7);
+    assign final_next = final_step && final_word == 3'd7 && final_cluster != 3'd7;
 
     always @(posedge clk) begin
         if (final_take) begin
@@ -1202,21 +1254,28 @@ module cluster_engine #(
         if (rst) begin
             final_pending <= 1'b0;
             final_active <= 1'b0;
+            final_snap <= 1'b0;
             final_cluster <= 3'd0;
             final_word <= 3'd0;
         end else if (final_take) begin
             final_pending <= 1'b1;
         end else if (final_start) begin
             final_active <= 1'b1;
+            final_snap <= 1'b1;
             final_cluster <= 3'd0;
             final_word <= 3'd0;
+        end else if (final_snap) begin
+            final_snap <= 1'b0;
         end else if (final_step) begin
             final_word <= final_word + 3'd1;
-            if (final_word == 3'd7)
+            if (final_word == 3'd7) begin
                 final_cluster <= final_cluster + 3'd1;
+                final_snap <= 1'b1;
+            end
             if (final_last) begin
                 final_active <= 1'b0;
                 final_pending <= 1'b0;
+                final_snap <= 1'b0;
             end
         end
     end
@@ -1224,8 +1283,8 @@ module cluster_engine #(
     wire [47:0] final_counts = snap_hist[48*final_word +: 48];
     wire        final_used   = {1'b0, final_cluster} < final_k && !final_empty;
 
-    assign ch0_req = final_active;
-    assign ch0_we = final_active;
+    assign ch0_req = final_active && !final_snap;
+    assign ch0_we = final_active && !final_snap;
     assign ch0_addr = {final_half, final_cluster, final_word};
     assign ch0_wdata = final_used ? {4'd0, final_counts[47:36], 4'd0, final_counts[35:24],
                                      4'd0, final_counts[23:12], 4'd0, final_counts[11:0]} : 64'd0;
@@ -1292,8 +1351,10 @@ module cluster_engine #(
             assert (!(port_ce && !owned));
             assert (!(merging && (load_read || clear_write)));
             assert (!(load_read && clear_write));
-            assert (!(snap_take && update_now));
-            assert (!((final_start || final_active) && (snap_load || update_now)));
+            assert (!(snap_take && (update_now || update_write)));
+            assert (!((final_start || final_active) && (snap_load || update_now || decide_now || seed_update_request)));
+            assert (!(final_snap && select_cluster != final_cluster));
+            assert (!(update_now && select_cluster != update_cluster));
         end
     end
 

@@ -144,6 +144,7 @@ module table_build (
             lock_pick <= pick;
         end
     end
+
     assign ch1_we = write_sel;
     assign ch1_addr = write_sel ? write_addr :
                       feed_sel  ? {half, feed_read_cluster, feed_read_word} :
@@ -178,6 +179,9 @@ module table_build (
     reg         scan_word_valid;
     reg  [63:0] scan_word;
     reg  [2:0]  scan_word_index;
+    reg  [63:0] scan_raw;
+    reg  [2:0]  scan_raw_index;
+    reg         scan_raw_valid;
 
     wire        scan_start;
     wire        scan_finish = scan_word_valid && (scan_word_index == 3'd7);
@@ -205,19 +209,33 @@ module table_build (
                 if (scan_finish)
                     scan_active <= 1'b0;
             end
-            scan_word_valid <= scan_data_due;
+            scan_word_valid <= scan_raw_valid;
         end
     end
 
-    // Partial sums and the largest field of a word are formed as it
-    // arrives, so that only one addition or comparison is left for the
-    // cycle that accumulates it.
+    // A word is registered as read, then its partial sums and largest
+    // field are formed, so that one addition or comparison is left for
+    // the cycle that accumulates it.
+    always @(posedge clk) begin
+        if (rst)
+            scan_raw_valid <= 1'b0;
+        else
+            scan_raw_valid <= scan_data_due;
+    end
+
+    always @(posedge clk) begin
+        if (scan_data_due) begin
+            scan_raw <= ch_rdata;
+            scan_raw_index <= scan_seen[2:0];
+        end
+    end
+
     wire [12:0] read_field [0:3];
 
-    assign read_field[0] = ch_rdata[12:0];
-    assign read_field[1] = ch_rdata[28:16];
-    assign read_field[2] = ch_rdata[44:32];
-    assign read_field[3] = ch_rdata[60:48];
+    assign read_field[0] = scan_raw[12:0];
+    assign read_field[1] = scan_raw[28:16];
+    assign read_field[2] = scan_raw[44:32];
+    assign read_field[3] = scan_raw[60:48];
 
     wire [12:0] read_pair_low = read_field[0] + read_field[1];
     wire [12:0] read_pair_high = read_field[2] + read_field[3];
@@ -238,9 +256,9 @@ module table_build (
     reg  [1:0]  word_max_index;
 
     always @(posedge clk) begin
-        if (scan_data_due) begin
-            scan_word <= ch_rdata;
-            scan_word_index <= scan_seen[2:0];
+        if (scan_raw_valid) begin
+            scan_word <= scan_raw;
+            scan_word_index <= scan_raw_index;
             scan_prefix1 <= read_field[0];
             scan_prefix2 <= read_pair_low;
             scan_prefix3 <= read_pair_low + read_field[2];
@@ -412,8 +430,8 @@ module table_build (
     // ------------------------------------------------------------------
 
     // Normalizing divides count * 4096 by the total. Loading divides
-    // 2^(e+21) by the frequency, e being the frequency's top bit, and takes
-    // the frequencies from the active cutoffs of the cluster being built.
+    // 2^(e+21) by the frequency, e being the frequency's top bit, for the
+    // cluster being built, whose frequencies stay in value meanwhile.
     wire        load_fire;
     wire [12:0] load_value;
     wire [4:0]  load_index;
@@ -433,11 +451,25 @@ module table_build (
     wire [33:0] load_dividend = 34'd1 << load_shift;
     wire [33:0] norm_dividend = {10'd0, feed_value[11:0], 12'd0};
 
-    wire        div_fire = load_phase ? load_fire : feed_fire;
-    wire [33:0] div_dividend = load_phase ? load_dividend : norm_dividend;
-    wire [12:0] div_divisor = load_phase ? load_value : feed_total;
-    wire [8:0]  div_tag = load_phase ? {load_cluster, load_index, load_value != 13'd0} :
-                                       {feed_cluster, feed_index, feed_value != 13'd0};
+    // operands are registered before the divider's first stage
+    reg         div_fire;
+    reg  [33:0] div_dividend;
+    reg  [12:0] div_divisor;
+    reg  [8:0]  div_tag;
+
+    always @(posedge clk) begin
+        if (rst)
+            div_fire <= 1'b0;
+        else
+            div_fire <= load_phase ? load_fire : feed_fire;
+    end
+
+    always @(posedge clk) begin
+        div_dividend <= load_phase ? load_dividend : norm_dividend;
+        div_divisor <= load_phase ? load_value : feed_total;
+        div_tag <= load_phase ? {load_cluster, load_index, load_value != 13'd0} :
+                                {feed_cluster, feed_index, feed_value != 13'd0};
+    end
 
     wire        div_valid;
     wire [21:0] div_quotient;
@@ -481,9 +513,35 @@ module table_build (
     reg  [12:0] largest_freq;
 
     wire [12:0] largest_old = (largest_now == out_symbol) ? norm_freq : largest_freq;
-    wire [12:0] largest_fixed = largest_old + 13'd4096 - sum_total;
+
+    // The remainder goes onto the largest symbol one cycle after the last
+    // result, which is free because results of two clusters are at least
+    // three cycles apart.
+    reg         fix_valid;
+    reg  [4:0]  fix_index;
+    reg  [2:0]  fix_cluster;
+    reg  [12:0] fix_old;
+    reg  [12:0] fix_total;
+
+    wire [12:0] largest_fixed = fix_old + 13'd4096 - fix_total;
     wire        norm_word_done = norm_out && (out_symbol[1:0] == 2'd3);
     wire        norm_cluster_done = norm_out && (out_symbol == 5'd31);
+
+    always @(posedge clk) begin
+        if (rst)
+            fix_valid <= 1'b0;
+        else
+            fix_valid <= norm_cluster_done;
+    end
+
+    always @(posedge clk) begin
+        if (norm_cluster_done) begin
+            fix_index <= largest_now;
+            fix_cluster <= out_cluster;
+            fix_old <= largest_old;
+            fix_total <= sum_total;
+        end
+    end
 
     always @(posedge clk) begin
         if (norm_out) begin
@@ -540,10 +598,9 @@ module table_build (
 
                 // The word of the largest symbol is held back until the
                 // remainder has been added to it.
-                if (norm_word_done && (out_symbol[4:2] == w[2:0]) &&
-                    ((largest_now[4:2] != w[2:0]) || norm_cluster_done))
+                if (norm_word_done && (out_symbol[4:2] == w[2:0]) && (largest_now[4:2] != w[2:0]))
                     dirty[w] <= 1'b1;
-                else if (norm_cluster_done && (largest_now[4:2] == w[2:0]))
+                else if (fix_valid && (fix_index[4:2] == w[2:0]))
                     dirty[w] <= 1'b1;
                 else if (write_grant && (write_word == w[2:0]))
                     dirty[w] <= 1'b0;
@@ -554,11 +611,11 @@ module table_build (
     always @(posedge clk) begin
         if (norm_word_done)
             dirty_cluster[out_symbol[4:2]] <= out_cluster;
-        if (norm_cluster_done)
-            dirty_cluster[largest_now[4:2]] <= out_cluster;
+        if (fix_valid)
+            dirty_cluster[fix_index[4:2]] <= fix_cluster;
     end
 
-    assign norm_done = norm_phase && (clusters_out == clusters) && (dirty == 8'd0) && !div_valid;
+    assign norm_done = norm_phase && (clusters_out == clusters) && (dirty == 8'd0) && !div_valid && !fix_valid;
 
     // ==================================================================
     // Alias table build
@@ -942,7 +999,7 @@ module table_build (
 
     generate
         for (vs = 0; vs < 32; vs = vs + 1) begin : g_value
-            wire fix = norm_cluster_done && (largest_now == vs);
+            wire fix = fix_valid && (fix_index == vs);
             wire hit = norm_out && (out_symbol == vs);
             wire value_clk;
 
@@ -1051,6 +1108,7 @@ module table_build (
         end
     end
 
+    // entry: base, shift, reciprocal, frequency
     always @(posedge clk) begin
         if (load_out) begin
             freq_base <= freq_base_now + div_divisor_out[11:0];

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# generator of tests/cases/unit_encoder_*.hex, expected values from model/quarto_model.py
 # ----------------------------------------------------------------------
 # unit_encoder_gen.py  Cases for the table build and encoder bench
 # ----------------------------------------------------------------------

@@ -208,9 +208,6 @@ module cluster_engine_tb;
             $display("ERROR cycle %0d: access to set %0d, which the engine does not own", cycle, hc_set);
             errors = errors + 1;
         end
-        if (hc_ce[0] != hc_ce[1] && !rst) begin
-            $display("NOTE cycle %0d: lanes accessed separately", cycle);
-        end
     end
 
     // ==================================================================
@@ -431,8 +428,7 @@ module cluster_engine_tb;
     always @(posedge clk) begin
         traced_phase <= dut.phase;
         if (trace && dut.phase != traced_phase)
-            $display("cycle %0d: phase %0d -> %0d  K %0d  clear %0d %0d %0d  scan %0d", cycle, traced_phase, dut.phase, dut.clusters,
-                     dut.clear_high_done, dut.clear_high, dut.clear_ctx, dut.load_scan);
+            $display("cycle %0d: phase %0d -> %0d  K %0d", cycle, traced_phase, dut.phase, dut.clusters);
     end
 
     // ==================================================================

@@ -1,0 +1,118 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst  Review findings and what covers them
+.. ----------------------------------------------------------------------
+
+=======================
+Quarto-ANS Design Review
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed before design work, its cases were reviewed a second
+time against the requirements, and the changes that the specification
+made to the plan were reviewed once more before the RTL was integrated.
+Each finding below was worked through as a concrete case. The table gives
+the failing case, its severity, the fix (or the reason for none) and the
+test or run that covers it. Bench runs are named as the testbench's
+``+test`` argument. A cell that says "not yet run" names a check that
+exists in the flow but has not produced its result.
+
+Severity is high for wrong output, a hang or a missed target, medium for a
+target at risk or an undefined outcome, and low for unclear text.
+
+1.1 Plan review
+---------------
+
+.. table:: Findings of the plan review
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   R1    high      Encoder reads and refill writes want the same token bank    Reads issue out of order from a read-ahead buffer indexed   Schedule model encode trial (2,050 cycles against 2,731
+                   on about a third of the cycles; in-order queues take        by step. The buffer holds 8 steps, since 4 gave 2,291        in order). Assertion in token_store that no bank sees two
+                   2,306 or more cycles a tile.                                cycles a tile in the RTL.                                   accesses a cycle. workload cycles_per_tile.
+   R2    high      The drain's header reads of u_chist and the encoder's       u_obuf takes encoder writes on even and drain reads on      Assertions in chist_arbiter and out_drain. workload,
+                   u_obuf writes meet other users on single-port macros.       odd cycles. u_chist has a fixed priority.                   out_stall and heavy runs.
+   R3    high      Output held off for microseconds lets clustering of tile    A header-sent flag per u_chist half and context map.        out_stall (out_ready low for over 5,000 clk_core cycles),
+                   k+2 overwrite tile k's header data.                         Clustering waits for it.                                    heavy.
+   R4    high      A group stream rarely ends on a word boundary, so written   Lengths are kept in bits, the drain shifts out the pad,     Decoder round trip in the model tests. Every bench run
+                   backwards it starts mid-word.                               and the header gives lengths in bits.                       compares every output word.
+   R5    high      A core reset leaves counts in the histogram macros.         The four macros are cleared in 256 cycles after every       core_reset (the same tokens sent again after the reset
+                                                                               core reset, with tok_ready low.                             must give the same words; a token waits at the first
+                                                                                                                                           cycle of tok_ready). Gate simulation from random and
+                                                                                                                                           all-ones starts: not yet run.
+   R6    high      A reserved word loses its group-end flag, and a group can  The flag acts on a dropped word, and a group closes at      errors, random_errors.
+                   pass 256 tokens.                                            256 tokens, both with a status bit.
+   R7    high      A core reset alone lets stale FIFO words out.               FIFO pointers reset only with both resets; every reset      core_reset, out_reset, with the bench's check that
+                                                                               ends in a flush handshake.                                  out_valid stays low until the next header.
+   R8    high      The stock fakeram models OR writes into the old word, and   Own plain-write models, starting at X, for the five         repeat (runs of one context and symbol, neighbours in one
+                   fakeram7_128x64 has none.                                   macro types.                                                word). Macro pins against Liberty: sign-off macros check,
+                                                                                                                                           not yet run.
+   R9    high      33 terms per cost increase make 8 lanes take 5 cycles, and  A separate term unit for the merged total.                  Schedule model, workload cycles_per_tile 2,422.
+                   the period passes 2,500.
+   R10   high      A 50 um checkerboard from (25, 25) gives 15 bump sites and  Bump offset chosen for the most sites, written into the     Grid-only IR estimate at the floorplan. Sign-off ir with
+                   about 3.3% drop.                                            integration notes with its polarity. M8 and M9 sized for    the bump feed points: not yet run.
+                                                                               the checkerboard.
+   R11   medium    Below a hand-built trunk, gated and ungated branches are    The stock tree builder from the pin comes first, with M5    Insertion and skew script after the tree: not yet run.
+                   not balanced; skew reaches 69 to 98 ps.                     wire RC and BUFx12.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.2 Second review of the plan
+-----------------------------
+
+.. table:: Findings of the second review
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   S1    high      An output reset during tile k's header leaves its           Dropping a tile sets its header-sent flag if the header     out_reset (once in mid-header at tile 1 word 30, once in
+                   header-sent flag clear, so clustering of tile k+2 waits     was not finished, and releases all of its output-buffer     mid-payload). Drain unit bench reset_out.
+                   forever.                                                    rows, before the drain restarts.
+   S2    high      The flush can copy a write pointer that is one word old,    FIFO writes stop before the request is raised, and the      Drain unit bench reset runs. A zero-delay simulation
+                   so one word of the dropped tile leaves.                     read side waits 3 clk_out cycles after it sees the request  cannot show a late pointer bit, so the wait itself is
+                                                                               before it copies the pointer.                               untested: listed as open.
+   S3    high      Scan chains cross from clk_core to clk_out without a        A lockup latch at every crossing in both directions, and    Floorplan and scan check (lockups at each crossing). Scan
+                   lockup latch, and the pins' skew in shift is unbounded.     flops grouped by clock before ordering.                     shift simulation: not yet written.
+   S4    medium    A second copy 350 um east has the same offset but every     The integration notes fix the polarity (a VDD bump at the   Quarto-ANS Integration Notes, section 1. No run.
+                   bump of the other net.                                      analysed site) and allow orientation R0 only.
+   S5    medium    The error status cannot be read.                            The status byte is in every tile header.                    errors, random_errors check the status byte.
+   S6    low       Group lengths are given in words in one place and in bits   Bits, in 16-bit fields, stated once in the interface        Decoder round trip. Every bench run.
+                   in another.                                                 specification.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.3 Review of the specification's changes
+-----------------------------------------
+
+.. table:: Findings on the changes
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   C1    medium    A clear of the histogram set after clustering, and the      The cluster engine clears words in cycles it does not       workload cycles_per_tile 2,422.
+                   64-word u_chist write, are not in the cycle budget; a       otherwise use, so the clear is off the critical chain.
+                   plain clear makes the period 2,570.
+   C2    medium    Each side deciding on its own whether both were in reset    Every reset of either domain ends in a flush, whether or    Drain unit bench reset_both. Top-level bench: each reset
+                   can leave the pointers unequal after a short core reset.    not the other side is in reset.                             alone only.
+   C3    low       The last token of a tile and the first of the next can     tok_ready is low for one cycle after the last word of       framing (a tile ending on lane 0 with the same word as the
+                   reach one lane in consecutive cycles.                       every tile.                                                 next tile's first token).
+   C4    low       A CLUSTER_LIMIT written before the first tile after reset   A limit written while a tile is in its initial state       framing (limit 2 written before a tile's first token).
+                   cannot apply to it.                                         applies to that tile.                                       Model test test_limit_in_initial_state.
+   C5    low       The port view of a one-sided reset (out_valid dropped,      Stated in the interface specification, section 7.           core_reset, out_reset.
+                   FIFO words discarded, which tile comes next) is unstated.
+   C6    low       One 257-token group frames every later tile one group       Stated, with TILE_END as the sender's recovery.             errors.
+                   late.
+   C7    low       The stated length bound was loose.                          7,216 bits and 57 rows stated.                              Model tests.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+2. Checked and holding
+======================
+
+The reviews also recomputed these and found them within budget: the macro
+area of 13,806 um2, the histogram read-modify-write at about 240 ps of
+derated SRAM access plus an increment, the encoder's state loop within its
+8 cycles, SRAM paths of up to 250 um, the port budgets, the pins per edge,
+the descriptor queue depth (at most 3 held, 4 provided), the absence of a
+dependency cycle between the stages under output back-pressure, and the
+bit widths (counts up to 2,048 in 12 bits, frequencies up to 4,096 in 13,
+lengths up to 7,216 in 14).

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# floorplan_turned_macro.tcl  Bad placed database for check_floorplan
+# ----------------------------------------------------------------------
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+read_db $build_dir/place/quarto_ans.odb
+set block [ord::get_db_block]
+
+# u_hist_l0_s0 turned back to R0, so that its pins face west
+foreach inst [$block getInsts] {
+    if {[regexp {^u_hist_l0_s0[./]u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# tok_valid moved from the west edge to the east edge
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+place_pin -pin_name tok_valid -layer M4 \
+    -location [list [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu / 2}]] \
+    -force_to_die_boundary
+
+write_db $::env(BAD_DB)
