@@ -14,6 +14,8 @@ module cluster_engine_tb;
     localparam WATCHDOG    = 400000;
     localparam FLAG_FULL   = 16;
     localparam FLAG_SLOW   = 17;
+    localparam FLAG_HOLD   = 18;
+    localparam HOLD_CYCLES = 3000;
 
     // ==================================================================
     // Clock, reset and stimulus image
@@ -321,8 +323,16 @@ module cluster_engine_tb;
     reg [15:0] held_tileno [0:1];
     reg [7:0]  held_status [0:1];
 
+    integer hold_start = -1;
+
     always @(negedge clk) begin
         ct_ready = ($urandom % 3) != 0;
+        if (ct_valid && ct_count < tiles && image[1 + ct_count * TILE_WORDS][FLAG_HOLD]) begin
+            if (hold_start < 0)
+                hold_start = cycle;
+            if (cycle < hold_start + HOLD_CYCLES)
+                ct_ready = 1'b0;
+        end
     end
 
     function automatic [95:0] unpack_map(input [63:0] low, input [63:0] high);
