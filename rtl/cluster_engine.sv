@@ -1092,6 +1092,8 @@ module cluster_engine #(
         end
     end
 
+    integer map_ctx;
+
     always @(posedge clk) begin
         if (rst) begin
             map_reg <= 96'd0;
@@ -1100,8 +1102,11 @@ module cluster_engine #(
             map_reg <= 96'd0;
             is_seed <= 32'd0;
         end else begin
-            if (update_write)
-                map_reg[3*update_ctx +: 3] <= update_cluster;
+            // Constant part-selects only: a variable-offset part-select
+            // write is misread in the Verilog that Yosys writes back.
+            for (map_ctx = 0; map_ctx < 32; map_ctx = map_ctx + 1)
+                if (update_write && update_ctx == map_ctx)
+                    map_reg[3*map_ctx +: 3] <= update_cluster;
             if (stream_reset)
                 is_seed[seed_decide ? seed_winner : seed_next] <= 1'b1;
         end

@@ -142,6 +142,8 @@ module token_store (
     wire [8:0] start_rounds = 9'd256 - start_max;
     wire [11:0] start_step = start_max == 9'd0 ? 12'd2047 : {start_rounds, 3'd0};
 
+    integer group;
+
     always @(posedge clk) begin
         if (rst) begin
             pending_len0 <= 72'd0;
@@ -151,13 +153,19 @@ module token_store (
             st_pending <= 2'b00;
             landed <= 2'b00;
         end else begin
+            // Constant part-selects only: a variable-offset part-select
+            // write is misread in the Verilog that Yosys writes back.
+            for (group = 0; group < 8; group = group + 1)
+                if (st_close && !st_half && st_close_group == group)
+                    pending_len0[9*group +: 9] <= st_close_len;
             if (st_close && !st_half) begin
-                pending_len0[9*st_close_group +: 9] <= st_close_len;
                 if (st_close_len > pending_max0)
                     pending_max0 <= st_close_len;
             end
+            for (group = 0; group < 8; group = group + 1)
+                if (st_close && st_half && st_close_group == group)
+                    pending_len1[9*group +: 9] <= st_close_len;
             if (st_close && st_half) begin
-                pending_len1[9*st_close_group +: 9] <= st_close_len;
                 if (st_close_len > pending_max1)
                     pending_max1 <= st_close_len;
             end
@@ -252,17 +260,22 @@ module token_store (
     // so the window holds 8.
     wire next_write_bank = ^st_pos;
 
-    reg [2:0]       order [0:DEPTH-1];
+    wire [2:0]      order [0:DEPTH-1];
     reg [DEPTH-1:0] candidate;
     reg             issue;
     reg [2:0]       issue_entry;
     integer k;
+    genvar position;
+
+    generate
+        for (position = 0; position < DEPTH; position = position + 1) begin : g_order
+            assign order[position] = head_entry + position;
+        end
+    endgenerate
 
     always @(*) begin
-        for (k = 0; k < DEPTH; k = k + 1) begin
-            order[k] = head_entry + k[2:0];
+        for (k = 0; k < DEPTH; k = k + 1)
             candidate[k] = used[order[k]] && !issued[order[k]] && !(st_valid && bank[order[k]] == next_write_bank);
-        end
         issue = 1'b0;
         issue_entry = order[0];
         for (k = DEPTH - 1; k >= 0; k = k - 1) begin
