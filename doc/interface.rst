@@ -312,8 +312,11 @@ mapped to cluster 0, f[0] = 4096 for cluster 0, and every length 0.
 --------------
 
 rst_core_n resets every clk_core register, the configuration registers and
-the tile number included. While it is low and for 259 cycles after it
-rises, tok_ready is low: two cycles pass in the reset synchronizer, the
+the tile number included. The pin passes a two-flop synchronizer, so a word
+can still be accepted at the first two rising edges of clk_core after the
+pin falls, and none after. The same holds for out_valid and rst_out_n on
+clk_out. From then on, and for 259 cycles after rst_core_n rises,
+tok_ready is low: two cycles pass in the reset synchronizer, the
 four histogram memories are cleared in 256, and tok_ready is registered. A
 word offered in the first cycle that tok_ready is high is accepted.
 

@@ -155,6 +155,21 @@ def case_errors(rng):
     words.insert(40, config(LIMIT, 8))
     case.tile(words, 0, 3)
 
+    # writes to unused registers whose data would be a valid limit, with no
+    # limit write after them, so the next tile must still use 8 clusters
+    words = []
+    for group in range(8):
+        words += group_of(rng, 12, banded)
+    words.insert(20, config(2, 1))
+    words.insert(50, config(4, 2))
+    words.insert(80, config(8, 3))
+    words.insert(90, config(16, 1))
+    case.tile(words, STATUS_CONFIG)
+    words = []
+    for group in range(8):
+        words += group_of(rng, 16, banded)
+    case.tile(words, 0, 8)
+
     # every status bit, from the first word of the tile to the one that ends it
     words = [reserved(17)]
     words += group_of(rng, 10, uniform)

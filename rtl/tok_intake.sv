@@ -8,7 +8,7 @@ module tok_intake (
     input  wire        scan_mode,
 
     input  wire        tok_valid,
-    output reg         tok_ready,
+    output wire        tok_ready,
     input  wire [31:0] tok_data,
 
     output reg         ln_valid0,
@@ -271,11 +271,17 @@ module tok_intake (
             ready_next = ready_hold;
     end
 
+    reg ready_reg;
+
     always @(posedge clk) begin
         if (rst)
-            tok_ready <= 1'b0;
+            ready_reg <= 1'b0;
         else
-            tok_ready <= ready_next;
+            ready_reg <= ready_next;
     end
+
+    // The link is closed from the first cycle of reset, not one cycle later,
+    // so that no word is taken by logic that is being reset.
+    assign tok_ready = ready_reg && !rst;
 
 endmodule

@@ -25,10 +25,10 @@ module quarto_ans_tb;
   // the old value.
   localparam real DRIVE_NS        = 0.05;
 
-  // A reset pin passes two synchronizer flops and one register before a
-  // port can react, so transfers on the first three edges after the pin
-  // falls are allowed and still checked.
-  localparam int  SYNC_EDGES      = 3;
+  // A reset pin passes two synchronizer flops before the logic behind a
+  // port is in reset, so transfers on the first two edges after the pin
+  // falls are allowed and still checked, and none after.
+  localparam int  SYNC_EDGES      = 2;
 
   // A core reset reaches out_valid through the core synchronizer and the
   // flush request crossing, so the output side gets eight clk_out edges.
@@ -38,6 +38,7 @@ module quarto_ans_tb;
   localparam int  POWER_UP_CYCLES = 20;
   localparam int  RESET_CYCLES    = 12;
   localparam int  STALL_CYCLES    = 7000;
+  localparam int  PAYLOAD_STALL_CYCLES = 9000;
   localparam int  IDLE_LIMIT      = 20000;
   localparam int  QUIET_CYCLES    = 400;
   localparam int  STEADY_FIRST    = 2;
@@ -512,6 +513,15 @@ module quarto_ans_tb;
         note($sformatf("out_ready low for %0d clk_core cycles", STALL_CYCLES));
         out_hold = 1'b1;
         repeat (STALL_CYCLES) @(posedge clk_core);
+        out_hold = 1'b0;
+
+        // after a complete header, long enough for two more tiles to be
+        // encoded, so that three descriptors wait in the drain
+        while (!(!resync && word_index >= tile_start(3) + 100))
+          @(posedge clk_out);
+        note($sformatf("out_ready low for %0d clk_core cycles", PAYLOAD_STALL_CYCLES));
+        out_hold = 1'b1;
+        repeat (PAYLOAD_STALL_CYCLES) @(posedge clk_core);
         out_hold = 1'b0;
       end
       default: ;
