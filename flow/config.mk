@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# config.mk  ORFS synthesis settings for quarto_ans
+# ----------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ======================================================================
+# Design
+# ======================================================================
+
+export DESIGN_NAME     = quarto_ans
+export DESIGN_NICKNAME = quarto_ans
+export PLATFORM        = asap7
+
+# design.json holds the one ordered list of RTL files.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(PROJECT_ROOT)/design.json))
+
+export SDC_FILE               ?= $(PROJECT_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# Views are read from the platform in place.
+MACRO_NAMES = fakeram_256x64 fakeram7_2048x39 fakeram7_128x64 \
+              fakeram7_256x32 fakeram_256x128
+
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# ======================================================================
+# Corner and cells
+# ======================================================================
+
+# The platform defaults to the fast corner. Synthesis maps at the slow one.
+export CORNER = WC
+
+# LVT comes first, so it gives the flops, tie cells and clock buffers.
+# SLVT is left to ABC for the critical gates and must stay at 32% of cells
+# or less.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+export SYNTH_HIERARCHICAL = 0
+
+# The stock adder map chains slow FAx1 and HAxp5 cells. With no map and no
+# early ABC pass, the Kogge-Stone carry structure survives to the final
+# delay mapping.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
