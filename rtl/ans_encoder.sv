@@ -62,7 +62,7 @@ module ans_encoder (
 
     localparam [31:0] STATE_INIT = 32'h0013_0000;
 
-    localparam QUEUE_DEPTH = 5;
+    localparam QUEUE_DEPTH = 6;
     localparam QUEUE_BITS = 3;
 
     // u_freq entry fields
@@ -188,8 +188,38 @@ module ans_encoder (
 
     wire [4:0]  context1 = entry1[30:26];
     wire [4:0]  symbol1 = entry1[25:21];
-    wire [95:0] tile_map = tile_half ? half_map1 : half_map0;
-    wire [2:0]  cluster1 = tile_map[3*context1 +: 3];
+    // The map half is chosen by three copies of the tile half, one per
+    // 32 map bits.
+    wire [95:0] tile_map;
+
+    genvar third;
+
+    generate
+        for (third = 0; third < 3; third = third + 1) begin : g_map_third
+            reg half_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    half_copy <= 1'b0;
+                else if (tile_begin)
+                    half_copy <= tl_half;
+            end
+
+            assign tile_map[32*third +: 32] = half_copy ? half_map1[32*third +: 32] : half_map0[32*third +: 32];
+        end
+    endgenerate
+    reg  [2:0]  cluster1;
+
+    integer map_index;
+
+    always @(*) begin
+        cluster1 = 3'd0;
+        for (map_index = 0; map_index < 32; map_index = map_index + 1)
+            if (context1 == map_index)
+                cluster1 = tile_map[3*map_index +: 3];
+    end
+
     wire        token1 = v1 && !empty1;
 
     // ------------------------------------------------------------------
@@ -210,7 +240,7 @@ module ans_encoder (
     assign al_wdata = tl_al_wdata;
 
     // ==================================================================
-    // E2  renormalization and stream bits
+    // E2  u_freq entry arrives
     // ==================================================================
 
     reg         v2;
@@ -221,8 +251,6 @@ module ans_encoder (
     reg  [4:0]  symbol2;
     reg  [4:0]  count2;
     reg  [15:0] raw2;
-
-    wire [31:0] group_state [0:7];
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -242,34 +270,25 @@ module ans_encoder (
         raw2 <= entry1[15:0];
     end
 
-    wire        token2 = v2 && !empty2;
-    wire [12:0] freq2 = fq_rdata[FQ_F +: 13];
-    wire [31:0] state2 = group_state[group2];
-    wire        renorm2 = {1'b0, state2[31:20]} >= freq2;
-    wire [31:0] shifted2 = renorm2 ? {16'd0, state2[31:16]} : state2;
-    wire [31:0] push_value2 = renorm2 ? {raw2, state2[15:0]} : {16'd0, raw2};
-    wire [5:0]  push_count2 = {1'b0, count2} + (renorm2 ? 6'd16 : 6'd0);
-
-    // The state is below f * 2^20 after renormalization, so dropping the
-    // frequency's own bit count leaves at most 21 bits.
-    wire [3:0]  shift2 = fq_rdata[FQ_E +: 4];
-    wire [31:0] operand2 = shifted2 >> shift2;
-
     // ==================================================================
-    // E3  partial products
+    // E3  renormalization and stream bits
     // ==================================================================
 
+    // The entry is registered before the state loop starts.
     reg         v3;
     reg         empty3;
     reg         last3;
     reg  [2:0]  group3;
     reg  [2:0]  cluster3;
     reg  [4:0]  symbol3;
-    reg  [15:0] state3;
+    reg  [4:0]  count3;
+    reg  [15:0] raw3;
     reg  [12:0] freq3;
+    reg  [3:0]  shift3;
     reg  [21:0] recip3;
-    reg  [20:0] operand3;
     reg  [11:0] base3;
+
+    wire [31:0] group_state [0:7];
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -285,20 +304,43 @@ module ans_encoder (
         group3 <= group2;
         cluster3 <= cluster2;
         symbol3 <= symbol2;
-        state3 <= shifted2[15:0];
-        freq3 <= freq2;
+        count3 <= count2;
+        raw3 <= raw2;
+        freq3 <= fq_rdata[FQ_F +: 13];
+        shift3 <= fq_rdata[FQ_E +: 4];
         recip3 <= fq_rdata[FQ_R +: 22];
-        operand3 <= operand2[20:0];
         base3 <= fq_rdata[FQ_CUM +: 12];
     end
 
-    wire [26:0] partial3_0 = operand3 * recip3[5:0];
-    wire [26:0] partial3_1 = operand3 * recip3[11:6];
-    wire [25:0] partial3_2 = operand3 * recip3[16:12];
-    wire [25:0] partial3_3 = operand3 * recip3[21:17];
+    wire        token3 = v3 && !empty3;
+    // The state multiplexer has its own two copies of the group, so that
+    // no select bit drives more than about 64 inputs. Synthesis would merge
+    // copies with the same input, which the keep attribute prevents.
+    reg  [2:0]  group3_high;
+    reg  [2:0]  group3_low;
+
+    (* keep *)
+    always @(posedge pipe_clk) begin
+        group3_high <= group2;
+    end
+
+    (* keep *)
+    always @(posedge pipe_clk) begin
+        group3_low <= group2;
+    end
+
+    wire [31:0] state3 = {group_state[group3_high][31:16], group_state[group3_low][15:0]};
+    wire        renorm3 = {1'b0, state3[31:20]} >= freq3;
+    wire [31:0] shifted3 = renorm3 ? {16'd0, state3[31:16]} : state3;
+    wire [31:0] push_value3 = renorm3 ? {raw3, state3[15:0]} : {16'd0, raw3};
+    wire [5:0]  push_count3 = {1'b0, count3} + (renorm3 ? 6'd16 : 6'd0);
+
+    // The state is below f * 2^20 after renormalization, so dropping the
+    // frequency's own bit count leaves at most 21 bits.
+    wire [31:0] operand3 = shifted3 >> shift3;
 
     // ==================================================================
-    // E4  quotient estimate
+    // E4  partial products
     // ==================================================================
 
     reg         v4;
@@ -309,11 +351,9 @@ module ans_encoder (
     reg  [4:0]  symbol4;
     reg  [15:0] state4;
     reg  [12:0] freq4;
+    reg  [21:0] recip4;
+    reg  [20:0] operand4;
     reg  [11:0] base4;
-    reg  [26:0] partial4_0;
-    reg  [26:0] partial4_1;
-    reg  [25:0] partial4_2;
-    reg  [25:0] partial4_3;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -329,25 +369,92 @@ module ans_encoder (
         group4 <= group3;
         cluster4 <= cluster3;
         symbol4 <= symbol3;
-        state4 <= state3;
+        state4 <= shifted3[15:0];
         freq4 <= freq3;
+        recip4 <= recip3;
+        operand4 <= operand3[20:0];
         base4 <= base3;
-        partial4_0 <= partial3_0;
-        partial4_1 <= partial3_1;
-        partial4_2 <= partial3_2;
-        partial4_3 <= partial3_3;
     end
 
-    wire [43:0] product4 = {17'd0, partial4_0} +
-                           {11'd0, partial4_1, 6'd0} +
-                           {6'd0, partial4_2, 12'd0} +
-                           {1'd0, partial4_3, 17'd0};
+    // The 22 partial products are reduced to a sum and a carry row by
+    // full adders written out here, so that no carry ripples in this
+    // stage. Product bits above 40 are not needed and are dropped.
+    localparam PRODUCT_WIDTH = 41;
+    localparam TREE_LEVELS = 7;
 
-    // The estimate is short of the quotient by at most two.
-    wire [19:0] estimate4 = product4[40:21];
+    function integer tree_rows;
+        input integer first;
+        input integer level;
+        integer rows;
+        integer step;
+        begin
+            rows = first;
+            for (step = 0; step < level; step = step + 1)
+                rows = 2 * (rows / 3) + rows % 3;
+            tree_rows = rows;
+        end
+    endfunction
+
+    function integer tree_base;
+        input integer first;
+        input integer level;
+        integer rows;
+        integer step;
+        integer base;
+        begin
+            rows = first;
+            base = 0;
+            for (step = 0; step < level; step = step + 1) begin
+                base = base + rows;
+                rows = 2 * (rows / 3) + rows % 3;
+            end
+            tree_base = base;
+        end
+    endfunction
+
+    localparam TREE_SIZE = tree_base(22, TREE_LEVELS) + 2;
+
+    wire [PRODUCT_WIDTH*TREE_SIZE-1:0] tree4;
+
+    genvar product_row;
+    genvar level;
+    genvar trio;
+
+    generate
+        for (product_row = 0; product_row < 22; product_row = product_row + 1) begin : g_partial
+            wire [PRODUCT_WIDTH-1:0] shifted_row = {20'd0, operand4 & {21{recip4[product_row]}}} << product_row;
+
+            assign tree4[PRODUCT_WIDTH*product_row +: PRODUCT_WIDTH] = shifted_row;
+        end
+
+        for (level = 0; level < TREE_LEVELS; level = level + 1) begin : g_level
+            localparam ROWS = tree_rows(22, level);
+            localparam TRIOS = ROWS / 3;
+            localparam BASE = tree_base(22, level);
+            localparam NEXT = tree_base(22, level + 1);
+
+            for (trio = 0; trio < TRIOS; trio = trio + 1) begin : g_trio
+                wire [PRODUCT_WIDTH-1:0] a = tree4[PRODUCT_WIDTH*(BASE+3*trio) +: PRODUCT_WIDTH];
+                wire [PRODUCT_WIDTH-1:0] b = tree4[PRODUCT_WIDTH*(BASE+3*trio+1) +: PRODUCT_WIDTH];
+                wire [PRODUCT_WIDTH-1:0] c = tree4[PRODUCT_WIDTH*(BASE+3*trio+2) +: PRODUCT_WIDTH];
+                wire [PRODUCT_WIDTH-1:0] carry = (a & b) | (a & c) | (b & c);
+
+                assign tree4[PRODUCT_WIDTH*(NEXT+2*trio) +: PRODUCT_WIDTH] = a ^ b ^ c;
+                assign tree4[PRODUCT_WIDTH*(NEXT+2*trio+1) +: PRODUCT_WIDTH] = {carry[PRODUCT_WIDTH-2:0], 1'b0};
+            end
+
+            for (product_row = 3 * TRIOS; product_row < ROWS; product_row = product_row + 1) begin : g_pass
+                assign tree4[PRODUCT_WIDTH*(NEXT+2*TRIOS+product_row-3*TRIOS) +: PRODUCT_WIDTH] =
+                    tree4[PRODUCT_WIDTH*(BASE+product_row) +: PRODUCT_WIDTH];
+            end
+        end
+    endgenerate
+
+    wire [PRODUCT_WIDTH-1:0] sum_row4 = tree4[PRODUCT_WIDTH*(TREE_SIZE-2) +: PRODUCT_WIDTH];
+    wire [PRODUCT_WIDTH-1:0] carry_row4 = tree4[PRODUCT_WIDTH*(TREE_SIZE-1) +: PRODUCT_WIDTH];
 
     // ==================================================================
-    // E5  estimate times frequency and the three candidates
+    // E5  quotient estimate
     // ==================================================================
 
     reg         v5;
@@ -359,7 +466,8 @@ module ans_encoder (
     reg  [15:0] state5;
     reg  [12:0] freq5;
     reg  [11:0] base5;
-    reg  [19:0] estimate5;
+    reg  [PRODUCT_WIDTH-1:0] sum_row5;
+    reg  [PRODUCT_WIDTH-1:0] carry_row5;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -378,23 +486,17 @@ module ans_encoder (
         state5 <= state4;
         freq5 <= freq4;
         base5 <= base4;
-        estimate5 <= estimate4;
+        sum_row5 <= sum_row4;
+        carry_row5 <= carry_row4;
     end
 
-    // The remainder of the estimate is below 3f, so 16 low bits of the
-    // state and the product give it with its sign. Everything but the
-    // product is subtracted here, leaving one subtraction per candidate.
-    wire [15:0] freq5_x1 = {3'd0, freq5};
-    wire [15:0] freq5_x2 = {2'd0, freq5, 1'b0};
-    wire [15:0] product5 = estimate5[15:0] * freq5;
-    wire [15:0] state5_1 = state5 - freq5_x1;
-    wire [15:0] state5_2 = state5 - freq5_x2;
-    wire [11:0] point5_0 = base5 + state5[11:0];
-    wire [11:0] point5_1 = base5 + state5_1[11:0];
-    wire [11:0] point5_2 = base5 + state5_2[11:0];
+    wire [PRODUCT_WIDTH-1:0] product5 = sum_row5 + carry_row5;
+
+    // The estimate is short of the quotient by at most two.
+    wire [19:0] estimate5 = product5[40:21];
 
     // ==================================================================
-    // E6  remainder and correction
+    // E6  estimate times frequency and the three candidates
     // ==================================================================
 
     reg         v6;
@@ -403,16 +505,10 @@ module ans_encoder (
     reg  [2:0]  group6;
     reg  [2:0]  cluster6;
     reg  [4:0]  symbol6;
-    reg  [15:0] product6;
-    reg  [15:0] state6_0;
-    reg  [15:0] state6_1;
-    reg  [15:0] state6_2;
-    reg  [11:0] point6_0;
-    reg  [11:0] point6_1;
-    reg  [11:0] point6_2;
-    reg  [19:0] estimate6_0;
-    reg  [19:0] estimate6_1;
-    reg  [19:0] estimate6_2;
+    reg  [15:0] state6;
+    reg  [12:0] freq6;
+    reg  [11:0] base6;
+    reg  [19:0] estimate6;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -428,30 +524,62 @@ module ans_encoder (
         group6 <= group5;
         cluster6 <= cluster5;
         symbol6 <= symbol5;
-        product6 <= product5;
-        state6_0 <= state5;
-        state6_1 <= state5_1;
-        state6_2 <= state5_2;
-        point6_0 <= point5_0;
-        point6_1 <= point5_1;
-        point6_2 <= point5_2;
-        estimate6_0 <= estimate5;
-        estimate6_1 <= estimate5 + 20'd1;
-        estimate6_2 <= estimate5 + 20'd2;
+        state6 <= state5;
+        freq6 <= freq5;
+        base6 <= base5;
+        estimate6 <= estimate5;
     end
 
-    wire [15:0] rem6_1 = state6_1 - product6;
-    wire [15:0] rem6_2 = state6_2 - product6;
-    wire [15:0] rem6_0 = state6_0 - product6;
-    wire        over6_2 = !rem6_2[15];
-    wire        over6_1 = !rem6_1[15];
-    wire [11:0] remainder6 = over6_2 ? rem6_2[11:0] : over6_1 ? rem6_1[11:0] : rem6_0[11:0];
-    wire [11:0] point6 = over6_2 ? (point6_2 - product6[11:0]) :
-                         over6_1 ? (point6_1 - product6[11:0]) : (point6_0 - product6[11:0]);
-    wire [19:0] quotient6 = over6_2 ? estimate6_2 : over6_1 ? estimate6_1 : estimate6_0;
+    // The remainder of the estimate is below 3f, so 16 low bits of the
+    // state and the product give it with its sign. Everything but the
+    // product is subtracted here, leaving one subtraction per candidate.
+    wire [15:0] freq6_x1 = {3'd0, freq6};
+    wire [15:0] freq6_x2 = {2'd0, freq6, 1'b0};
+
+    // Low 16 bits of the estimate times the frequency, reduced the same way
+    localparam SHORT_LEVELS = 5;
+    localparam SHORT_SIZE = tree_base(13, SHORT_LEVELS) + 2;
+
+    wire [16*SHORT_SIZE-1:0] tree6;
+
+    generate
+        for (product_row = 0; product_row < 13; product_row = product_row + 1) begin : g_short_partial
+            wire [15:0] shifted_row = (estimate6[15:0] & {16{freq6[product_row]}}) << product_row;
+
+            assign tree6[16*product_row +: 16] = shifted_row;
+        end
+
+        for (level = 0; level < SHORT_LEVELS; level = level + 1) begin : g_short_level
+            localparam ROWS = tree_rows(13, level);
+            localparam TRIOS = ROWS / 3;
+            localparam BASE = tree_base(13, level);
+            localparam NEXT = tree_base(13, level + 1);
+
+            for (trio = 0; trio < TRIOS; trio = trio + 1) begin : g_trio
+                wire [15:0] a = tree6[16*(BASE+3*trio) +: 16];
+                wire [15:0] b = tree6[16*(BASE+3*trio+1) +: 16];
+                wire [15:0] c = tree6[16*(BASE+3*trio+2) +: 16];
+                wire [15:0] carry = (a & b) | (a & c) | (b & c);
+
+                assign tree6[16*(NEXT+2*trio) +: 16] = a ^ b ^ c;
+                assign tree6[16*(NEXT+2*trio+1) +: 16] = {carry[14:0], 1'b0};
+            end
+
+            for (product_row = 3 * TRIOS; product_row < ROWS; product_row = product_row + 1) begin : g_pass
+                assign tree6[16*(NEXT+2*TRIOS+product_row-3*TRIOS) +: 16] = tree6[16*(BASE+product_row) +: 16];
+            end
+        end
+    endgenerate
+
+    wire [15:0] product6 = tree6[16*(SHORT_SIZE-2) +: 16] + tree6[16*(SHORT_SIZE-1) +: 16];
+    wire [15:0] state6_1 = state6 - freq6_x1;
+    wire [15:0] state6_2 = state6 - freq6_x2;
+    wire [11:0] point6_0 = base6 + state6[11:0];
+    wire [11:0] point6_1 = base6 + state6_1[11:0];
+    wire [11:0] point6_2 = base6 + state6_2[11:0];
 
     // ==================================================================
-    // E7  piece compares
+    // E7  remainder and correction
     // ==================================================================
 
     reg         v7;
@@ -460,9 +588,16 @@ module ans_encoder (
     reg  [2:0]  group7;
     reg  [2:0]  cluster7;
     reg  [4:0]  symbol7;
-    reg  [11:0] point7;
-    reg  [19:0] quotient7;
-    reg  [11:0] remainder7;
+    reg  [15:0] product7;
+    reg  [15:0] state7_0;
+    reg  [15:0] state7_1;
+    reg  [15:0] state7_2;
+    reg  [11:0] point7_0;
+    reg  [11:0] point7_1;
+    reg  [11:0] point7_2;
+    reg  [19:0] estimate7_0;
+    reg  [19:0] estimate7_1;
+    reg  [19:0] estimate7_2;
 
     always @(posedge pipe_clk) begin
         if (rst) begin
@@ -478,9 +613,59 @@ module ans_encoder (
         group7 <= group6;
         cluster7 <= cluster6;
         symbol7 <= symbol6;
-        point7 <= point6;
-        quotient7 <= quotient6;
-        remainder7 <= remainder6;
+        product7 <= product6;
+        state7_0 <= state6;
+        state7_1 <= state6_1;
+        state7_2 <= state6_2;
+        point7_0 <= point6_0;
+        point7_1 <= point6_1;
+        point7_2 <= point6_2;
+        estimate7_0 <= estimate6;
+        estimate7_1 <= estimate6 + 20'd1;
+        estimate7_2 <= estimate6 + 20'd2;
+    end
+
+    wire [15:0] rem7_1 = state7_1 - product7;
+    wire [15:0] rem7_2 = state7_2 - product7;
+    wire [15:0] rem7_0 = state7_0 - product7;
+    wire        over7_2 = !rem7_2[15];
+    wire        over7_1 = !rem7_1[15];
+    wire [11:0] remainder7 = over7_2 ? rem7_2[11:0] : over7_1 ? rem7_1[11:0] : rem7_0[11:0];
+    wire [11:0] point7 = over7_2 ? (point7_2 - product7[11:0]) :
+                         over7_1 ? (point7_1 - product7[11:0]) : (point7_0 - product7[11:0]);
+    wire [19:0] quotient7 = over7_2 ? estimate7_2 : over7_1 ? estimate7_1 : estimate7_0;
+
+    // ==================================================================
+    // E8  piece compares and alias address
+    // ==================================================================
+
+    reg         v8;
+    reg         empty8;
+    reg         last8;
+    reg  [2:0]  group8;
+    reg  [2:0]  cluster8;
+    reg  [4:0]  symbol8;
+    reg  [11:0] point8;
+    reg  [19:0] quotient8;
+    reg  [11:0] remainder8;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v8 <= 1'b0;
+        end else begin
+            v8 <= v7;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty8 <= empty7;
+        last8 <= last7;
+        group8 <= group7;
+        cluster8 <= cluster7;
+        symbol8 <= symbol7;
+        point8 <= point7;
+        quotient8 <= quotient7;
+        remainder8 <= remainder7;
     end
 
     // ------------------------------------------------------------------
@@ -520,64 +705,75 @@ module ans_encoder (
         end
     endgenerate
 
-    reg  [31:0] at_or_above7;
+    // The cluster's pieces are registered a stage early, each group of four
+    // selected by its own one-hot copy of the cluster, so that no select
+    // drives more than about 64 multiplexer inputs.
+    wire [31:0] at_or_above8;
+    wire [7:0]  cluster_hot7 [0:7];
 
-    integer k;
+    genvar quad;
 
-    always @(*) begin
-        for (k = 0; k < 32; k = k + 1)
-            at_or_above7[k] = point7 >= piece[cluster7][k];
-    end
+    generate
+        for (quad = 0; quad < 8; quad = quad + 1) begin : g_cluster_copy
+            reg [7:0] hot;
 
-    // ==================================================================
-    // E8  alias address
-    // ==================================================================
+            (* keep *)
+            always @(posedge pipe_clk) begin
+                hot <= 8'd1 << cluster6;
+            end
 
-    reg         v8;
-    reg         empty8;
-    reg         last8;
-    reg  [2:0]  group8;
-    reg  [2:0]  cluster8;
-    reg  [4:0]  symbol8;
-    reg  [19:0] quotient8;
-    reg  [11:0] remainder8;
-    reg  [31:0] at_or_above8;
-
-    always @(posedge pipe_clk) begin
-        if (rst) begin
-            v8 <= 1'b0;
-        end else begin
-            v8 <= v7;
+            assign cluster_hot7[quad] = hot;
         end
-    end
 
-    always @(posedge pipe_clk) begin
-        empty8 <= empty7;
-        last8 <= last7;
-        group8 <= group7;
-        cluster8 <= cluster7;
-        symbol8 <= symbol7;
-        quotient8 <= quotient7;
-        remainder8 <= remainder7;
-        at_or_above8 <= at_or_above7;
-    end
+        for (pc = 0; pc < 32; pc = pc + 1) begin : g_bound
+            reg [11:0] bound_next;
+            reg [11:0] bound8;
+
+            integer c;
+
+            always @(*) begin
+                bound_next = 12'd0;
+                for (c = 0; c < 8; c = c + 1)
+                    bound_next = bound_next | ({12{cluster_hot7[pc/4][c]}} & piece[c][pc]);
+            end
+
+            always @(posedge pipe_clk) begin
+                bound8 <= bound_next;
+            end
+
+            assign at_or_above8[pc] = point8 >= bound8;
+        end
+    endgenerate
 
     // The pieces are sorted largest first, so the compares form a
-    // thermometer and the first set bit is the piece holding the point.
-    reg  [5:0]  first8;
+    // thermometer and the lowest set bit is the piece holding the point.
+    // It is found over an OR tree of the bits below each one, so that the
+    // alias read can be issued in this stage.
+    reg  [31:0] below8;
+    reg  [31:0] first_pick8;
+    reg  [4:0]  first8;
+
+    integer k;
+    integer span;
 
     always @(*) begin
-        first8 = 6'd32;
-        for (k = 31; k >= 0; k = k - 1)
-            if (at_or_above8[k])
-                first8 = k[5:0];
+        below8 = {at_or_above8[30:0], 1'b0};
+        for (span = 1; span < 32; span = span * 2)
+            below8 = below8 | (below8 << span);
+        first_pick8 = at_or_above8 & ~below8;
+
+        first8 = 5'd0;
+        for (k = 0; k < 32; k = k + 1)
+            first8 = first8 | (first_pick8[k] ? k[4:0] : 5'd0);
     end
 
+    wire        none8 = !(|at_or_above8);
+
     assign alias_read = v8 && !empty8;
-    assign alias_read_addr = {cluster8, first8[4:0]};
+    assign alias_read_addr = {cluster8, first8};
 
     // ==================================================================
-    // E9  slot and new state
+    // E9  alias entry arrives
     // ==================================================================
 
     reg         v9;
@@ -604,29 +800,72 @@ module ans_encoder (
         symbol9 <= symbol8;
         quotient9 <= quotient8;
         remainder9 <= remainder8;
-        none9 <= first8[5];
+        none9 <= none8;
+    end
+
+    // own slot, used when the point lies in the symbol's own bucket
+    wire [11:0] own_slot9 = {symbol9, 7'd0} + remainder9;
+
+    // ==================================================================
+    // E10  slot and new state
+    // ==================================================================
+
+    // The alias entry is registered as it arrives, so that no path of the
+    // state loop starts at a macro output.
+    reg         v10;
+    reg         empty10;
+    reg         last10;
+    reg  [2:0]  group10;
+    reg  [4:0]  symbol10;
+    reg  [19:0] quotient10;
+    reg  [11:0] remainder10;
+    reg  [11:0] own_slot10;
+    reg         none10;
+    reg  [16:0] alias_entry10;
+
+    always @(posedge pipe_clk) begin
+        if (rst) begin
+            v10 <= 1'b0;
+        end else begin
+            v10 <= v9;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        empty10 <= empty9;
+        last10 <= last9;
+        group10 <= group9;
+        symbol10 <= symbol9;
+        quotient10 <= quotient9;
+        remainder10 <= remainder9;
+        own_slot10 <= own_slot9;
+        none10 <= none9;
+        alias_entry10 <= al_rdata[16:0];
     end
 
     // The point lies in the symbol's own bucket when the piece found
     // belongs to a lower symbol, or when no piece starts at or below it.
-    wire [11:0] alias_delta9 = al_rdata[11:0];
-    wire [4:0]  alias_symbol9 = al_rdata[16:12];
-    wire        own9 = none9 || (alias_symbol9 < symbol9);
-    wire [11:0] slot9 = own9 ? ({symbol9, 7'd0} + remainder9) : (remainder9 + alias_delta9);
-    wire [31:0] next_state9 = {quotient9, slot9};
-    wire        token9 = v9 && !empty9;
+    wire [11:0] alias_delta10 = alias_entry10[11:0];
+    wire [4:0]  alias_symbol10 = alias_entry10[16:12];
+    wire        own10 = none10 || (alias_symbol10 < symbol10);
+    wire [11:0] slot10 = own10 ? own_slot10 : (remainder10 + alias_delta10);
+    wire [31:0] next_state10 = {quotient10, slot10};
+    wire        token10 = v10 && !empty10;
 
-    assign last_done = v9 && last9;
+    assign last_done = v10 && last10;
 
     // ==================================================================
     // Group states
     // ==================================================================
 
+    // A state is read in E3 and written at the end of E10, so the loop
+    // takes exactly the eight cycles between two steps of one group. A
+    // stage added between E3 and E10 breaks it.
     genvar gr;
 
     generate
         for (gr = 0; gr < 8; gr = gr + 1) begin : g_state
-            wire state_write = token9 && (group9 == gr);
+            wire state_write = token10 && (group10 == gr);
             wire state_clk;
 
             clock_gate u_gate (
@@ -642,7 +881,7 @@ module ans_encoder (
                 if (rst || tile_begin)
                     value <= STATE_INIT;
                 else
-                    value <= next_state9;
+                    value <= next_state10;
             end
 
             assign group_state[gr] = value;
@@ -670,13 +909,14 @@ module ans_encoder (
     wire         flush_push;
     wire         flush_close;
     wire [2:0]   flush_group;
+    reg  [2:0]   flush_state_group;
 
     always @(posedge clk) begin
         if (rst) begin
             push_valid <= 1'b0;
             push_close <= 1'b0;
         end else begin
-            push_valid <= token2 || flush_push;
+            push_valid <= token3 || flush_push;
             push_close <= flush_close;
         end
     end
@@ -684,21 +924,39 @@ module ans_encoder (
     // The fill of the group is read one cycle ahead, which is safe because
     // a group is pushed at most once in eight cycles. A close may follow
     // its own push directly, but it uses only the fill of its stage.
-    wire [2:0]   source_group = token2 ? group2 : flush_group;
-    wire [5:0]   source_count = token2 ? push_count2 : 6'd32;
+    wire [2:0]   source_group = token3 ? group3 : flush_group;
+    wire [5:0]   source_count = token3 ? push_count3 : 6'd32;
     wire [7:0]   source_total = {1'b0, fill[source_group]} + {2'b0, source_count};
 
     always @(posedge clk) begin
-        if (token2 || flush_push || flush_close) begin
+        if (token3 || flush_push || flush_close) begin
             push_group <= source_group;
-            push_value <= token2 ? push_value2 : group_state[flush_group];
+            push_value <= token3 ? push_value3 : group_state[flush_state_group];
             push_count <= source_count;
             push_total <= source_total;
             push_place <= 8'd160 - source_total;
         end
     end
 
-    wire [127:0] row_now = row[push_group];
+    // Copies of the push group, one per 16 row bits, keep the row
+    // multiplexer selects near 64 loads each.
+    wire [127:0] row_now;
+
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : g_row_slice
+            reg [2:0] group_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (token3 || flush_push || flush_close)
+                    group_copy <= source_group;
+            end
+
+            assign row_now[16*slice +: 16] = row[group_copy][16*slice +: 16];
+        end
+    endgenerate
     wire [6:0]   fill_now = fill[push_group];
     wire [13:0]  length_now = length[push_group];
     wire [5:0]   pointer_now = pointer[push_group];
@@ -779,8 +1037,8 @@ module ans_encoder (
         end else begin
             if (tile_begin)
                 has_token <= 8'd0;
-            else if (token2)
-                has_token[group2] <= 1'b1;
+            else if (token3)
+                has_token[group3] <= 1'b1;
         end
     end
 
@@ -824,13 +1082,27 @@ module ans_encoder (
     assign flush_close = (tile_state == T_FLUSH) && flush_room && !flush_step[4] && flush_step[0];
     assign flush_end = (tile_state == T_FLUSH) && flush_step[4];
 
+    wire [4:0] flush_step_next = flush_step + 5'd1;
+
     always @(posedge clk) begin
         if (rst)
             flush_step <= 5'd0;
         else if (tile_state != T_FLUSH)
             flush_step <= 5'd0;
         else if (flush_room && !flush_step[4])
-            flush_step <= flush_step + 5'd1;
+            flush_step <= flush_step_next;
+    end
+
+    // A copy of the group bits selects the final state, to take the
+    // 32-bit state multiplexer off the counter itself.
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst)
+            flush_state_group <= 3'd0;
+        else if (tile_state != T_FLUSH)
+            flush_state_group <= 3'd0;
+        else if (flush_room && !flush_step[4])
+            flush_state_group <= flush_step_next[3:1];
     end
 
     // ==================================================================
@@ -847,13 +1119,32 @@ module ans_encoder (
     reg  [6:0]   rows_used [0:7];
 
     wire [2:0]   head_group = queue_group[queue_head];
-    wire         head_room = (rows_used[head_group] != 7'd64);
+    // A count never passes 64, so bit 6 alone marks a full region.
+    wire         head_room = !rows_used[head_group][6];
     wire         dequeue = ow_valid && ow_ready;
 
     assign ow_valid = (queue_count != 4'd0) && head_room;
     assign ow_bank = head_group[2];
     assign ow_addr = {head_group[1:0], queue_addr[queue_head]};
-    assign ow_data = queue_row[queue_head];
+    wire [QUEUE_BITS-1:0] head_next = (queue_head == QUEUE_DEPTH - 1) ? {QUEUE_BITS{1'b0}} : queue_head + 1'b1;
+
+    // The output word is selected in 16-bit slices, each by its own copy
+    // of the head pointer.
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : g_head_slice
+            reg [QUEUE_BITS-1:0] head_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    head_copy <= {QUEUE_BITS{1'b0}};
+                else if (dequeue)
+                    head_copy <= head_next;
+            end
+
+            assign ow_data[16*slice +: 16] = queue_row[head_copy][16*slice +: 16];
+        end
+    endgenerate
 
     genvar qe;
 
@@ -893,7 +1184,7 @@ module ans_encoder (
             if (enqueue)
                 queue_tail <= (queue_tail == QUEUE_DEPTH - 1) ? {QUEUE_BITS{1'b0}} : queue_tail + 1'b1;
             if (dequeue)
-                queue_head <= (queue_head == QUEUE_DEPTH - 1) ? {QUEUE_BITS{1'b0}} : queue_head + 1'b1;
+                queue_head <= head_next;
             queue_count <= queue_count + {3'd0, enqueue} - {3'd0, dequeue};
         end
     end
@@ -916,11 +1207,11 @@ module ans_encoder (
     // ------------------------------------------------------------------
 
     // The credit is registered, so it counts the rows that may still be
-    // queued one cycle ahead. A step before E2 may add a row, and from E2
+    // queued one cycle ahead. A step before E3 may add a row, and from E3
     // on it is known whether the step fills its row.
-    wire       fills2 = token2 && source_total[7];
+    wire       fills3 = token3 && source_total[7];
     wire [3:0] count_next = queue_count + {3'd0, enqueue} - {3'd0, dequeue};
-    wire [3:0] queue_claim = count_next + {3'd0, step_take} + {3'd0, v1} + {3'd0, fills2};
+    wire [3:0] queue_claim = count_next + {3'd0, step_take} + {3'd0, v1} + {3'd0, v2} + {3'd0, fills3};
 
     always @(posedge clk) begin
         if (rst)

@@ -10,21 +10,25 @@ module cost_lane (
     input  wire        in_valid,
     input  wire [11:0] operand_a,
     input  wire [11:0] operand_b,
-    output reg  [21:0] term
+    output wire [21:0] term_sum,
+    output wire [21:0] term_carry
 );
+
+    localparam TERM_W = 22;
+    localparam ROWS   = 10;
 
     // ------------------------------------------------------------------
     // Clock gate
     // ------------------------------------------------------------------
 
-    reg  [4:0] stage_valid;
+    reg  [2:0] stage_valid;
     wire       lane_clk;
 
     always @(posedge clk) begin
         if (rst)
-            stage_valid <= 5'd0;
+            stage_valid <= 3'd0;
         else
-            stage_valid <= {stage_valid[3:0], in_valid};
+            stage_valid <= {stage_valid[1:0], in_valid};
     end
 
     clock_gate u_lane_gate (
@@ -35,26 +39,21 @@ module cost_lane (
     );
 
     // ------------------------------------------------------------------
-    // Operands and sum
+    // Sum of the operands
     // ------------------------------------------------------------------
 
-    reg [11:0] a_reg;
-    reg [11:0] b_reg;
     reg [11:0] count;
 
     always @(posedge lane_clk) begin
-        a_reg <= operand_a;
-        b_reg <= operand_b;
-        count <= a_reg + b_reg;
+        count <= operand_a + operand_b;
     end
 
     // ------------------------------------------------------------------
-    // Logarithm lookup
+    // Exponent and table index
     // ------------------------------------------------------------------
 
     reg [3:0]  exponent;
     reg [22:0] normalized;
-    reg [5:0]  fraction;
     integer    position;
 
     always @(*) begin
@@ -69,9 +68,25 @@ module cost_lane (
         normalized = {11'd0, count} << (4'd11 - exponent);
     end
 
+    reg [11:0] log_count;
+    reg [3:0]  log_exponent;
+    reg [5:0]  log_index;
+
+    always @(posedge lane_clk) begin
+        log_count <= count;
+        log_exponent <= exponent;
+        log_index <= normalized[10:5];
+    end
+
+    // ------------------------------------------------------------------
+    // Logarithm lookup
+    // ------------------------------------------------------------------
+
+    reg [5:0] fraction;
+
     // Table of round(64 * log2(1 + i/64)), rounded half up
     always @(*) begin
-        case (normalized[10:5])
+        case (log_index)
             6'd0 : fraction = 6'd0;
             6'd1 : fraction = 6'd1;
             6'd2 : fraction = 6'd3;
@@ -140,32 +155,104 @@ module cost_lane (
         endcase
     end
 
-    reg [11:0] log_count;
-    reg [3:0]  log_exponent;
-    reg [5:0]  log_fraction;
+    // L(n) = 64 e + fraction, and the fraction is below 64
+    reg [11:0] product_count;
+    reg [9:0]  product_log;
 
     always @(posedge lane_clk) begin
-        log_count <= count;
-        log_exponent <= exponent;
-        log_fraction <= fraction;
+        product_count <= log_count;
+        product_log <= {log_exponent, fraction};
     end
 
     // ------------------------------------------------------------------
-    // Multiply
+    // Multiply in carry-save form
     // ------------------------------------------------------------------
 
-    // L(n) = 64 e + fraction, so the 12 x 10 product is split into two
-    // short products that are added in the next stage.
-    reg [15:0] product_high;
-    reg [17:0] product_low;
+    // The product leaves as a sum and a carry word, and the engine's adder
+    // tree resolves them. No carry is dropped at 22 bits because the
+    // product itself stays below 2^22.
+    function integer rows_at;
+        input integer level;
+        integer rows;
+        integer step;
+        begin
+            rows = ROWS;
+            for (step = 0; step < level; step = step + 1)
+                rows = rows - rows / 3;
+            rows_at = rows;
+        end
+    endfunction
+
+    function integer row_base;
+        input integer level;
+        integer base;
+        integer step;
+        begin
+            base = 0;
+            for (step = 0; step < level; step = step + 1)
+                base = base + rows_at(step);
+            row_base = base;
+        end
+    endfunction
+
+    function integer level_count;
+        input integer target;
+        integer level;
+        begin
+            level_count = 0;
+            for (level = 0; level < 16; level = level + 1) begin
+                if (rows_at(level) > target)
+                    level_count = level + 1;
+            end
+        end
+    endfunction
+
+    localparam LEVELS = level_count(2);
+    localparam TOTAL  = row_base(LEVELS + 1);
+
+    wire [TERM_W*TOTAL-1:0] tree;
+
+    genvar row;
+    genvar level;
+    genvar add;
+
+    generate
+        for (row = 0; row < ROWS; row = row + 1) begin : g_row
+            assign tree[TERM_W*row +: TERM_W] = product_log[row] ? ({10'd0, product_count} << row) : {TERM_W{1'b0}};
+        end
+
+        for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+            localparam IN    = rows_at(level);
+            localparam IBASE = row_base(level);
+            localparam OBASE = row_base(level + 1);
+
+            for (add = 0; add < IN / 3; add = add + 1) begin : g_add
+                wire [TERM_W-1:0] x = tree[TERM_W*(IBASE+3*add) +: TERM_W];
+                wire [TERM_W-1:0] y = tree[TERM_W*(IBASE+3*add+1) +: TERM_W];
+                wire [TERM_W-1:0] z = tree[TERM_W*(IBASE+3*add+2) +: TERM_W];
+                wire [TERM_W-1:0] majority = (x & y) | (x & z) | (y & z);
+
+                assign tree[TERM_W*(OBASE+2*add) +: TERM_W] = x ^ y ^ z;
+                assign tree[TERM_W*(OBASE+2*add+1) +: TERM_W] = {majority[TERM_W-2:0], 1'b0};
+            end
+
+            for (add = 0; add < IN % 3; add = add + 1) begin : g_pass
+                assign tree[TERM_W*(OBASE+2*(IN/3)+add) +: TERM_W] = tree[TERM_W*(IBASE+3*(IN/3)+add) +: TERM_W];
+            end
+        end
+    endgenerate
+
+    localparam LAST = row_base(LEVELS);
+
+    reg [TERM_W-1:0] sum_reg;
+    reg [TERM_W-1:0] carry_reg;
 
     always @(posedge lane_clk) begin
-        product_high <= log_count * log_exponent;
-        product_low <= log_count * log_fraction;
+        sum_reg <= tree[TERM_W*LAST +: TERM_W];
+        carry_reg <= tree[TERM_W*(LAST+1) +: TERM_W];
     end
 
-    always @(posedge lane_clk) begin
-        term <= {product_high, 6'd0} + {4'd0, product_low};
-    end
+    assign term_sum = sum_reg;
+    assign term_carry = carry_reg;
 
 endmodule

@@ -111,7 +111,7 @@ module hist_lane (
     reg [1:0]  word_field;
     reg        word_set;
     reg [63:0] word_data;
-    reg        forward;
+    wire [3:0] forward;
 
     wire word_clk;
 
@@ -127,18 +127,17 @@ module hist_lane (
     reg        write_set;
     reg [63:0] write_data;
 
+    always @(posedge clk) begin
+        if (rst)
+            word_valid <= 1'b0;
+        else
+            word_valid <= read_valid;
+    end
+
     // The word written in this cycle was read too early by the update now
     // entering the word stage, so its new value replaces the read data in
     // the next cycle. The match is registered to keep it off the adder path.
-    always @(posedge clk) begin
-        if (rst) begin
-            word_valid <= 1'b0;
-            forward <= 1'b0;
-        end else begin
-            word_valid <= read_valid;
-            forward <= write_valid && read_set == write_set && read_addr == write_addr;
-        end
-    end
+    wire forward_next = write_valid && read_set == write_set && read_addr == write_addr;
 
     always @(posedge word_clk) begin
         word_addr <= read_addr;
@@ -151,30 +150,40 @@ module hist_lane (
     // Increment with forwarding
     // ------------------------------------------------------------------
 
-    wire [63:0] base_word = forward ? write_data : word_data;
+    // The forward select has one copy per count field, kept apart in
+    // synthesis, so that no flop drives all 64 muxes.
+    wire [63:0] base_word;
 
-    reg [15:0] count_old;
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_base
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    copy <= 1'b0;
+                else
+                    copy <= forward_next;
+            end
+
+            assign forward[part] = copy;
+            assign base_word[16*part +: 16] = forward[part] ? write_data[16*part +: 16] : word_data[16*part +: 16];
+        end
+    endgenerate
+
+    // Every field is incremented and the field select comes last, so that
+    // no 4:1 mux sits in front of the carry chain.
     reg [63:0] next_word;
+    integer field;
 
     always @(*) begin
-        case (word_field)
-            2'd0:    count_old = base_word[15:0];
-            2'd1:    count_old = base_word[31:16];
-            2'd2:    count_old = base_word[47:32];
-            default: count_old = base_word[63:48];
-        endcase
-    end
-
-    wire [15:0] count_new = count_old + 16'd1;
-
-    always @(*) begin
-        next_word = base_word;
-        case (word_field)
-            2'd0:    next_word[15:0] = count_new;
-            2'd1:    next_word[31:16] = count_new;
-            2'd2:    next_word[47:32] = count_new;
-            default: next_word[63:48] = count_new;
-        endcase
+        for (field = 0; field < 4; field = field + 1) begin
+            if (word_field == field)
+                next_word[16*field +: 16] = base_word[16*field +: 16] + 16'd1;
+            else
+                next_word[16*field +: 16] = base_word[16*field +: 16];
+        end
     end
 
     wire write_clk;
@@ -224,14 +233,21 @@ module hist_lane (
     assign m1_addr = clearing ? clear_addr : port_access1 ? hc_addr : lane_write1 ? write_addr : hold_addr;
     assign m1_wdata = port_access1 ? hc_wdata : write_data;
 
-    reg port_set;
+    // The read-back select is kept as one copy per count field, like the
+    // forward select.
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_port_set
+            reg copy;
 
-    always @(posedge clk) begin
-        if (hc_ce)
-            port_set <= hc_set;
-    end
+            (* keep *)
+            always @(posedge clk) begin
+                if (hc_ce)
+                    copy <= hc_set;
+            end
 
-    assign hc_rdata = port_set ? m1_rdata : m0_rdata;
+            assign hc_rdata[16*part +: 16] = copy ? m1_rdata[16*part +: 16] : m0_rdata[16*part +: 16];
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Access checks

@@ -192,8 +192,8 @@ module out_drain (
     wire chist_port_free = !chist_request || ch2_gnt;
     wire header_active = (state == HEADER) && !ff_drop;
 
-    wire take_chist = header_active && header_left && header_from_chist && chist_port_free && (free_words != 4'd0);
-    wire take_register = header_active && header_left && !header_from_chist && !chist_request && (free_words != 4'd0);
+    wire take_chist = header_active && header_left && header_from_chist && chist_port_free && (ff_free != pending_words);
+    wire take_register = header_active && header_left && !header_from_chist && !chist_request && (ff_free != pending_words);
 
     reg          land_chist;
 
@@ -211,7 +211,6 @@ module out_drain (
     wire last_row_issue = read_issue && row_is_final;
 
     reg          read_landing;
-    reg          read_bank;
     reg  [2:0]   read_mask;
     reg          read_tile_last;
     reg  [2:0]   read_coarse;
@@ -273,6 +272,45 @@ module out_drain (
             desc_pop <= walk_done || group_done || read_done;
     end
 
+    integer fetch_index;
+
+    // The length and start muxes take their own three copies of the group
+    // number, kept apart in synthesis, which splits the load on group.
+    wire fetch_skip = (state == GROUP_FETCH) && !ff_drop && !group_nonempty[group];
+    wire [8:0] fetch_group;
+    reg  [13:0] fetch_len;
+    reg  [5:0]  fetch_start;
+
+    genvar copy_index;
+    generate
+        for (copy_index = 0; copy_index < 3; copy_index = copy_index + 1) begin : g_fetch
+            reg [2:0] copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst || start_tile)
+                    copy <= 3'd0;
+                else if (fetch_skip || (read_issue && row_is_final))
+                    copy <= copy + 3'd1;
+            end
+
+            assign fetch_group[3*copy_index +: 3] = copy;
+        end
+    endgenerate
+
+    always @(*) begin
+        fetch_len = 14'd0;
+        fetch_start = 6'd0;
+        for (fetch_index = 0; fetch_index < 8; fetch_index = fetch_index + 1) begin
+            if (fetch_group[2:0] == fetch_index)
+                fetch_len[6:0] = head_len[14*fetch_index +: 7];
+            if (fetch_group[5:3] == fetch_index)
+                fetch_len[13:7] = head_len[14*fetch_index + 7 +: 7];
+            if (fetch_group[8:6] == fetch_index)
+                fetch_start = head_start[6*fetch_index +: 6];
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
@@ -315,8 +353,8 @@ module out_drain (
                         state <= IDLE;
                 end else begin
                     state <= GROUP_SETUP;
-                    setup_len <= head_len[14*group +: 14];
-                    setup_start <= head_start[6*group +: 6];
+                    setup_len <= fetch_len;
+                    setup_start <= fetch_start;
                 end
             end
 
@@ -427,7 +465,6 @@ module out_drain (
     reg  [127:0] row_data;
     reg  [63:0]  prev_high;
     reg          row_tile_last;
-    reg  [2:0]   row_coarse;
     reg  [2:0]   row_fine;
 
     wire         row_clk;
@@ -441,11 +478,27 @@ module out_drain (
 
     always @(posedge row_clk) begin
         prev_high <= row_data[127:64];
-        row_data <= read_bank ? ob1_rdata : ob0_rdata;
         row_tile_last <= read_tile_last;
-        row_coarse <= read_coarse;
         row_fine <= read_fine;
     end
+
+    // read_bank has one copy per quarter of the row, kept apart in
+    // synthesis, so that no flop drives all 128 muxes.
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_row_bank
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (read_issue)
+                    copy <= group[2];
+            end
+
+            always @(posedge row_clk)
+                row_data[32*quarter +: 32] <= copy ? ob1_rdata[32*quarter +: 32] : ob0_rdata[32*quarter +: 32];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst || ff_drop) begin
@@ -457,7 +510,6 @@ module out_drain (
 
     always @(posedge clk) begin
         if (read_issue) begin
-            read_bank <= group[2];
             read_mask <= issue_mask;
             read_tile_last <= row_is_final && group_is_last;
             read_coarse <= shift_coarse;
@@ -472,31 +524,64 @@ module out_drain (
     wire         emit_final = !row_mask[0] && !row_mask[1] && row_mask[2];
     wire         emit = |row_mask;
 
-    reg  [127:0] window;
-    always @(*) begin
-        if (emit_odd)
-            window = {row_data[63:0], prev_high};
-        else if (emit_even)
-            window = row_data;
-        else
-            window = {64'd0, row_data[127:64]};
-    end
+    reg  [2:0]   row_mask_next;
 
-    wire [127:0] window_shifted = window >> {row_coarse, 3'd0};
+    always @(*) begin
+        if (read_landing)
+            row_mask_next = read_mask;
+        else if (emit_odd)
+            row_mask_next = {row_mask[2:1], 1'b0};
+        else if (emit_even)
+            row_mask_next = {row_mask[2], 1'b0, row_mask[0]};
+        else
+            row_mask_next = {1'b0, row_mask[1:0]};
+    end
 
     always @(posedge clk) begin
-        if (rst || ff_drop) begin
+        if (rst || ff_drop)
             row_mask <= 3'd0;
-        end else if (read_landing) begin
-            row_mask <= read_mask;
-        end else if (emit_odd) begin
-            row_mask[0] <= 1'b0;
-        end else if (emit_even) begin
-            row_mask[1] <= 1'b0;
-        end else begin
-            row_mask[2] <= 1'b0;
-        end
+        else
+            row_mask <= row_mask_next;
     end
+
+    // The window select and the byte shift are built once per 9-bit slice
+    // of the result, each from its own one-hot copy of the select and its
+    // own copy of row_coarse, so that no flop drives much over 64 loads.
+    wire [71:0]  window_shifted;
+
+    genvar piece;
+    generate
+        for (piece = 0; piece < 8; piece = piece + 1) begin : g_window
+            reg          take_odd;
+            reg          take_even;
+            reg          take_final;
+            reg  [2:0]   coarse_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst || ff_drop) begin
+                    take_odd <= 1'b0;
+                    take_even <= 1'b0;
+                    take_final <= 1'b0;
+                end else begin
+                    take_odd <= row_mask_next[0];
+                    take_even <= !row_mask_next[0] && row_mask_next[1];
+                    take_final <= !row_mask_next[0] && !row_mask_next[1];
+                end
+            end
+
+            (* keep *)
+            always @(posedge row_clk)
+                coarse_copy <= read_coarse;
+
+            wire [127:0] window = ({128{take_odd}} & {row_data[63:0], prev_high})
+                                | ({128{take_even}} & row_data)
+                                | ({128{take_final}} & {64'd0, row_data[127:64]});
+            wire [127:0] shifted = window >> {coarse_copy, 3'd0};
+
+            assign window_shifted[9*piece +: 9] = shifted[9*piece +: 9];
+        end
+    endgenerate
 
     // A row gives at most two words before the next read of its group
     // lands, and the fetch and setup cycles cover the third word of a
@@ -513,7 +598,6 @@ module out_drain (
     reg  [70:0]  s1_data;
     reg          s1_valid;
     reg          s1_last;
-    reg  [2:0]   s1_fine;
 
     wire         s1_clk;
 
@@ -527,7 +611,6 @@ module out_drain (
     always @(posedge s1_clk) begin
         s1_data <= window_shifted[70:0];
         s1_last <= emit_final && row_tile_last;
-        s1_fine <= row_fine;
     end
 
     always @(posedge clk) begin
@@ -537,16 +620,53 @@ module out_drain (
             s1_valid <= emit;
     end
 
-    wire [70:0]  s1_shifted = s1_data >> s1_fine;
+    wire [63:0]  s1_shifted;
+
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_fine
+            reg [2:0] copy;
+
+            (* keep *)
+            always @(posedge s1_clk)
+                copy <= row_fine;
+
+            wire [70:0] shifted = s1_data >> copy;
+
+            assign s1_shifted[16*quarter +: 16] = shifted[16*quarter +: 16];
+        end
+    endgenerate
 
     // --------------------------------------------------------------------
     // Header words
     // --------------------------------------------------------------------
 
-    wire [95:0]  map = tile_half ? half_map1 : half_map0;
-    wire [3:0]   cluster_count = tile_half ? half_k1 : half_k0;
-    wire [15:0]  tile_number = tile_half ? half_tileno1 : half_tileno0;
-    wire [7:0]   tile_status = tile_half ? half_status1 : half_status0;
+    // tile_half has a copy for each quarter of the map and one for the
+    // first header word, kept apart in synthesis.
+    wire [4:0]   half_copy;
+    wire [95:0]  map;
+
+    generate
+        for (piece = 0; piece < 5; piece = piece + 1) begin : g_half
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    copy <= 1'b0;
+                else if (start_tile)
+                    copy <= head_half;
+            end
+
+            assign half_copy[piece] = copy;
+        end
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_map_half
+            assign map[24*quarter +: 24] = half_copy[quarter] ? half_map1[24*quarter +: 24] : half_map0[24*quarter +: 24];
+        end
+    endgenerate
+
+    wire [3:0]   cluster_count = half_copy[4] ? half_k1 : half_k0;
+    wire [15:0]  tile_number = half_copy[4] ? half_tileno1 : half_tileno0;
+    wire [7:0]   tile_status = half_copy[4] ? half_status1 : half_status0;
 
     wire [63:0]  map_word_low;
     wire [63:0]  map_word_high;
@@ -587,13 +707,21 @@ module out_drain (
 
     // Words promised to the FIFO: reserved when a source is started,
     // returned when the word is written.
-    wire [3:0] reserved_words = (take_chist || take_register) ? 4'd1 : (read_issue ? issue_words : 4'd0);
+    // The sums are formed before the grant is known, which keeps the adders
+    // off the path from the FIFO space check.
+    wire [3:0] pending_base = pending_words - {3'd0, ff_valid};
+    wire [3:0] pending_one = pending_base + 4'd1;
+    wire [3:0] pending_rows = pending_base + issue_words;
 
     always @(posedge clk) begin
         if (rst || ff_drop)
             pending_words <= 4'd0;
+        else if (take_chist || take_register)
+            pending_words <= pending_one;
+        else if (read_issue)
+            pending_words <= pending_rows;
         else
-            pending_words <= pending_words + reserved_words - {3'd0, ff_valid};
+            pending_words <= pending_base;
     end
 
 endmodule

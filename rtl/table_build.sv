@@ -209,25 +209,55 @@ module table_build (
                 if (scan_finish)
                     scan_active <= 1'b0;
             end
-            scan_word_valid <= scan_raw_valid;
+            scan_word_valid <= scan_pair_valid;
         end
     end
 
-    // A word is registered as read, then its partial sums and largest
-    // field are formed, so that one addition or comparison is left for
-    // the cycle that accumulates it.
+    // A word is registered as read, its field pairs are added and compared
+    // in the next cycle and the whole word in the one after, so that one
+    // addition or comparison is left for the cycle that accumulates it.
+    reg         scan_pair_valid;
+
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             scan_raw_valid <= 1'b0;
-        else
+            scan_pair_valid <= 1'b0;
+        end else begin
             scan_raw_valid <= scan_data_due;
+            scan_pair_valid <= scan_raw_valid;
+        end
     end
 
-    always @(posedge clk) begin
-        if (scan_data_due) begin
-            scan_raw <= ch_rdata;
-            scan_raw_index <= scan_seen[2:0];
-        end
+    // The word registers of the scan sit behind clock gates, so that each
+    // valid flag drives one gate instead of a hundred load enables.
+    wire scan_raw_clk;
+    wire scan_pair_clk;
+    wire scan_word_clk;
+
+    clock_gate u_raw_gate (
+        .clk         (clk),
+        .enable      (scan_data_due),
+        .test_enable (scan_mode),
+        .gated_clk   (scan_raw_clk)
+    );
+
+    clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (scan_raw_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (scan_pair_clk)
+    );
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (scan_pair_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (scan_word_clk)
+    );
+
+    always @(posedge scan_raw_clk) begin
+        scan_raw <= ch_rdata;
+        scan_raw_index <= scan_seen[2:0];
     end
 
     wire [12:0] read_field [0:3];
@@ -246,7 +276,32 @@ module table_build (
     wire        pair_high_pick = read_field[3] > read_field[2];
     wire [12:0] pair_high_max = pair_high_pick ? read_field[3] : read_field[2];
     wire [1:0]  pair_high_index = pair_high_pick ? 2'd3 : 2'd2;
-    wire        word_high_pick = pair_high_max > pair_low_max;
+
+    reg  [63:0] scan_pair;
+    reg  [2:0]  scan_pair_index;
+    reg  [12:0] pair_low_sum;
+    reg  [12:0] pair_high_sum;
+    reg  [12:0] pair_low_field;
+    reg  [12:0] pair_high_field;
+    reg  [12:0] pair_low_top;
+    reg  [12:0] pair_high_top;
+    reg  [1:0]  pair_low_top_index;
+    reg  [1:0]  pair_high_top_index;
+
+    always @(posedge scan_pair_clk) begin
+        scan_pair <= scan_raw;
+        scan_pair_index <= scan_raw_index;
+        pair_low_sum <= read_pair_low;
+        pair_high_sum <= read_pair_high;
+        pair_low_field <= read_field[0];
+        pair_high_field <= read_field[2];
+        pair_low_top <= pair_low_max;
+        pair_high_top <= pair_high_max;
+        pair_low_top_index <= pair_low_index;
+        pair_high_top_index <= pair_high_index;
+    end
+
+    wire        word_high_pick = pair_high_top > pair_low_top;
 
     reg  [12:0] scan_prefix1;
     reg  [12:0] scan_prefix2;
@@ -255,17 +310,15 @@ module table_build (
     reg  [12:0] word_max;
     reg  [1:0]  word_max_index;
 
-    always @(posedge clk) begin
-        if (scan_raw_valid) begin
-            scan_word <= scan_raw;
-            scan_word_index <= scan_raw_index;
-            scan_prefix1 <= read_field[0];
-            scan_prefix2 <= read_pair_low;
-            scan_prefix3 <= read_pair_low + read_field[2];
-            word_sum <= read_pair_low + read_pair_high;
-            word_max <= word_high_pick ? pair_high_max : pair_low_max;
-            word_max_index <= word_high_pick ? pair_high_index : pair_low_index;
-        end
+    always @(posedge scan_word_clk) begin
+        scan_word <= scan_pair;
+        scan_word_index <= scan_pair_index;
+        scan_prefix1 <= pair_low_field;
+        scan_prefix2 <= pair_low_sum;
+        scan_prefix3 <= pair_low_sum + pair_high_field;
+        word_sum <= pair_low_sum + pair_high_sum;
+        word_max <= word_high_pick ? pair_high_top : pair_low_top;
+        word_max_index <= word_high_pick ? pair_high_top_index : pair_low_top_index;
     end
 
     wire [12:0] scan_field [0:3];
@@ -361,7 +414,16 @@ module table_build (
     assign feed_read_word = feed_words_read[2:0];
     assign feed_read_cluster = feed_cluster;
 
-    wire [12:0] feed_value = feed_word[16*feed_field +: 13];
+    reg  [12:0] feed_value;
+
+    integer field;
+
+    always @(*) begin
+        feed_value = 13'd0;
+        for (field = 0; field < 4; field = field + 1)
+            if (feed_field == field)
+                feed_value = feed_word[16*field +: 13];
+    end
     wire [4:0]  feed_index = feed_symbol[4:0];
     wire        feed_word_free = !busy[feed_index[4:2]] || (feed_field != 2'd0);
     wire        feed_fire = feed_active && feed_word_valid && feed_word_free;
@@ -474,6 +536,7 @@ module table_build (
     wire        div_valid;
     wire [21:0] div_quotient;
     wire [12:0] div_divisor_out;
+    wire        div_zero;
     wire [8:0]  div_tag_out;
 
     table_divider #(
@@ -489,6 +552,7 @@ module table_build (
         .out_valid    (div_valid),
         .out_quotient (div_quotient),
         .out_divisor  (div_divisor_out),
+        .out_zero     (div_zero),
         .out_tag      (div_tag_out)
     );
 
@@ -507,7 +571,7 @@ module table_build (
     wire        norm_out = div_valid && norm_phase;
     wire [4:0]  largest_now = (out_symbol == 5'd0) ? feed_largest : out_largest;
     wire [12:0] norm_freq = !out_nonzero ? 13'd0 :
-                            (div_quotient == 22'd0) ? 13'd1 : div_quotient[12:0];
+                            div_zero ? 13'd1 : div_quotient[12:0];
     wire [12:0] sum_before = (out_symbol == 5'd0) ? 13'd0 : out_sum;
     wire [12:0] sum_total = sum_before + norm_freq;
     reg  [12:0] largest_freq;
@@ -819,27 +883,54 @@ module table_build (
     wire [31:0] donor_rest = donor_valid ? (piece_mask & ~(32'd1 << donor)) : piece_mask;
     wire [31:0] taker_rest = taker_valid ? (under_mask & ~(32'd1 << taker)) : under_mask;
 
-    reg        donor_next_valid;
-    reg  [4:0] donor_next;
-    reg        taker_next_valid;
-    reg  [4:0] taker_next;
+    // The highest remaining symbol of each kind is found as a one-hot
+    // vector over an OR tree of the bits above it, and its value and base
+    // are picked with AND-OR gates, to avoid a 32-deep priority chain in
+    // front of a binary multiplexer.
+    reg  [31:0] donor_above;
+    reg  [31:0] taker_above;
+    reg  [31:0] donor_pick;
+    reg  [31:0] taker_pick;
+    reg  [4:0]  donor_next;
+    reg  [4:0]  taker_next;
+    reg  [12:0] donor_next_cut;
+    reg  [11:0] donor_next_base;
+    reg         donor_next_equal;
+    reg  [6:0]  taker_next_cut;
+
+    wire        donor_next_valid = |donor_rest;
+    wire        taker_next_valid = |taker_rest;
 
     integer j;
+    integer span;
 
     always @(*) begin
-        donor_next_valid = 1'b0;
+        donor_above = {1'b0, donor_rest[31:1]};
+        taker_above = {1'b0, taker_rest[31:1]};
+        for (span = 1; span < 32; span = span * 2) begin
+            donor_above = donor_above | (donor_above >> span);
+            taker_above = taker_above | (taker_above >> span);
+        end
+        donor_pick = donor_rest & ~donor_above;
+        taker_pick = taker_rest & ~taker_above;
+
+        // an empty set picks symbol 0
+        donor_pick[0] = !donor_above[0];
+        taker_pick[0] = !taker_above[0];
+
         donor_next = 5'd0;
-        taker_next_valid = 1'b0;
         taker_next = 5'd0;
+        donor_next_cut = 13'd0;
+        donor_next_base = 12'd0;
+        donor_next_equal = 1'b0;
+        taker_next_cut = 7'd0;
         for (j = 0; j < 32; j = j + 1) begin
-            if (donor_rest[j]) begin
-                donor_next_valid = 1'b1;
-                donor_next = j[4:0];
-            end
-            if (taker_rest[j]) begin
-                taker_next_valid = 1'b1;
-                taker_next = j[4:0];
-            end
+            donor_next = donor_next | (donor_pick[j] ? j[4:0] : 5'd0);
+            taker_next = taker_next | (taker_pick[j] ? j[4:0] : 5'd0);
+            donor_next_cut = donor_next_cut | (donor_pick[j] ? value[j] : 13'd0);
+            donor_next_base = donor_next_base | (donor_pick[j] ? base[j] : 12'd0);
+            donor_next_equal = donor_next_equal | (donor_pick[j] & equal_mask[j]);
+            taker_next_cut = taker_next_cut | (taker_pick[j] ? value[j][6:0] : 7'd0);
         end
     end
 
@@ -859,26 +950,6 @@ module table_build (
     wire        donation = build_step && !one_symbol && !donor_full && !donor_equal;
     wire        advance = build_step && !one_symbol &&
                           (donor_full || donor_equal || (donation && donor_below));
-
-    reg  [11:0] piece_bound;
-    reg  [11:0] piece_delta;
-    reg  [4:0]  piece_symbol;
-
-    always @(*) begin
-        if (one_symbol) begin
-            piece_bound = {~build_count[4:0], 7'd0};
-            piece_delta = 12'd0;
-            piece_symbol = one_symbol_index;
-        end else if (donor_full || donor_equal) begin
-            piece_bound = donor_base;
-            piece_delta = {donor, 7'd0};
-            piece_symbol = donor;
-        end else begin
-            piece_bound = donor_base + donor_new[11:0];
-            piece_delta = {take_index, 7'd0} + {5'd0, take_cut} - donor_new[11:0];
-            piece_symbol = donor;
-        end
-    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -902,7 +973,7 @@ module table_build (
                     if (!use_pend) begin
                         taker_valid <= taker_next_valid;
                         taker <= taker_next;
-                        taker_cut <= value[taker_next][6:0];
+                        taker_cut <= taker_next_cut;
                     end
                     pend_valid <= 1'b0;
                     if (donor_below) begin
@@ -920,9 +991,9 @@ module table_build (
                     donor_full <= 1'b0;
                     donor_valid <= donor_next_valid;
                     donor <= donor_next;
-                    donor_equal <= equal_mask[donor_next];
-                    donor_cut <= value[donor_next];
-                    donor_base <= base[donor_next];
+                    donor_equal <= donor_next_equal;
+                    donor_cut <= donor_next_cut;
+                    donor_base <= donor_next_base;
                 end
             end else if (build_count[5]) begin
                 build_active <= 1'b0;
@@ -1029,6 +1100,62 @@ module table_build (
     // u_alias and piece register writes
     // ------------------------------------------------------------------
 
+    // The step's operands are registered and the piece is formed in the
+    // next cycle, so that its additions stay out of the donor update.
+    reg         piece_valid;
+    reg         piece_one;
+    reg         piece_whole;
+    reg  [4:0]  piece_count;
+    reg  [2:0]  piece_cluster;
+    reg  [4:0]  piece_donor;
+    reg  [4:0]  piece_one_index;
+    reg  [11:0] piece_base;
+    reg  [11:0] piece_new;
+    reg  [4:0]  piece_take_index;
+    reg  [6:0]  piece_take_cut;
+
+    always @(posedge clk) begin
+        if (rst)
+            piece_valid <= 1'b0;
+        else
+            piece_valid <= build_step;
+    end
+
+    always @(posedge clk) begin
+        if (build_step) begin
+            piece_one <= one_symbol;
+            piece_whole <= donor_full || donor_equal;
+            piece_count <= build_count[4:0];
+            piece_cluster <= build_cluster;
+            piece_donor <= donor;
+            piece_one_index <= one_symbol_index;
+            piece_base <= donor_base;
+            piece_new <= donor_new[11:0];
+            piece_take_index <= take_index;
+            piece_take_cut <= take_cut;
+        end
+    end
+
+    reg  [11:0] piece_bound;
+    reg  [11:0] piece_delta;
+    reg  [4:0]  piece_symbol;
+
+    always @(*) begin
+        if (piece_one) begin
+            piece_bound = {~piece_count, 7'd0};
+            piece_delta = 12'd0;
+            piece_symbol = piece_one_index;
+        end else if (piece_whole) begin
+            piece_bound = piece_base;
+            piece_delta = {piece_donor, 7'd0};
+            piece_symbol = piece_donor;
+        end else begin
+            piece_bound = piece_base + piece_new;
+            piece_delta = {piece_take_index, 7'd0} + {5'd0, piece_take_cut} - piece_new;
+            piece_symbol = piece_donor;
+        end
+    end
+
     // An alias entry holds the piece's slot offset and its symbol, which
     // tells the encoder whether a point lies in a lower symbol's piece.
     always @(posedge clk) begin
@@ -1036,16 +1163,16 @@ module table_build (
             tl_al_we <= 1'b0;
             tl_pc_shift <= 1'b0;
         end else begin
-            tl_al_we <= build_step;
-            tl_pc_shift <= build_step;
+            tl_al_we <= piece_valid;
+            tl_pc_shift <= piece_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (build_step) begin
-            tl_al_addr <= {build_cluster, build_count[4:0]};
+        if (piece_valid) begin
+            tl_al_addr <= {piece_cluster, piece_count};
             tl_al_wdata <= {15'd0, piece_symbol, piece_delta};
-            tl_pc_cluster <= build_cluster;
+            tl_pc_cluster <= piece_cluster;
             tl_pc_bound <= piece_bound;
         end
     end
@@ -1118,6 +1245,6 @@ module table_build (
     end
 
     assign load_done = load_phase && (load_out_clusters == clusters) && (clusters_built == clusters) &&
-                       !tl_fq_we && !tl_al_we;
+                       !piece_valid && !tl_fq_we && !tl_al_we;
 
 endmodule

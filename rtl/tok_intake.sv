@@ -42,87 +42,78 @@ module tok_intake (
     input  wire        set_release_idx
 );
 
-    localparam DRAIN_CYCLES = 3'd7;
+    // Tile status is settled one cycle after the tile's last word, so the
+    // wait is one cycle shorter and the hand-over keeps its old cycle.
+    localparam DRAIN_CYCLES = 3'd6;
 
     // ------------------------------------------------------------------
     // Word decode
     // ------------------------------------------------------------------
 
+    // tok_data arrives late in the cycle. The word only selects among
+    // outcomes that are prepared from registers, and everything else is
+    // done one cycle later from registered event flags.
     wire [4:0] word_ctx = tok_data[31:27];
     wire [4:0] word_sym = tok_data[26:22];
     wire [4:0] word_count = tok_data[21:17];
     wire       word_end = tok_data[16];
     wire [3:0] word_limit = tok_data[3:0];
 
-    wire is_config = word_count == 5'd31;
-    wire is_token = word_count <= 5'd16;
+    wire is_config = &word_count;
+    wire is_token = !word_count[4] || word_count[3:0] == 4'd0;
     wire is_reserved = !is_config && !is_token;
-    wire limit_ok = word_limit != 4'd0 && word_limit <= 4'd8;
+    wire ctx_limit = word_ctx == 5'd0;
+    wire ctx_tile_end = word_ctx == 5'd1;
+    wire limit_ok = word_limit != 4'd0 && (!word_limit[3] || word_limit[2:0] == 3'd0);
 
     wire accept = tok_valid && tok_ready;
     wire take_token = accept && is_token;
-    wire take_reserved = accept && is_reserved;
-    wire take_config = accept && is_config;
-    wire take_limit = take_config && word_ctx == 5'd0 && limit_ok;
-    wire take_tile_end = take_config && word_ctx == 5'd1;
-    wire bad_config = take_config && (word_ctx > 5'd1 || (word_ctx == 5'd0 && !limit_ok));
 
     // ------------------------------------------------------------------
-    // Framing
+    // Position state
     // ------------------------------------------------------------------
 
-    reg [15:0] tileno;
-    reg [2:0]  group;
-    reg [7:0]  index;
-    reg [2:0]  status;
-    reg [3:0]  limit_open;
-    reg [3:0]  limit_pending;
-    reg        lane_next;
+    reg [2:0] group;
+    reg [7:0] index;
+    reg       half;
+    reg       lane_next;
 
     wire tile_initial = group == 3'd0 && index == 8'd0;
     wire group_full = index == 8'd255;
-    wire close_token = take_token && (word_end || group_full);
-    wire close_reserved = take_reserved && word_end;
-    wire end_command = take_tile_end && !tile_initial;
-    wire close_group = close_token || close_reserved || end_command;
-    wire tile_done = (close_group && group == 3'd7) || end_command;
-    wire [8:0] close_len = take_token ? {1'b0, index} + 9'd1 : {1'b0, index};
-    wire [2:0] status_next = status | {bad_config, take_token && group_full && !word_end, take_reserved};
-    wire half = tileno[0];
+    wire group_last = group == 3'd7;
+
+    // outcome of the word, one-hot or none
+    wire closing = (is_token && (word_end || group_full)) || (is_reserved && word_end);
+    wire end_command = is_config && ctx_tile_end && !tile_initial;
+    wire do_tile = accept && ((closing && group_last) || end_command);
+    wire do_group = accept && closing && !group_last;
+    wire do_step = accept && is_token && !word_end && !group_full;
+
+    wire [2:0] group_step = group + 3'd1;
+    wire [7:0] index_step = index + 8'd1;
+    wire [8:0] length_step = {1'b0, index} + 9'd1;
 
     always @(posedge clk) begin
         if (rst) begin
-            tileno <= 16'd0;
             group <= 3'd0;
             index <= 8'd0;
-            status <= 3'd0;
-            limit_open <= 4'd8;
-            limit_pending <= 4'd8;
+            half <= 1'b0;
             lane_next <= 1'b0;
         end else begin
-            if (take_limit)
-                limit_pending <= word_limit;
-
-            // A limit written before the tile's first event still applies to it
-            if (take_limit && tile_initial)
-                limit_open <= word_limit;
-            if (take_token)
-                lane_next <= !lane_next;
-            if (tile_done) begin
-                tileno <= tileno + 16'd1;
+            if (do_tile) begin
                 group <= 3'd0;
                 index <= 8'd0;
-                status <= 3'd0;
-                limit_open <= limit_pending;
+                half <= !half;
                 lane_next <= 1'b0;
-            end else if (close_group) begin
-                group <= group + 3'd1;
-                index <= 8'd0;
-                status <= status_next;
             end else begin
+                if (do_group) begin
+                    group <= group_step;
+                    index <= 8'd0;
+                end
+                if (do_step)
+                    index <= index_step;
                 if (take_token)
-                    index <= index + 8'd1;
-                status <= status_next;
+                    lane_next <= !lane_next;
             end
         end
     end
@@ -140,6 +131,13 @@ module tok_intake (
         .gated_clk   (event_clk)
     );
 
+    reg       event_reserved;
+    reg       event_overflow;
+    reg       event_bad_config;
+    reg       event_limit;
+    reg       event_limit_initial;
+    reg [3:0] event_limit_value;
+
     always @(posedge clk) begin
         if (rst) begin
             ln_valid0 <= 1'b0;
@@ -147,12 +145,22 @@ module tok_intake (
             st_valid <= 1'b0;
             st_close <= 1'b0;
             st_tile_end <= 1'b0;
+            event_reserved <= 1'b0;
+            event_overflow <= 1'b0;
+            event_bad_config <= 1'b0;
+            event_limit <= 1'b0;
+            event_limit_initial <= 1'b0;
         end else begin
             ln_valid0 <= take_token && !lane_next;
             ln_valid1 <= take_token && lane_next;
             st_valid <= take_token;
-            st_close <= close_group;
-            st_tile_end <= tile_done;
+            st_close <= do_tile || do_group;
+            st_tile_end <= do_tile;
+            event_reserved <= accept && is_reserved;
+            event_overflow <= take_token && group_full && !word_end;
+            event_bad_config <= accept && is_config && !ctx_tile_end && !(ctx_limit && limit_ok);
+            event_limit <= accept && is_config && ctx_limit && limit_ok;
+            event_limit_initial <= accept && is_config && ctx_limit && limit_ok && tile_initial;
         end
     end
 
@@ -164,7 +172,41 @@ module tok_intake (
         st_entry <= {tok_data[31:17], tok_data[15:0]};
         st_half <= half;
         st_close_group <= group;
-        st_close_len <= close_len;
+        st_close_len <= is_token ? length_step : {1'b0, index};
+        event_limit_value <= word_limit;
+    end
+
+    // ------------------------------------------------------------------
+    // Tile status and limits
+    // ------------------------------------------------------------------
+
+    reg [2:0] status;
+    reg [3:0] limit_open;
+    reg [3:0] limit_pending;
+
+    wire [2:0] status_next = status | {event_bad_config, event_overflow, event_reserved};
+    wire       tile_closed = st_tile_end;
+    wire       closed_half = st_half;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            status <= 3'd0;
+            limit_open <= 4'd8;
+            limit_pending <= 4'd8;
+        end else begin
+            if (event_limit)
+                limit_pending <= event_limit_value;
+
+            // A limit written before the tile's first event still applies to it
+            if (event_limit_initial)
+                limit_open <= event_limit_value;
+            if (tile_closed) begin
+                status <= 3'd0;
+                limit_open <= limit_pending;
+            end else begin
+                status <= status_next;
+            end
+        end
     end
 
     // ------------------------------------------------------------------
@@ -203,11 +245,11 @@ module tok_intake (
             if (set_wait1 != 3'd0)
                 set_wait1 <= set_wait1 - 3'd1;
 
-            if (tile_done && !half) begin
+            if (tile_closed && !closed_half) begin
                 set_busy[0] <= 1'b1;
                 set_wait0 <= DRAIN_CYCLES;
             end
-            if (tile_done && half) begin
+            if (tile_closed && closed_half) begin
                 set_busy[1] <= 1'b1;
                 set_wait1 <= DRAIN_CYCLES;
             end
@@ -225,11 +267,11 @@ module tok_intake (
     end
 
     always @(posedge clk) begin
-        if (tile_done && !half) begin
+        if (tile_closed && !closed_half) begin
             set_status0 <= status_next;
             set_limit0 <= limit_open;
         end
-        if (tile_done && half) begin
+        if (tile_closed && closed_half) begin
             set_status1 <= status_next;
             set_limit1 <= limit_open;
         end
@@ -239,13 +281,13 @@ module tok_intake (
     // Link ready
     // ------------------------------------------------------------------
 
-    // tok_ready is registered, so the next word's slot is checked here for
-    // every position that this cycle's word can lead to. The checks depend
-    // on registers only, and the word just picks one of them, because
-    // tok_data arrives late in the cycle.
+    // The next word's slot is checked for every position that this cycle's
+    // word can lead to. The checks and the word's outcome are registered
+    // apart and combined behind the flops, so that no compare lies behind
+    // the late tok_data.
     wire [10:0] pos_now = {group, index};
     wire [10:0] pos_step = pos_now + 11'd1;
-    wire [10:0] pos_group = {group + 3'd1, 8'd0};
+    wire [10:0] pos_group = {group_step, 8'd0};
     wire reading_half = st_rd_active && st_rd_half == half;
     wire free_now = !reading_half || {1'b0, pos_now} < st_rd_free;
     wire free_step = !reading_half || {1'b0, pos_step} < st_rd_free;
@@ -256,29 +298,29 @@ module tok_intake (
     wire ready_step = set_ok && free_step;
     wire ready_group = set_ok && free_group;
 
-    reg ready_next;
-
-    always @(*) begin
-        if (!accept)
-            ready_next = ready_hold;
-        else if (tile_done)
-            ready_next = 1'b0;
-        else if (close_group)
-            ready_next = ready_group;
-        else if (take_token)
-            ready_next = ready_step;
-        else
-            ready_next = ready_hold;
-    end
-
-    reg ready_reg;
+    reg ready_if_hold;
+    reg ready_if_step;
+    reg ready_if_group;
+    reg chose_group;
+    reg chose_step;
 
     always @(posedge clk) begin
-        if (rst)
-            ready_reg <= 1'b0;
-        else
-            ready_reg <= ready_next;
+        if (rst) begin
+            ready_if_hold <= 1'b0;
+            ready_if_step <= 1'b0;
+            ready_if_group <= 1'b0;
+            chose_group <= 1'b0;
+            chose_step <= 1'b0;
+        end else begin
+            ready_if_hold <= ready_hold;
+            ready_if_step <= ready_step;
+            ready_if_group <= ready_group;
+            chose_group <= do_group;
+            chose_step <= do_step;
+        end
     end
+
+    wire ready_reg = st_tile_end ? 1'b0 : chose_group ? ready_if_group : chose_step ? ready_if_step : ready_if_hold;
 
     // The link is closed from the first cycle of reset, not one cycle later,
     // so that no word is taken by logic that is being reset.

@@ -216,6 +216,8 @@ module token_store (
 
     localparam DEPTH = 8;
 
+    integer k;
+
     reg [11:0]      head;
     reg [11:0]      alloc;
     reg [71:0]      read_len;
@@ -230,22 +232,44 @@ module token_store (
     wire [30:0]     data [0:DEPTH-1];
 
     wire [2:0] head_entry = head[2:0];
+    wire [5:0] data_entry;
     wire [2:0] alloc_entry = alloc[2:0];
 
     assign ts_valid = st_rd_active && used[head_entry] && filled[head_entry];
     assign ts_empty = empty[head_entry];
     assign ts_last = head == 12'd2047;
     assign ts_half = st_rd_half;
-    assign ts_entry = empty[head_entry] ? 31'd0 : data[head_entry];
+    wire [30:0] entry_low = data[data_entry[2:0]];
+    wire [30:0] entry_high = data[data_entry[5:3]];
+
+    assign ts_entry = empty[head_entry] ? 31'd0 : {entry_high[30:16], entry_low[15:0]};
 
     wire consume = ts_valid && ts_ready;
 
-    wire [11:0] window = alloc - head;
-    wire alloc_now = st_rd_active && !alloc[11] && (window < DEPTH || consume);
+    // The entry at alloc is still in use exactly when the window is full,
+    // which avoids a subtract of the two step counters.
+    reg alloc_busy;
+
+    always @(*) begin
+        alloc_busy = 1'b0;
+        for (k = 0; k < DEPTH; k = k + 1)
+            if (alloc_entry == k)
+                alloc_busy = used[k];
+    end
+
+    wire alloc_now = st_rd_active && !alloc[11] && (!alloc_busy || consume);
 
     wire [2:0]  alloc_group = alloc[2:0];
     wire [8:0]  alloc_index = {1'b0, ~alloc[10:3]};
-    wire [8:0]  alloc_len = read_len[9*alloc_group +: 9];
+    reg  [8:0]  alloc_len;
+
+    always @(*) begin
+        alloc_len = 9'd0;
+        for (k = 0; k < 8; k = k + 1)
+            if (alloc_group == k)
+                alloc_len = read_len[9*k +: 9];
+    end
+
     wire        alloc_empty = alloc_index >= alloc_len;
     wire [10:0] alloc_slot = rotate(alloc[10:0], read_amount) ^ read_mask;
 
@@ -260,31 +284,63 @@ module token_store (
     // so the window holds 8.
     wire next_write_bank = ^st_pos;
 
-    wire [2:0]      order [0:DEPTH-1];
-    reg [DEPTH-1:0] candidate;
-    reg             issue;
-    reg [2:0]       issue_entry;
-    integer k;
-    genvar position;
-
-    generate
-        for (position = 0; position < DEPTH; position = position + 1) begin : g_order
-            assign order[position] = head_entry + position;
+    // The choice is made for each bank the write may take and for no write,
+    // and the parity of st_pos only picks a result at the end, because that
+    // parity tree is as deep as the choice itself.
+    function [14:0] choose;
+        input [DEPTH-1:0]    candidate;
+        input [DEPTH-1:0]    from_head;
+        input [10*DEPTH-1:0] slots;
+        input [DEPTH-1:0]    banks;
+        reg   [DEPTH-1:0]    pick;
+        reg                  taken;
+        reg   [2:0]          entry;
+        reg   [10:1]         slot_out;
+        reg                  bank_out;
+        integer              i;
+        begin
+            pick = |(candidate & from_head) ? candidate & from_head : candidate;
+            taken = 1'b0;
+            entry = 3'd0;
+            slot_out = 10'd0;
+            bank_out = 1'b0;
+            for (i = 0; i < DEPTH; i = i + 1) begin
+                if (pick[i] && !taken) begin
+                    entry = i[2:0];
+                    slot_out = slots[10*i +: 10];
+                    bank_out = banks[i];
+                end
+                taken = taken || pick[i];
+            end
+            choose = {|candidate, entry, slot_out, bank_out};
         end
-    endgenerate
+    endfunction
+
+    reg [DEPTH-1:0]    from_head;
+    reg [DEPTH-1:0]    open_any;
+    reg [DEPTH-1:0]    open_write0;
+    reg [DEPTH-1:0]    open_write1;
+    reg [10*DEPTH-1:0] slot_flat;
 
     always @(*) begin
-        for (k = 0; k < DEPTH; k = k + 1)
-            candidate[k] = used[order[k]] && !issued[order[k]] && !(st_valid && bank[order[k]] == next_write_bank);
-        issue = 1'b0;
-        issue_entry = order[0];
-        for (k = DEPTH - 1; k >= 0; k = k - 1) begin
-            if (candidate[k]) begin
-                issue = 1'b1;
-                issue_entry = order[k];
-            end
+        for (k = 0; k < DEPTH; k = k + 1) begin
+            from_head[k] = k >= head_entry;
+            open_any[k] = used[k] && !issued[k];
+            open_write0[k] = used[k] && !issued[k] && bank[k];
+            open_write1[k] = used[k] && !issued[k] && !bank[k];
+            slot_flat[10*k +: 10] = slot[k];
         end
     end
+
+    wire [14:0] choice_any = choose(open_any, from_head, slot_flat, bank);
+    wire [14:0] choice_write0 = choose(open_write0, from_head, slot_flat, bank);
+    wire [14:0] choice_write1 = choose(open_write1, from_head, slot_flat, bank);
+    wire [14:0] choice = !st_valid ? choice_any : next_write_bank ? choice_write1 : choice_write0;
+
+    wire        issue = choice[14];
+    wire [2:0]  issue_entry = choice[13:11];
+    wire [10:1] grant_slot = choice[10:1];
+    wire        grant_bank = choice[0];
 
     reg        read_valid;
     reg        read_bank;
@@ -306,8 +362,8 @@ module token_store (
 
     always @(posedge clk) begin
         if (issue) begin
-            read_bank <= bank[issue_entry];
-            read_addr <= {st_rd_half, slot[issue_entry]};
+            read_bank <= grant_bank;
+            read_addr <= {st_rd_half, grant_slot};
             read_entry <= issue_entry;
         end
         if (read_valid) begin
@@ -323,24 +379,40 @@ module token_store (
     // A step counts as read once it is chosen. Its macro read follows in the
     // next cycle, and a refill write can reach the same slot four cycles
     // after that at the earliest.
-    reg [3:0] lead;
-    reg       leading;
+    reg [DEPTH-1:0] unread;
+    reg [DEPTH-1:0] unread_after;
+    reg [DEPTH-1:0] unread_pick;
+    reg [2:0]       unread_entry;
+    reg             unread_found;
+    reg [3:0]       lead;
 
+    // Run of read entries from the head, up to the first unread one
     always @(*) begin
-        lead = 4'd0;
-        leading = 1'b1;
+        unread = ~(used & issued);
+        unread_after = unread & from_head;
+        unread_pick = |unread_after ? unread_after : unread;
+        unread_found = 1'b0;
+        unread_entry = 3'd0;
         for (k = 0; k < DEPTH; k = k + 1) begin
-            leading = leading && used[order[k]] && issued[order[k]];
-            if (leading)
-                lead = k[3:0] + 4'd1;
+            if (unread_pick[k] && !unread_found)
+                unread_entry = k[2:0];
+            unread_found = unread_found || unread_pick[k];
         end
+        lead = unread_found ? {1'b0, unread_entry - head_entry} : 4'd8;
     end
+
+    // st_rd_free lags the window by one more cycle to keep the add off the
+    // issue path. It only grows within a tile, so a late value is safe.
+    reg [11:0] free_base;
+    reg [3:0]  free_lead;
 
     always @(posedge clk) begin
         if (rst) begin
             st_rd_active <= 1'b0;
             st_rd_half <= 1'b0;
             st_rd_free <= 12'd0;
+            free_base <= 12'd0;
+            free_lead <= 4'd0;
             next_half <= 1'b0;
             head <= 12'd0;
             alloc <= 12'd0;
@@ -355,8 +427,12 @@ module token_store (
                 head <= start_step;
                 alloc <= start_step;
                 st_rd_free <= start_step;
+                free_base <= start_step;
+                free_lead <= 4'd0;
             end else begin
-                st_rd_free <= head + {8'd0, lead};
+                st_rd_free <= free_base + {8'd0, free_lead};
+                free_base <= head;
+                free_lead <= lead;
             end
 
             if (capture)
@@ -399,6 +475,28 @@ module token_store (
     // ------------------------------------------------------------------
 
     wire [30:0] capture_data = capture_bank ? b1_rdata[30:0] : b0_rdata[30:0];
+
+    // The data mux takes two copies of the head entry, one per half of the
+    // entry, kept apart in synthesis because the head counter already drives
+    // the window logic.
+    genvar copy_index;
+    generate
+        for (copy_index = 0; copy_index < 2; copy_index = copy_index + 1) begin : g_data_head
+            reg [2:0] copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    copy <= 3'd0;
+                else if (start)
+                    copy <= start_step[2:0];
+                else if (consume)
+                    copy <= copy + 3'd1;
+            end
+
+            assign data_entry[3*copy_index +: 3] = copy;
+        end
+    endgenerate
 
     genvar e;
     generate

@@ -390,9 +390,11 @@ module front_tb;
         sym = word[26:22];
         if (count == 31) begin
             if (ctx == 0) begin
-                if (word[3:0] >= 1 && word[3:0] <= 8)
+                if (word[3:0] >= 1 && word[3:0] <= 8) begin
                     m_limit_pending = word[3:0];
-                else
+                    if (m_group == 0 && m_index == 0)
+                        m_limit_open = word[3:0];
+                end else
                     m_status |= 4;
             end else if (ctx == 1) begin
                 if (m_group != 0 || m_index != 0) begin
