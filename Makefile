@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# Makefile  Quarto-ANS flow stages and checks
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_THREADS ?= 8
+BUILD_DIR   ?= build
+FUNC_SDC    ?= constraints/func.sdc
+SHIFT_SDC   ?= constraints/shift.sdc
+OPENROAD    := openroad -no_init -no_splash -exit
+
+# CI places without timing weights (make ci-flow PLACE_TIMING_DRIVEN=0),
+# which saves about 15 minutes at full size
+PLACE_TIMING_DRIVEN ?= 1
+
+export NUM_THREADS BUILD_DIR FUNC_SDC PLACE_TIMING_DRIVEN
+
+.PHONY: all
+all: place
+
+include flow/synth.mk
+
+# ======================================================================
+# Input hashes
+# ======================================================================
+
+# Each stamp is named by a hash of the content of its stage's inputs and of
+# the stage before, so an edit reruns the stage and a new date alone does
+# not. Stages follow one another through order-only prerequisites.
+input_hash = $(shell (echo '$(1)'; sha256sum $(2) 2>&1) | sha256sum | cut -c1-16)
+
+TOOL_VERSION := $(shell openroad -version 2>/dev/null | head -1)
+
+# A netlist given on the command line stands in for synthesis
+ifdef NETLIST
+FLOORPLAN_AFTER :=
+FLOORPLAN_SEED  := $(TOOL_VERSION)
+FLOORPLAN_DATA  := $(NETLIST)
+else
+NETLIST         := $(SYNTH_DIR)/quarto_ans.v
+FLOORPLAN_AFTER := $(SYNTH_STAMP)
+FLOORPLAN_SEED  := $(TOOL_VERSION) $(SYNTH_HASH)
+FLOORPLAN_DATA  :=
+endif
+export NETLIST
+
+FLOORPLAN_INPUTS := flow/tcl/platform.tcl flow/tcl/floorplan.tcl $(FUNC_SDC) $(FLOORPLAN_DATA)
+FLOORPLAN_HASH   := $(call input_hash,$(FLOORPLAN_SEED),$(FLOORPLAN_INPUTS))
+FLOORPLAN_STAMP  := $(BUILD_DIR)/floorplan/inputs-$(FLOORPLAN_HASH).stamp
+
+PDN_INPUTS := flow/tcl/platform.tcl flow/tcl/pdn.tcl
+PDN_HASH   := $(call input_hash,$(FLOORPLAN_HASH),$(PDN_INPUTS))
+PDN_STAMP  := $(BUILD_DIR)/pdn/inputs-$(PDN_HASH).stamp
+
+SCAN_INPUTS := flow/tcl/platform.tcl flow/tcl/scan_swap.tcl
+SCAN_HASH   := $(call input_hash,$(PDN_HASH),$(SCAN_INPUTS))
+SCAN_STAMP  := $(BUILD_DIR)/scan/inputs-$(SCAN_HASH).stamp
+
+PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_stitch.tcl \
+                flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN),$(PLACE_INPUTS))
+PLACE_STAMP  := $(BUILD_DIR)/place/inputs-$(PLACE_HASH).stamp
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+.PHONY: floorplan pdn scan place
+
+floorplan: $(FLOORPLAN_STAMP)
+pdn:       $(PDN_STAMP)
+scan:      $(SCAN_STAMP)
+place:     $(PLACE_STAMP)
+
+$(FLOORPLAN_STAMP): | $(FLOORPLAN_AFTER)
+	sha256sum $(FLOORPLAN_INPUTS) $(NETLIST) >/dev/null
+	rm -f $(BUILD_DIR)/floorplan/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/floorplan
+	$(OPENROAD) flow/tcl/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan/floorplan.log
+	echo $(FLOORPLAN_HASH) >$@
+
+$(PDN_STAMP): | $(FLOORPLAN_STAMP)
+	sha256sum $(PDN_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/pdn/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/pdn
+	$(OPENROAD) flow/tcl/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn/pdn.log
+	echo $(PDN_HASH) >$@
+
+$(SCAN_STAMP): | $(PDN_STAMP)
+	sha256sum $(SCAN_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/scan/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/scan
+	$(OPENROAD) flow/tcl/scan_swap.tcl 2>&1 | tee $(BUILD_DIR)/scan/scan.log
+	echo $(SCAN_HASH) >$@
+
+# Shift timing is read in a session of its own, with only the shift SDC
+$(PLACE_STAMP): | $(SCAN_STAMP)
+	sha256sum $(PLACE_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/place/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/place
+	$(OPENROAD) flow/tcl/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
+	STAGE=place MODE=shift SDC=$(SHIFT_SDC) \
+	    $(OPENROAD) flow/tcl/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/place/timing_shift.log
+	echo $(PLACE_HASH) >$@
+
+# Clock tree, routing, ECO and finish stages follow place in the same form
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+.PHONY: check-floorplan check-floorplan-bad ci-flow early
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place/check_floorplan.log
+
+# The check must fail on a placed database with a macro turned and a pin
+# moved to the wrong edge, and name both
+BAD_CASE_DIR := $(BUILD_DIR)/check_bad
+
+check-floorplan-bad: place
+	mkdir -p $(BAD_CASE_DIR)
+	BAD_DB=$(BAD_CASE_DIR)/quarto_ans.odb \
+	    $(OPENROAD) tests/cases/floorplan_turned_macro.tcl 2>&1 | tee $(BAD_CASE_DIR)/make.log
+	! CHECK_DB=$(BAD_CASE_DIR)/quarto_ans.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl >$(BAD_CASE_DIR)/check.log 2>&1
+	grep -q '^macro_u_hist_l0_s0 *FAIL' $(BAD_CASE_DIR)/check.log
+	grep -q '^pin_sides *FAIL' $(BAD_CASE_DIR)/check.log
+	grep -E '^[a-z_0-9]+ +FAIL' $(BAD_CASE_DIR)/check.log
+
+ci-flow: place check-floorplan check-floorplan-bad
+
+early: place
+	signoff run signoff/quarto_ans.toml --early $(BUILD_DIR)/place/quarto_ans.odb

@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------
+# place.tcl  Global placement, scan stitching, repair, legalization
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/platform.tcl
+
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set in_dir   $build_dir/scan
+set out_dir  [stage_dir place]
+
+read_db $in_dir/quarto_ans.odb
+read_kit_liberty [db_flavours]
+read_constraints $func_sdc
+set_kit_parasitics
+set_kit_dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+# Timing-driven placement rebuffers every driver in its first pass, which
+# took about 15 minutes at 95,000 cells, so CI can turn it off
+set place_density  0.60
+set timing_driven  [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+set timing_options [expr {$timing_driven ? {-timing_driven} : {}}]
+
+global_placement {*}$timing_options \
+    -routability_driven \
+    -density $place_density \
+    -pad_left 1 \
+    -pad_right 1
+
+# The pin-channel blockages only steer global placement. The legalizer
+# takes a partial blockage as closed and flags the taps inside it, so they
+# are removed here.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+buffer_ports
+
+# scan_en is held by case analysis in both modes, so repair would leave
+# its 20,000 scan-flop loads on one wire. The hold is lifted while the
+# tree is built.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# A site of padding each side while legalizing eases pin access. It is
+# taken off before the check, which would count endcaps padded past the
+# row ends as out of their rows.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report_file $out_dir/timing_func.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_file
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+
+set core_box  [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+set cell_area 0.0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+}
+
+set summary [open $out_dir/summary.rpt w]
+puts $summary [format "%-28s %10.1f ps" "Setup WNS (func, SS)" [sta::time_sta_ui $wns]]
+puts $summary [format "%-28s %10.1f ps" "Setup TNS (func, SS)" [sta::time_sta_ui $tns]]
+puts $summary [format "%-28s %10d" "Cells" $cells]
+puts $summary [format "%-28s %10.1f %%" "SLVT share" [expr {100.0 * $slvt / max($cells, 1)}]]
+puts $summary [format "%-28s %10.1f %%" "Utilization" [expr {100.0 * $cell_area / $core_area}]]
+close $summary
+puts [read [set file [open $out_dir/summary.rpt]]][close $file]
+
+write_db $out_dir/quarto_ans.odb
+write_def $out_dir/quarto_ans.def
+write_verilog $out_dir/quarto_ans.v
+
+# ----------------------------------------------------------------------
+# Stops
+# ----------------------------------------------------------------------
+
+# These come after the database is written, so that a failed stage can
+# still be opened. The stage's stamp is written only when all pass.
+
+stop_on_unconstrained
+
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $floating] > 0} {
+    error "[llength $floating] supply pins unconnected: [lrange $floating 0 9]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
