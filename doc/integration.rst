@@ -18,11 +18,12 @@ checkerboard. Taking a VDD bump as the array's origin, the bump at
 (50 i, 50 j) um is VDD when i + j is even and VSS when it is odd. The
 block's origin (the lower-left corner of its die area) must lie at
 
-    (50 a + X0, 50 b + Y0) um, with a + b even,
+    (50 a - X0, 50 b - Y0) um, with a + b even,
 
-where (X0, Y0) is the bump offset given in the block specification,
-section 8. The condition that a + b is even places a VDD bump, not a VSS
-bump, at the analysed position, so that every bump above the block carries
+where (X0, Y0) = (5.6, 22.7) um is the bump offset derived in the Quarto-ANS
+Block Specification, section 8.3. The bump at (X0, Y0) from the block's
+origin is then a VDD bump. The condition that a + b is even puts VDD, not
+VSS, at that analysed position, so that every bump above the block carries
 the net that the IR analysis assumed. A copy moved by 50 um in one
 direction only would exchange every VDD and VSS bump above it, and is not
 allowed. Two copies therefore differ in position by (50 a, 50 b) um with

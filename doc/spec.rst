@@ -240,9 +240,75 @@ order in which the drain sends its groups.
 8. Floorplan
 ============
 
-The outline, macro placement, pins and bump offset are derived in this
-section from the synthesized cell area. (Filled from the first placement
-run.)
+8.1 Outline
+-----------
+
+The outline follows from 54% utilization, counted as standard cells, taps
+and macros over the core, in a 1.6:1 rectangle with the long side
+east-west. The floorplan stage derives it from the synthesized netlist.
+The figures below are those of the placement recorded in runs/ for the
+00:54 netlist.
+
+.. table:: Outline derivation
+
+   ==========================================  ============  =====================================
+   Item                                        Area (um2)    Source
+   ==========================================  ============  =====================================
+   synthesized standard cells                  14,170        synthesis report
+   with every flip-flop as SDFHx1              15,902        exact, from the cell areas
+   clock tree and repair, 12% on top           18,125        allowance, including 5 BUFx2 of hold
+                                                             repair at each SRAM input
+   taps                                        313           exact
+   macros                                      13,806        LEF sizes of the 11 macros
+   core at 54%                                 59,754        (18,125 + 313 + 13,806) / 0.54
+   ==========================================  ============  =====================================
+
+This gives a core of 309.1 x 193.3 um (1.599:1). The core is taller than
+a 2048x39 macro (166.6 um), so the two token banks could also stand
+upright. They are kept as east-west strips along the north and south core
+edges, because the data flows west to east between them and the strips
+leave the whole centre to the logic.
+
+8.2 Macros and pins
+-------------------
+
+The macros are placed by the floorplan script from their instance names.
+Their pins all lie on one edge of each fakeram, on M4, and each is turned
+so that its pins face the logic that uses it.
+
+.. table:: Macro placement
+
+   ==============================  ===========  ============================================
+   Instance                        Orientation  Place
+   ==============================  ===========  ============================================
+   u_tok_b0                        R90          north strip, pins facing south
+   u_tok_b1                        R270         south strip, pins facing north
+   u_hist_l0_s0, u_hist_l0_s1      MY           west band, first column, pins facing east
+   u_hist_l1_s0, u_hist_l1_s1      MY           west band, second column, pins facing east
+   u_chist                         MY           west half of the centre, pins facing east
+   u_freq, u_alias                 R0           east half of the centre, pins facing west
+   u_obuf_0, u_obuf_1              R0           east band, two columns, pins facing west
+   ==============================  ===========  ============================================
+
+Channels are 18 um at the core edges and 20 um between macro columns, so
+that no row beside a macro is shorter than 14 um and every row gets taps.
+Each macro has a 2 um halo. During global placement only, a half-density
+blockage 6 um deep lies in front of each macro's pin edge.
+
+The token link pins lie within 30 um of the middle of the west edge, and
+the output stream, clk_out and rst_out_n within 40 um of the middle of the
+east edge. clk_core lies 2 to 8 um from the northwest corner on the north
+edge, and the scan pins on the south edge west of the south strip.
+
+8.3 Bump offset
+---------------
+
+The chip's bump array has a 50 um pitch. Along each axis the block takes
+as many bump sites as fit and centres them, with the lower-left site on
+VDD. On the outline above this gives an offset of (5.6, 22.7) um from the
+block's origin to the first VDD bump, and 28 sites, 14 for each net. The
+Quarto-ANS Integration Notes give the placement rule that follows from
+it.
 
 9. Clock tree
 =============

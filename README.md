@@ -1,0 +1,66 @@
+# Quarto-ANS
+
+Quarto-ANS is the JPEG XL ANS entropy encoder block of an image-server
+encoder chip, which carries two copies. It takes one 32-bit token per cycle
+on a valid/ready link, counts tokens per context in two histogram lanes,
+clusters the 32 contexts into up to 8 clusters by entropy cost, normalizes
+each cluster to 4096 with a 32-bucket alias table, and rANS-encodes each
+2,048-token tile last token first with eight interleaved group states. The
+encoded tile leaves as 64-bit words through an asynchronous FIFO on a
+second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
+1.06 GHz with 11 fakeram macros and full scan.
+
+![Placed block](runs/images/r03_placement.png)
+
+The block is **not signed off**. The placed design meets its stage target;
+clock tree, routing and the full sign-off run are the open work.
+
+## Targets
+
+The table gives each target of the specification against the latest
+measured figure and the run or commit that produced it.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, commit e184a99 |
+| Setup, func, SS, after placement | about -47 ps at this stage | -14.7 ps | run R03 |
+| Setup and hold closed, both modes, routed | 0 ps | not yet routed | - |
+| Clock insertion delay | 350 ps | not yet built | - |
+| Clock skew | 80 ps | not yet built | - |
+| SLVT cells | 32% | 12.1% synthesis, 6.9% placed | commit e184a99, run R03 |
+| Utilization | 54%, 1.6:1, long side east-west | 54.0% planned, 1.599:1 | run R03 |
+| Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.91% | run R03 |
+| Drop at clock-tree cells | 2% per rail | not yet run | - |
+| Cells | about 50,000 (estimate) | 96,232 | commit e184a99 |
+| Sign-off lock, design, bench, coverage, mutants | pass | pass | commit e184a99 |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| tb/ | the top-level testbench and the plain-write macro models |
+| model/ | the bit-exact reference model, its decoder, the schedule model and the case generator |
+| tests/ | generated test cases and unit testbenches |
+| constraints/ | SDC for the func and shift modes |
+| flow/ | ORFS synthesis settings and the Tcl stages |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, integration notes and design review |
+| runs/ | the table of flow runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the `signoff` command (the project's sign-off), OpenROAD
+and OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform, Yosys with
+`read_slang`, Verilator, Icarus Verilog and Python 3. The build folder is
+`build/`.
+
+## Use
+
+    .ci/run            # continuous integration: model tests, bench, mutants, flow to placement
+    make synth         # ORFS synthesis at the slow corner
+    make place         # floorplan, power grid, scan and placement
+    make ci-flow       # the flow through placement with its stops, and the floorplan check
+
+Each stage reruns when the content of its inputs changes.
