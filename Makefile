@@ -105,7 +105,7 @@ $(PLACE_STAMP): | $(SCAN_STAMP)
 	    $(OPENROAD) flow/tcl/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/place/timing_shift.log
 	echo $(PLACE_HASH) >$@
 
-# Clock tree, routing, ECO and finish stages follow place in the same form
+include flow/backend.mk
 
 # ======================================================================
 # Checks

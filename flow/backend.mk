@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------
+# backend.mk  Clock tree, routing, finish and hand-off views
+# ----------------------------------------------------------------------
+
+# Included by the Makefile after the place stage, whose PLACE_HASH,
+# PLACE_STAMP, input_hash and OPENROAD it uses
+
+# ======================================================================
+# Input hashes
+# ======================================================================
+
+CTS_INPUTS := flow/tcl/platform.tcl flow/tcl/cts.tcl $(FUNC_SDC)
+CTS_HASH   := $(call input_hash,$(PLACE_HASH),$(CTS_INPUTS))
+CTS_STAMP  := $(BUILD_DIR)/cts/inputs-$(CTS_HASH).stamp
+
+ROUTE_INPUTS := flow/tcl/platform.tcl flow/tcl/route.tcl $(FUNC_SDC)
+ROUTE_HASH   := $(call input_hash,$(CTS_HASH),$(ROUTE_INPUTS))
+ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
+
+FINISH_INPUTS := flow/tcl/platform.tcl flow/tcl/finish.tcl
+FINISH_HASH   := $(call input_hash,$(ROUTE_HASH),$(FINISH_INPUTS))
+FINISH_STAMP  := $(BUILD_DIR)/final/layout-$(FINISH_HASH).stamp
+
+VIEWS_INPUTS := flow/tcl/platform.tcl flow/tcl/finish.tcl $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_HASH   := $(call input_hash,$(FINISH_HASH),$(VIEWS_INPUTS))
+VIEWS_STAMP  := $(BUILD_DIR)/final/views-$(VIEWS_HASH).stamp
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+.PHONY: cts route finish views
+
+cts:    $(CTS_STAMP)
+route:  $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
+views:  $(VIEWS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	sha256sum $(CTS_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/cts/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/cts
+	$(OPENROAD) flow/tcl/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts.log
+	echo $(CTS_HASH) >$@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	sha256sum $(ROUTE_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/route/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/route
+	$(OPENROAD) flow/tcl/route.tcl 2>&1 | tee $(BUILD_DIR)/route/route.log
+	echo $(ROUTE_HASH) >$@
+
+# The picture is drawn by the GUI without a display
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	sha256sum $(FINISH_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/final/layout-*.stamp $(BUILD_DIR)/final/views-*.stamp
+	mkdir -p $(BUILD_DIR)/final
+	QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log
+	echo $(FINISH_HASH) >$@
+
+# Each SDC and each Liberty view is written in a session of its own
+$(VIEWS_STAMP): | $(FINISH_STAMP)
+	sha256sum $(VIEWS_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/final/views-*.stamp
+	FINISH_STEP=views \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/views.log
+	FINISH_STEP=sdc MODE=func SDC=$(FUNC_SDC) \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/sdc_func.log
+	FINISH_STEP=sdc MODE=shift SDC=$(SHIFT_SDC) \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/sdc_shift.log
+	FINISH_STEP=liberty CORNER=SS \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/liberty_SS.log
+	FINISH_STEP=liberty CORNER=TT \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/liberty_TT.log
+	FINISH_STEP=liberty CORNER=FF \
+	    $(OPENROAD) flow/tcl/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/liberty_FF.log
+	echo $(VIEWS_HASH) >$@
