@@ -14,11 +14,15 @@ that the stage does not produce.
 
 .. table:: Runs
 
-   ====  =======  =========  ========  ========  =========  ==============  ===  ==========  =========================================
-   Run   Netlist  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow        DRC  Area (um2)  Record
-   ====  =======  =========  ========  ========  =========  ==============  ===  ==========  =========================================
-   R01   23:38    synthesis  +7        0         -          -               -    13,400      r01_first_synthesis
-   R02   23:38    placement  -206.8    -126,703  -          -               -    -           r02_first_placement
-   R02a  23:38    placement  -119.5    -2,829    -          -               -    -           r02_first_placement (repair_timing trial)
-   R03   00:54    placement  -14.7     -116      -          0.01% (placer)  -    -           r03_placement_closed
-   ====  =======  =========  ========  ========  =========  ==============  ===  ==========  =========================================
+   ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
+   Run   Netlist  Stage           WNS (ps)  TNS (ps)  Hold (ps)          Overflow          DRC                Area (um2)          Record
+   ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
+   R01   23:38    synthesis       +7        0         -                  -                 -                  13,317              r01_first_synthesis
+   R02   23:38    placement       -206.8    -126,703  -                  -                 -                  -                   r02_first_placement
+   R02a  23:38    placement       -119.5    -2,829    -                  -                 -                  -                   r02_first_placement (repair_timing trial)
+   R03   00:54    placement       -14.7     -116      -                  0.01% (placer)    -                  -                   r03_placement_closed
+   R04   e184a99  placement       +12.7     0         +26.2 (shift, SS)  -                 -                  14,054 (synthesis)  r04_placement_met
+   R05   23:38    clock tree      -146.2    -36,600   -68.4 (FF)         -                 -                  -                   r05_clock_and_route_trials
+   R05a  23:38    global route    -164.8    -         -71.2 (FF)         0 (853 at first)  -                  -                   r05_clock_and_route_trials
+   R05b  23:38    detailed route  -         -         -                  -                 stopped, DRT-0073  -                   r05_clock_and_route_trials
+   ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
