@@ -10,10 +10,13 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-![Placed block](runs/images/r03_placement.png)
+![Placed block](runs/images/r04_placement.png)
 
-The block is **not signed off**. The placed design meets its stage target;
-clock tree, routing and the full sign-off run are the open work.
+The block is **not signed off**, and the RTL is not frozen. The placed
+design meets setup in both modes. The stock clock tree misses its
+insertion and skew targets, and detailed routing stops at pin access on
+the turned token banks (runs R04 and R05), so no routed database, GDS or
+full sign-off run exists yet.
 
 ## Targets
 
@@ -23,16 +26,18 @@ measured figure and the run or commit that produced it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, commit e184a99 |
-| Setup, func, SS, after placement | about -47 ps at this stage | -14.7 ps | run R03 |
-| Setup and hold closed, both modes, routed | 0 ps | not yet routed | - |
-| Clock insertion delay | 350 ps | not yet built | - |
-| Clock skew | 80 ps | not yet built | - |
-| SLVT cells | 32% | 12.1% synthesis, 6.9% placed | commit e184a99, run R03 |
-| Utilization | 54%, 1.6:1, long side east-west | 54.0% planned, 1.599:1 | run R03 |
-| Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.91% | run R03 |
-| Drop at clock-tree cells | 2% per rail | not yet run | - |
-| Cells | about 50,000 (estimate) | 96,232 | commit e184a99 |
-| Sign-off lock, design, bench, coverage, mutants | pass | pass | commit e184a99 |
+| Setup, func, SS, after placement (ideal clocks) | about -47 ps at this stage | +12.7 ps | run R04 |
+| Setup and hold, shift, after placement | 0 ps | +1,366.7 ps setup, +26.2 ps hold | run R04 |
+| Setup and hold closed, both modes, routed | 0 ps | not routed | run R05 |
+| Clock insertion delay, clk_core | 350 ps | 613.5 ps, stock tree on an earlier placement | run R05 |
+| Clock skew, clk_core | 80 ps | 226.9 ps arrival spread, same tree | run R05 |
+| SLVT cells | 32% | 12.1% synthesis, 7.4% placed | run R04 |
+| Utilization | 54%, 1.6:1, long side east-west | 54.0% planned (50.8% placed), 1.599:1 | run R04 |
+| Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.91%, no sign-off run | run R03 |
+| Drop at clock-tree cells | 2% per rail | not run | - |
+| Cells | about 50,000 (estimate) | 96,232 after synthesis | run R01, commit e184a99 |
+| Sign-off lock, design, bench, coverage, mutants | pass | pass (lines 100%, branches 99.1%) | commit e184a99 |
+| Sign-off early run on the placed database | pass | PARTIAL, every judged check passes | run R04 |
 
 ## Layout of the repository
 
