@@ -21,6 +21,7 @@ export NUM_THREADS BUILD_DIR FUNC_SDC PLACE_TIMING_DRIVEN
 all: place
 
 include flow/synth.mk
+include flow/checks.mk
 
 # ======================================================================
 # Input hashes

@@ -190,6 +190,8 @@ module table_build (
     assign scan_read_word = scan_issued[2:0];
     assign scan_read_cluster = scan_cluster;
 
+    reg         scan_pair_valid;
+
     always @(posedge clk) begin
         if (rst) begin
             scan_active <= 1'b0;
@@ -216,7 +218,6 @@ module table_build (
     // A word is registered as read, its field pairs are added and compared
     // in the next cycle and the whole word in the one after, so that one
     // addition or comparison is left for the cycle that accumulates it.
-    reg         scan_pair_valid;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------
+# checks.mk  Project checks of targets that signoff does not judge
+# ----------------------------------------------------------------------
+
+CHECK_THREADS  ?= 4
+CHECKS_DIR     := $(BUILD_DIR)/checks
+BAD_DIR        := $(CHECKS_DIR)/bad
+
+SLVT_DB        ?= $(BUILD_DIR)/final/quarto_ans.odb
+CLOCK_CTS_DB   ?= $(BUILD_DIR)/cts/quarto_ans.odb
+CLOCK_ROUTE_DB ?= $(BUILD_DIR)/route/quarto_ans.odb
+CLOCK_SPEF     ?=
+IR_DIR         ?= $(BUILD_DIR)/signoff/quarto_ans/ir
+XPROP_NETLIST  ?= $(BUILD_DIR)/synth/quarto_ans.v
+SCAN_DB        ?= $(BUILD_DIR)/place/quarto_ans.odb
+
+CLOCK_CELLS    := $(CHECKS_DIR)/clock_route/clock_cells.txt
+CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit
+
+.PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
+        check-xprop check-scan-shift
+
+checks: check-slvt check-clock check-clock-drop check-xprop check-scan-shift
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+check-slvt:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(SLVT_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(CHECKS_DIR)/slvt.log
+
+check-clock: check-clock-cts check-clock-route
+
+check-clock-cts:
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_STAGE=cts CHECK_DB=$(CLOCK_CTS_DB) CLOCK_OUT_DIR=$(CHECKS_DIR)/clock_cts \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_cts.log
+
+check-clock-route:
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_STAGE=route CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT_DIR=$(CHECKS_DIR)/clock_route \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_route.log
+
+# The tree cells come from the routed database's report, which must be
+# newer than that database
+check-clock-drop:
+	@test $(CLOCK_CELLS) -nt $(CLOCK_ROUTE_DB) || { \
+	    echo "clock_cell_drop FAIL $(CLOCK_CELLS) is missing or older than $(CLOCK_ROUTE_DB) (make check-clock-route)"; \
+	    exit 1; }
+	python3 scripts/clock_cell_drop.py --ir-dir $(IR_DIR) --cells $(CLOCK_CELLS) 2>&1 | tee $(CHECKS_DIR)/clock_drop.log
+
+check-xprop:
+	scripts/xprop_sim.sh rtl
+	XPROP_NETLIST=$(XPROP_NETLIST) scripts/xprop_sim.sh netlist
+
+check-scan-shift:
+	SCAN_DB=$(SCAN_DB) scripts/scan_shift_sim.sh
+
+# ======================================================================
+# Failing cases
+# ======================================================================
+
+# Each check must fail on a bad input, and for the reason planted
+
+.PHONY: check-own-bad check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad \
+        check-scan-shift-bad
+
+check-own-bad: check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad check-scan-shift-bad
+
+# Every other logic cell of the placed design turned SLVT
+check-slvt-bad:
+	mkdir -p $(BAD_DIR)
+	CHECK_DB=$(SCAN_DB) BAD_DB=$(BAD_DIR)/slvt_swapped.odb \
+	    $(CHECK_OPENROAD) tests/cases/checks_slvt_swap.tcl >$(BAD_DIR)/slvt_swap.log 2>&1
+	! CHECK_DB=$(BAD_DIR)/slvt_swapped.odb $(CHECK_OPENROAD) scripts/check_slvt.tcl >$(BAD_DIR)/slvt.log 2>&1
+	grep '^slvt_share FAIL [0-9.]* %' $(BAD_DIR)/slvt.log
+
+# Limits of 1 ps, below any measured insertion and skew
+check-clock-bad:
+	mkdir -p $(BAD_DIR)
+	! CLOCK_STAGE=cts CHECK_DB=$(CLOCK_CTS_DB) CLOCK_OUT_DIR=$(BAD_DIR)/clock_cts \
+	    CLOCK_INSERTION_LIMIT_PS=1 CLOCK_SKEW_LIMIT_PS=1 \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl >$(BAD_DIR)/clock.log 2>&1
+	grep '^insertion_clk_core *FAIL' $(BAD_DIR)/clock.log
+	grep '^skew_clk_core *FAIL' $(BAD_DIR)/clock.log
+
+# One clock buffer 12.1 mV (1.73%) below the 0.70 V supply
+check-clock-drop-bad:
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/clock_cell_drop.py --ir-dir tests/cases/checks_clock_drop \
+	    --cells tests/cases/checks_clock_drop/clock_cells.txt >$(BAD_DIR)/clock_drop.log 2>&1
+	grep '^clock_cell_drop_VDD FAIL .* at clkbuf_2_1_0_clk_core ' $(BAD_DIR)/clock_drop.log
+
+# out_valid forced to X in mid-run
+check-xprop-bad:
+	mkdir -p $(BAD_DIR)
+	! XPROP_OUT_DIR=$(BAD_DIR)/xprop scripts/xprop_sim.sh rtl +force_x_out_valid >$(BAD_DIR)/xprop.log 2>&1
+	grep -m1 '^unknown: out_valid' $(BAD_DIR)/xprop.log
+	grep '^xprop_rtl FAIL' $(BAD_DIR)/xprop.log
+
+# Two neighbouring flops of chain 0 swapped in the order file
+check-scan-shift-bad:
+	mkdir -p $(BAD_DIR)
+	awk -f tests/cases/checks_scan_swap.awk $(dir $(SCAN_DB))scan_chains.txt >$(BAD_DIR)/scan_chains_swapped.txt
+	! cmp -s $(dir $(SCAN_DB))scan_chains.txt $(BAD_DIR)/scan_chains_swapped.txt
+	! SCAN_DB=$(SCAN_DB) SCAN_ORDER=$(BAD_DIR)/scan_chains_swapped.txt SCAN_OUT_DIR=$(BAD_DIR)/scan_shift \
+	    scripts/scan_shift_sim.sh >$(BAD_DIR)/scan_shift.log 2>&1
+	grep -m2 '^mismatch: chain 0 place' $(BAD_DIR)/scan_shift.log
+	grep '^scan_shift FAIL' $(BAD_DIR)/scan_shift.log
