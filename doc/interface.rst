@@ -317,7 +317,8 @@ can still be accepted at the first two rising edges of clk_core after the
 pin falls, and none after. The same holds for out_valid and rst_out_n on
 clk_out. From then on, and for 259 cycles after rst_core_n rises,
 tok_ready is low: two cycles pass in the reset synchronizer, the
-four histogram memories are cleared in 256, and tok_ready is registered. A
+four histogram memories are cleared in 256, and tok_ready follows from
+registers one cycle later. A
 word offered in the first cycle that tok_ready is high is accepted.
 
 The tiles that were inside the block are lost. If clk_out is running, the

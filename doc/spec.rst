@@ -358,3 +358,69 @@ its own: floorplan (outline, macros, pins, taps, bump offset), power grid,
 scan swap, placement with scan stitching, clock tree, routing, ECO and
 finish. Constraints are kept by mode, in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``.
+
+13. Verification
+================
+
+The reference model (``model/quarto_model.py``) implements the interface
+specification bit for bit, and its decoder (``model/decoder.py``) decodes
+every group back and checks the symbols, raw bits and final state. The
+case generator (``model/gen_cases.py``) writes the token inputs and the
+expected output words of each case into ``tests/cases``. The top-level
+testbench compares every output word with them and checks the port rules
+at every reset. Its runs are listed below.
+
+.. table:: Testbench runs
+
+   ===========================  ============================================================
+   Run                          What it covers
+   ===========================  ============================================================
+   test=workload                10 full tiles at the full link rate, random contexts;
+                                FIGURE cycles_per_tile over the steady window
+   test=core_reset              rst_core_n alone in mid-traffic, a token waiting when
+                                tok_ready first rises, the same tokens giving the same words
+   test=out_reset               rst_out_n alone in mid-header and in mid-payload
+   test=out_stall               out_ready low for 7,000 cycles in mid-header and for 9,000
+                                cycles after a complete header (three descriptors waiting)
+   test=errors                  reserved counts, a group-end on a reserved word, a 257-token
+                                group, invalid configuration words
+   test=framing                 short, empty and early-ended groups and tiles, one-token and
+                                zero-token tiles, cluster limits 1 to 8, TILE_END, a limit
+                                written in a tile's initial state, a tile boundary on one lane
+   test=repeat                  2,048 tokens of one context and symbol, one-symbol clusters,
+                                repeated words and neighbours in one histogram word
+   test=random, seeds 1 and 2   workload tokens with random link gaps and out_ready
+   test=random_framing, seed 3  framing cases with random gaps
+   test=random_errors, seed 4   error cases with random gaps
+   test=heavy, seed 5           16 raw bits on every token with out_ready high a quarter
+                                of the time, so that encoder regions fill
+   ===========================  ============================================================
+
+The sign-off command runs these on the RTL, measures their line and branch
+coverage (100% and 99.1% at commit e184a99), and draws mutants. The
+mutants that survive at that commit are listed below; none of them has a
+test yet.
+
+.. table:: Surviving mutants
+
+   ====================================================  ==============================================
+   Mutant                                                Reason it survives
+   ====================================================  ==============================================
+   token_store: ts_entry forced on empty steps           the encoder ignores the entry of an empty step
+   table_divider: stage_valid written one stage off      not yet analysed
+   tok_intake: set_handed bit 1                          not yet analysed
+   cluster_engine: merge_raw0 bit 11 stuck at 0          a lane takes at most 1,024 tokens of a tile,
+                                                         so the bit is always 0
+   cluster_engine: update_write into a gate enable       not yet analysed
+   cluster_engine: redo_flag condition                   not yet analysed
+   table_build: last_step with build_step stuck at 1     not yet analysed
+   ====================================================  ==============================================
+
+The project's own checks cover what the sign-off does not measure: the
+SLVT share, clock insertion and skew, the drop at clock-tree cells, a
+four-state simulation in which no control output is X after reset, and a
+scan shift simulation through every chain. Each is seen to fail on a
+planted bad input.
+
+The FIFO's wait of three clk_out cycles before it copies the write pointer
+(section 3) cannot be shown by a zero-delay simulation and is untested.
