@@ -105,6 +105,24 @@ target at risk or an undefined outcome, and low for unclear text.
    C7    low       The stated length bound was loose.                          7,216 bits and 57 rows stated.                              Model tests.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
+1.4 Found by the first flow runs
+--------------------------------
+
+Two faults of the plan were not found by a review but by the first clock
+tree and routing trials (run R05).
+
+.. table:: Findings of the first runs
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   F1    high      The token banks turned R90 and R270 have no pin access      The banks stand upright, which the plan allows once the     Pin access of every macro at the floorplan stage. Detailed
+                   point (DRT-0073); a bare fakeram7_2048x39 routes only in    core is taller than 166.6 um.                               routing: not yet run.
+                   R0, MY and R180.
+   F2    high      The stock tree pads every branch to the deepest of 174      A trunk with every clock gate at one depth below its tap,   Clock insertion and skew check after the tree.
+                   gated subtrees: 613 ps of insertion and 227 ps of spread.   the plan's fallback of R11.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
 2. Checked and holding
 ======================
 
