@@ -20,7 +20,7 @@ block's origin (the lower-left corner of its die area) must lie at
 
     (50 a - X0, 50 b - Y0) um, with a + b even,
 
-where (X0, Y0) = (5.6, 22.7) um is the bump offset derived in the Quarto-ANS
+where (X0, Y0) = (5.3, 22.5) um is the bump offset derived in the Quarto-ANS
 Block Specification, section 8.3. The bump at (X0, Y0) from the block's
 origin is then a VDD bump. The condition that a + b is even puts VDD, not
 VSS, at that analysed position, so that every bump above the block carries

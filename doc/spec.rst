@@ -246,66 +246,72 @@ order in which the drain sends its groups.
 The outline follows from 54% utilization, counted as standard cells, taps
 and macros over the core, in a 1.6:1 rectangle with the long side
 east-west. The floorplan stage derives it from the synthesized netlist.
-The figures below are those of the placement recorded in runs/ for the
-00:54 netlist.
+The figures below are those of run R06 (the netlist of commit d2e41c5).
 
 .. table:: Outline derivation
 
    ==========================================  ============  =====================================
    Item                                        Area (um2)    Source
    ==========================================  ============  =====================================
-   synthesized standard cells                  14,170        synthesis report
-   with every flip-flop as SDFHx1              15,902        exact, from the cell areas
-   clock tree and repair, 12% on top           18,125        allowance, including 5 BUFx2 of hold
+   synthesized standard cells                  14,054        synthesis report
+   with every flip-flop as SDFHx1              15,777        exact, from the cell areas
+   clock tree and repair, 12% on top           17,986        allowance, including 5 BUFx2 of hold
                                                              repair at each SRAM input
-   taps                                        313           exact
+   taps                                        312           exact
    macros                                      13,806        LEF sizes of the 11 macros
-   core at 54%                                 59,754        (18,125 + 313 + 13,806) / 0.54
+   core at 54%                                 59,441        (17,986 + 312 + 13,806) / 0.54
    ==========================================  ============  =====================================
 
-This gives a core of 309.1 x 193.3 um (1.599:1). The core is taller than
-a 2048x39 macro (166.6 um), so the two token banks could also stand
-upright. They are kept as east-west strips along the north and south core
-edges, because the data flows west to east between them and the strips
-leave the whole centre to the logic.
+This gives a core of 308.4 x 192.8 um (1.600:1). The core is taller than a 2048x39 macro (166.6 um), so the two token
+banks stand upright. They were first laid as east-west strips along the
+north and south edges (R90 and R270), but in those orientations the
+router finds no access point for their pins (run R05), so every macro now
+stands in R0 or MY.
 
 8.2 Macros and pins
 -------------------
 
 The macros are placed by the floorplan script from their instance names.
 Their pins all lie on one edge of each fakeram, on M4, and each is turned
-so that its pins face the logic that uses it.
+so that its pins face the logic that uses it. The stage runs the router's
+pin access on the finished grid and stops if any macro pin has no access
+point.
 
 .. table:: Macro placement
 
-   ==============================  ===========  ============================================
+   ==============================  ===========  ==========================================================
    Instance                        Orientation  Place
-   ==============================  ===========  ============================================
-   u_tok_b0                        R90          north strip, pins facing south
-   u_tok_b1                        R270         south strip, pins facing north
-   u_hist_l0_s0, u_hist_l0_s1      MY           west band, first column, pins facing east
-   u_hist_l1_s0, u_hist_l1_s1      MY           west band, second column, pins facing east
-   u_chist                         MY           west half of the centre, pins facing east
-   u_freq, u_alias                 R0           east half of the centre, pins facing west
-   u_obuf_0, u_obuf_1              R0           east band, two columns, pins facing west
-   ==============================  ===========  ============================================
+   ==============================  ===========  ==========================================================
+   u_hist_l0_s0, u_hist_l0_s1      MY           one column on the west edge, lane 0 to the north,
+   u_hist_l1_s0, u_hist_l1_s1                   a 10 um gap between the lanes for the token link,
+                                                pins facing east into each lane's logic
+   u_chist                         MY           east end of the clustering half, pins facing east
+   u_tok_b0                        MY           upright near the middle, pins facing east
+   u_tok_b1                        R0           upright 20 um east of u_tok_b0, pins facing west, so
+                                                that the token store sits in the channel between them
+   u_freq, u_alias                 R0           east half, u_freq above u_alias, pins facing west
+   u_obuf_0, u_obuf_1              R0           one column on the east edge, u_obuf_0 to the north,
+                                                pins facing west
+   ==============================  ===========  ==========================================================
 
-Channels are 18 um at the core edges and 20 um between macro columns, so
-that no row beside a macro is shorter than 14 um and every row gets taps.
-Each macro has a 2 um halo. During global placement only, a half-density
-blockage 6 um deep lies in front of each macro's pin edge.
+The banks stand flush with the south edge, which leaves a 26 um channel to
+the north for the clock and for east-west cells. Each macro has a 2 um halo,
+no row beside a macro is shorter than 14 um, and the token channel carries a
+half-density placement blockage.
 
-The token link pins lie within 30 um of the middle of the west edge, and
-the output stream, clk_out and rst_out_n within 40 um of the middle of the
-east edge. clk_core lies 2 to 8 um from the northwest corner on the north
-edge, and the scan pins on the south edge west of the south strip.
+The token link and rst_core_n enter on the west edge in the gap between
+the histogram lanes (y 92 to 96 um), and the output stream, clk_out and
+rst_out_n on the east edge between the two output buffers (y 88 to
+107 um). clk_core enters on the north edge 2 to 8 um from the northwest
+corner, through a 6.8 um channel above the histogram column, and the scan
+pins lie on the south edge at x 22 to 58 um.
 
 8.3 Bump offset
 ---------------
 
 The chip's bump array has a 50 um pitch. Along each axis the block takes
 as many bump sites as fit and centres them, with the lower-left site on
-VDD. On the outline above this gives an offset of (5.6, 22.7) um from the
+VDD. On the outline above this gives an offset of (5.3, 22.5) um from the
 block's origin to the first VDD bump, and 28 sites, 14 for each net. The
 Quarto-ANS Integration Notes give the placement rule that follows from
 it.

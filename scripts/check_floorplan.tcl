@@ -119,19 +119,22 @@ proc facing {inst} {
     return none
 }
 
-# name master facing band orientations
+# Each macro stands upright, in an orientation in which the detailed
+# router finds an access point on every pin. A fakeram turned by 90
+# degrees has none on some pins.
+#   name          master            pins orient band
 set macro_plan {
-    u_tok_b0     fakeram7_2048x39 S north  {R90 R270}
-    u_tok_b1     fakeram7_2048x39 N south  {R90 R270}
-    u_hist_l0_s0 fakeram_256x64   E west   {}
-    u_hist_l1_s0 fakeram_256x64   E west   {}
-    u_hist_l0_s1 fakeram_256x64   E west   {}
-    u_hist_l1_s1 fakeram_256x64   E west   {}
-    u_chist      fakeram7_128x64  E centre_west {}
-    u_freq       fakeram_256x64   W centre_east {}
-    u_alias      fakeram7_256x32  W centre_east {}
-    u_obuf_0     fakeram_256x128  W east   {}
-    u_obuf_1     fakeram_256x128  W east   {}
+    u_hist_l0_s0  fakeram_256x64    E    MY     west
+    u_hist_l0_s1  fakeram_256x64    E    MY     west
+    u_hist_l1_s0  fakeram_256x64    E    MY     west
+    u_hist_l1_s1  fakeram_256x64    E    MY     west
+    u_chist       fakeram7_128x64   E    MY     centre_west
+    u_tok_b0      fakeram7_2048x39  E    MY     token_west
+    u_tok_b1      fakeram7_2048x39  W    R0     token_east
+    u_freq        fakeram_256x64    W    R0     centre_east
+    u_alias       fakeram7_256x32   W    R0     centre_east
+    u_obuf_0      fakeram_256x128   W    R0     east
+    u_obuf_1      fakeram_256x128   W    R0     east
 }
 
 set macros {}
@@ -142,13 +145,19 @@ foreach inst [$block getInsts] {
 }
 record macro_count [expr {[llength $macros] == 11}] "[llength $macros] macros (11 planned)"
 
-set third [expr {$core_width / 3.0}]
-set half_x [expr {$core_llx + $core_width / 2.0}]
+# Bands as fractions of the core width, for the centre of each macro
+set bands {
+    centre_west {0.167 0.40}
+    token_west  {0.40  0.50}
+    token_east  {0.50  0.60}
+    centre_east {0.60  0.833}
+}
 set edge_tolerance [expr {$macro_halo + 0.5}]
-set hist_columns {}
-set hist_rows {}
+set columns {}
+set rows {}
+set flush {}
 
-foreach {name master_name side band orients} $macro_plan {
+foreach {name master_name side orient band} $macro_plan {
     set found {}
     foreach inst $macros {
         if {[regexp "^${name}\[./\]u_macro\$" [$inst getName]]} {
@@ -167,9 +176,8 @@ foreach {name master_name side band orients} $macro_plan {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend problems "status [$inst getPlacementStatus]"
     }
-    set orient [$inst getOrient]
-    if {[llength $orients] > 0 && $orient ni $orients} {
-        lappend problems "orientation $orient"
+    if {[$inst getOrient] ne $orient} {
+        lappend problems "orientation [$inst getOrient], not $orient"
     }
     set actual [facing $inst]
     if {$actual ne $side} {
@@ -181,28 +189,39 @@ foreach {name master_name side band orients} $macro_plan {
     set y0 [um [$box yMin]]
     set x1 [um [$box xMax]]
     set y1 [um [$box yMax]]
-    set centre_x [expr {($x0 + $x1) / 2.0}]
+    if {$y1 - $y0 <= $x1 - $x0} {
+        lappend problems "not upright"
+    }
+    set position [expr {(($x0 + $x1) / 2.0 - $core_llx) / $core_width}]
     switch $band {
-        north       { set in_band [expr {$core_ury - $y1 <= $edge_tolerance && ($x1 - $x0) > ($y1 - $y0)}] }
-        south       { set in_band [expr {$y0 - $core_lly <= $edge_tolerance && ($x1 - $x0) > ($y1 - $y0)}] }
-        west        { set in_band [expr {$centre_x < $core_llx + $third}] }
-        centre_west { set in_band [expr {$centre_x >= $core_llx + $third && $centre_x < $half_x}] }
-        centre_east { set in_band [expr {$centre_x >= $half_x && $centre_x < $core_urx - $third}] }
-        east        { set in_band [expr {$centre_x >= $core_urx - $third}] }
+        west    { set in_band [expr {$x0 - $core_llx <= $edge_tolerance}] }
+        east    { set in_band [expr {$core_urx - $x1 <= $edge_tolerance}] }
+        default {
+            lassign [dict get $bands $band] low high
+            set in_band [expr {$position >= $low && $position < $high}]
+        }
     }
     if {!$in_band} {
-        lappend problems "not in the $band band"
+        lappend problems [format "not in the %s band (centre at %.2f of the width)" $band $position]
     }
-    if {$band eq "west"} {
-        dict set hist_columns [format %.1f $x0] 1
-        dict set hist_rows [format %.1f $y0] 1
+    dict lappend columns $band [format %.2f $x0]
+    dict lappend rows $band [format %.2f $y0]
+    if {[string match token_* $band] && $y0 - $core_lly > $edge_tolerance} {
+        lappend problems "not on the south edge"
+    }
+    if {$band in {west east} || [string match token_* $band]} {
+        lappend flush [list $x0 $y0 $x1 $y1]
     }
     record macro_$name [expr {[llength $problems] == 0}] \
-        [expr {[llength $problems] ? [join $problems ", "] : "$orient, pins $actual, $band"}]
+        [expr {[llength $problems] ? [join $problems ", "] : [format "%s, pins %s, %s, at (%.2f, %.2f)" $orient $actual $band $x0 $y0]}]
 }
 
-record histogram_block [expr {[dict size $hist_columns] == 2 && [dict size $hist_rows] == 2}] \
-    "[dict size $hist_columns] columns and [dict size $hist_rows] rows"
+foreach {band label count} {west histogram_column 4 east output_column 2} {
+    set x_count [llength [lsort -unique [dict get $columns $band]]]
+    set y_count [llength [lsort -unique [dict get $rows $band]]]
+    record $label [expr {$x_count == 1 && $y_count == $count}] \
+        "$x_count column, $y_count of $count macros stacked"
+}
 
 # ----------------------------------------------------------------------
 # Halos
@@ -255,6 +274,7 @@ set pin_plan {
 set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
 set misplaced {}
+set blocked {}
 set checked 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -290,12 +310,28 @@ foreach bterm [$block getBTerms] {
             if {!$ok || $layer in {M8 M9}} {
                 lappend misplaced "$name ($layer [format %.1f,%.1f $x0 $y0])"
             }
+
+            # A pin must not enter the core against a macro that stands on its edge
+            foreach macro_box $flush {
+                lassign $macro_box mx0 my0 mx1 my1
+                switch $side {
+                    W { set hit [expr {$mx0 - $core_llx <= $edge_tolerance && $y1 > $my0 && $y0 < $my1}] }
+                    E { set hit [expr {$core_urx - $mx1 <= $edge_tolerance && $y1 > $my0 && $y0 < $my1}] }
+                    N { set hit [expr {$core_ury - $my1 <= $edge_tolerance && $x1 > $mx0 && $x0 < $mx1}] }
+                    S { set hit [expr {$my0 - $core_lly <= $edge_tolerance && $x1 > $mx0 && $x0 < $mx1}] }
+                }
+                if {$hit} {
+                    lappend blocked $name
+                }
+            }
         }
     }
     incr checked
 }
 record pin_sides [expr {[llength $misplaced] == 0 && $checked > 0}] \
     "$checked ports, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+record pin_entry [expr {[llength $blocked] == 0 && $checked > 0}] \
+    "[llength $blocked] ports against a macro on their edge [lrange $blocked 0 4]"
 
 # ----------------------------------------------------------------------
 # Routing layers

@@ -233,54 +233,88 @@ proc put_macro {name master_name facing x y} {
     return $inst
 }
 
-set macro_halo    2.0
-set column_gap    20.0
-set stack_gap     4.0
-set edge_channel  18.0
-set core_mid_y    [expr {($core_lly + $core_ury) / 2.0}]
+set macro_halo     2.0
+set stack_gap      4.0
+set link_gap       10.0
+set token_channel  20.0
+set chist_channel  24.0
+set core_mid_x     [expr {($core_llx + $core_urx) / 2.0}]
+set core_mid_y     [expr {($core_lly + $core_ury) / 2.0}]
 
-# Token banks: strips along the north and south core edges, pins facing the core
-set tok_master fakeram7_2048x39
-lassign [placed_size [find_macro u_tok_b0] R90] strip_width strip_height
-set strip_x [expr {$core_llx + ($core_width - $strip_width) / 2.0}]
-put_macro u_tok_b0 $tok_master S $strip_x [expr {$core_ury - $strip_height}]
-put_macro u_tok_b1 $tok_master N $strip_x $core_lly
+# Macros flush with the north edge start one M4 pitch lower, because the
+# snap to the pin tracks moves them up by as much
+set track_pitch 0.048
 
-# Histograms: 2 x 2 block in the west band, one column per lane, pins east
+# Histograms: one column on the west edge, pins east, lane 0 north of lane 1.
+# The gap between the lanes takes the token link and the intake.
 set hist_master fakeram_256x64
 lassign [placed_size [find_macro u_hist_l0_s0] R0] hist_width hist_height
-set hist_x0 [expr {$core_llx + $edge_channel}]
-set hist_x1 [expr {$hist_x0 + $hist_width + $column_gap}]
-set hist_y_low  [expr {$core_mid_y - $hist_height - $stack_gap / 2.0}]
-set hist_y_high [expr {$core_mid_y + $stack_gap / 2.0}]
-put_macro u_hist_l0_s0 $hist_master E $hist_x0 $hist_y_high
-put_macro u_hist_l0_s1 $hist_master E $hist_x0 $hist_y_low
-put_macro u_hist_l1_s0 $hist_master E $hist_x1 $hist_y_high
-put_macro u_hist_l1_s1 $hist_master E $hist_x1 $hist_y_low
-set west_band_edge [expr {$hist_x1 + $hist_width}]
+set hist_x $core_llx
+set hist_y [list $core_lly]
+lappend hist_y [expr {[lindex $hist_y end] + $hist_height + $stack_gap}]
+lappend hist_y [expr {[lindex $hist_y end] + $hist_height + $link_gap}]
+lappend hist_y [expr {[lindex $hist_y end] + $hist_height + $stack_gap}]
+put_macro u_hist_l1_s1 $hist_master E $hist_x [lindex $hist_y 0]
+put_macro u_hist_l1_s0 $hist_master E $hist_x [lindex $hist_y 1]
+put_macro u_hist_l0_s1 $hist_master E $hist_x [lindex $hist_y 2]
+put_macro u_hist_l0_s0 $hist_master E $hist_x [lindex $hist_y 3]
+set link_gap_low  [expr {[lindex $hist_y 1] + $hist_height}]
+set link_gap_high [lindex $hist_y 2]
+set west_band_edge [expr {$hist_x + $hist_width}]
 
-# Output buffers: east band, one column per group half, pins west
+# The clock pin sits above the column, so its first buffers need rows there
+set clock_channel [expr {$core_ury - [lindex $hist_y 3] - $hist_height}]
+if {$clock_channel < 2 * $macro_halo + 2.0} {
+    error [format "%.2f um above the histogram column leaves no room for the clock entry" $clock_channel]
+}
+
+# Output buffers: one column on the east edge, pins west, with the output
+# port between the two
 set obuf_master fakeram_256x128
 lassign [placed_size [find_macro u_obuf_0] R0] obuf_width obuf_height
-set obuf_x1 [expr {$core_urx - $edge_channel - $obuf_width}]
-set obuf_x0 [expr {$obuf_x1 - $column_gap - $obuf_width}]
-set obuf_y  [expr {$core_mid_y - $obuf_height / 2.0}]
-put_macro u_obuf_0 $obuf_master W $obuf_x0 $obuf_y
-put_macro u_obuf_1 $obuf_master W $obuf_x1 $obuf_y
-set east_band_edge $obuf_x0
+set obuf_x [expr {$core_urx - $obuf_width}]
+put_macro u_obuf_0 $obuf_master W $obuf_x [expr {$core_ury - $obuf_height - $track_pitch}]
+put_macro u_obuf_1 $obuf_master W $obuf_x $core_lly
+set out_gap_low  [expr {$core_lly + $obuf_height}]
+set out_gap_high [expr {$core_ury - $obuf_height - $track_pitch}]
+set east_band_edge $obuf_x
 
-# Centre: u_chist in the west half facing east, u_freq over u_alias in the
-# east half facing west, so that both face the logic between them
-set centre_width [expr {$east_band_edge - $west_band_edge}]
+# Token banks: upright on the south edge, astride the middle of the core,
+# pins facing each other across the channel that holds the token store.
+# A 2048x39 turned by 90 degrees has no access point on rd_out[0].
+set tok_master fakeram7_2048x39
+lassign [placed_size [find_macro u_tok_b0] R0] tok_width tok_height
+set tok_x0 [expr {$core_mid_x - $tok_width - $token_channel / 2.0}]
+set tok_x1 [expr {$core_mid_x + $token_channel / 2.0}]
+put_macro u_tok_b0 $tok_master E $tok_x0 $core_lly
+put_macro u_tok_b1 $tok_master W $tok_x1 $core_lly
+set token_channel_low  [expr {$tok_x0 + $tok_width}]
+set token_channel_high $tok_x1
+set north_channel [expr {$core_ury - $core_lly - $tok_height}]
+
+# u_chist: east end of the clustering half, pins facing the token banks
 lassign [placed_size [find_macro u_chist] R0] chist_width chist_height
-set chist_x [expr {max($west_band_edge + $column_gap, $west_band_edge + 0.25 * $centre_width - $chist_width / 2.0)}]
+set chist_x [expr {$tok_x0 - $chist_channel - $chist_width}]
 put_macro u_chist fakeram7_128x64 E $chist_x [expr {$core_mid_y - $chist_height / 2.0}]
 
+# u_freq over u_alias: middle of the encoder half, pins west, so that the
+# state loop lies between them and the token banks and the output
+# assembly between them and the output buffers
 lassign [placed_size [find_macro u_freq] R0] freq_width freq_height
 lassign [placed_size [find_macro u_alias] R0] alias_width alias_height
-set table_x [expr {min($east_band_edge - $column_gap - $freq_width, $west_band_edge + 0.75 * $centre_width - $freq_width / 2.0)}]
+set encoder_low [expr {$tok_x1 + $tok_width}]
+set table_x [expr {$encoder_low + 0.45 * ($east_band_edge - $encoder_low)}]
 put_macro u_freq  fakeram_256x64  W $table_x [expr {$core_mid_y + $stack_gap / 2.0}]
 put_macro u_alias fakeram7_256x32 W $table_x [expr {$core_mid_y - $stack_gap / 2.0 - $alias_height}]
+
+foreach {name orient facing} $placed_macros {
+    set box [[find_macro $name] getBBox]
+    puts [format "Macro: %-14s %-5s pins %s  (%7.2f, %7.2f) to (%7.2f, %7.2f) um" $name $orient $facing \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts [format "Channels: clock entry %.2f um, token link %.2f um, north %.2f um, output %.2f um" \
+    $clock_channel [expr {$link_gap_high - $link_gap_low}] $north_channel [expr {$out_gap_high - $out_gap_low}]]
 
 # Every macro must have been placed by name
 foreach inst [$block getInsts] {
@@ -310,6 +344,13 @@ foreach {name orient facing} $placed_macros {
     }
     create_blockage -region $region -max_density 50
 }
+
+# The middle of the token channel gets the same half density, so that the
+# placer leaves it to the token store rather than to clustering or encoder
+# cells whose nets would then have to cross the banks
+create_blockage -max_density 50 -region [list \
+    [expr {$token_channel_low + $pin_channel}] $core_lly \
+    [expr {$token_channel_high - $pin_channel}] [expr {$core_lly + $tok_height}]]
 
 # ----------------------------------------------------------------------
 # Rows and taps
@@ -355,17 +396,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Token link in the middle of the west edge, stream in the middle of the
-# east edge, clock at the north-west corner, test pins west of the south strip
-set die_mid_y [expr {$die_height / 2.0}]
+# Token link in the gap between the histogram lanes, stream in the gap
+# between the output buffers, clock at the north-west corner, test pins
+# on the south edge between the histogram column and the token banks
+set pin_inset [expr {$macro_halo + 1.0}]
 set_io_pin_constraint -pin_names $west_pins \
-    -region left:[expr {$die_mid_y - 30}]-[expr {$die_mid_y + 30}]
+    -region left:[expr {$link_gap_low + $pin_inset}]-[expr {$link_gap_high - $pin_inset}]
 set_io_pin_constraint -pin_names $east_pins \
-    -region right:[expr {$die_mid_y - 40}]-[expr {$die_mid_y + 40}]
+    -region right:[expr {$out_gap_low + $pin_inset}]-[expr {$out_gap_high - $pin_inset}]
 set_io_pin_constraint -pin_names $north_pins \
     -region top:[expr {$core_llx + 2}]-[expr {$core_llx + 8}]
 set_io_pin_constraint -pin_names $south_pins \
-    -region bottom:[expr {$core_llx + 4}]-[expr {$strip_x - 4}]
+    -region bottom:[expr {$west_band_edge + 4}]-[expr {$west_band_edge + 40}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
@@ -404,7 +446,8 @@ puts $settings "# Generated by flow/tcl/floorplan.tcl from [file tail $netlist]"
 foreach name {
     target_utilization aspect_ratio tree_allowance cell_area scan_area hold_area planned_cells
     macro_area taps_area core_llx core_lly core_urx core_ury die_width die_height
-    macro_halo pin_channel bump_pitch bump_pad bump_offset_x bump_offset_y
+    macro_halo pin_channel token_channel_low token_channel_high
+    bump_pitch bump_pad bump_offset_x bump_offset_y
 } {
     puts $settings [format "set %-20s %s" $name [set $name]]
 }

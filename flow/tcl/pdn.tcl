@@ -58,17 +58,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ----------------------------------------------------------------------
 
-# Upright macros: the M4 supply stripes run east-west and the core M5
-# straps cross them
-define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
+# Every macro stands upright, so its M4 supply stripes run east-west and
+# the core M5 straps cross them
+define_pdn_grid -name macro -voltage_domains CORE -macro \
     -orient {R0 R180 MX MY} -default -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-# Turned token strips: the M4 stripes run north-south beside the M5
-# straps, so they are joined to the crossing M6 straps through stacked vias
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
-    -orient {R90 R270 MXR90 MYR90} -default -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_connect -grid macro_turned -layers {M4 M6}
+add_pdn_connect -grid macro -layers {M4 M5}
 
 pdngen
 
@@ -144,6 +138,43 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $out_dir/quarto_ans.odb
+
+# ----------------------------------------------------------------------
+# Macro pin access
+# ----------------------------------------------------------------------
+
+# The detailed router's pin access step runs here on the grid as built,
+# so that a macro pin without an access point stops the flow before
+# placement rather than at detailed routing. Unplaced cells are dropped
+# from this session first. The database has already been written.
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+set macro_pins 0
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            incr macro_pins
+        }
+    }
+}
+if {$macro_count == 0} {
+    error "pin access: no macro in the database"
+}
+
+set_routing_layers -signal M2-M7
+if {[catch {pin_access} message]} {
+    error "pin access: $message, see the DRT-0073 lines above for each macro pin without an access point"
+}
+puts "Pin access: $macro_pins signal pins on $macro_count macros, each with an access point"
 
 # ----------------------------------------------------------------------
 # Grid-only IR estimate

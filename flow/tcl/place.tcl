@@ -54,9 +54,99 @@ estimate_parasitics -placement
 
 buffer_ports
 
-# scan_en is held by case analysis in both modes, so repair would leave
-# its 20,000 scan-flop loads on one wire. The hold is lifted while the
-# tree is built.
+# ----------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------
+
+# Left to repair_design, the scan_en net of about 21,000 loads became a
+# chain over 100 buffers deep. It is built here as a tree instead: the
+# loads are split at the median of their longer side until each group
+# fits one buffer, level by level, and one root buffer beside the port
+# drives the top level. repair_design then only resizes.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 0]
+        lappend ys [lindex $load 1]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc add_tree_buffer {master_name name loads x y} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set enable_port [$block findBTerm scan_en]
+set enable_net  [$enable_port getNet]
+set enable_loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend enable_loads [list \
+            [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+    }
+}
+set enable_sinks [llength $enable_loads]
+
+set leaf_fanout   24
+set branch_fanout 12
+set enable_levels 0
+set enable_buffers 0
+while {[llength $enable_loads] > $branch_fanout} {
+    set limit [expr {$enable_levels == 0 ? $leaf_fanout : $branch_fanout}]
+    set master_name [expr {$enable_levels == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    set next_loads {}
+    set index 0
+    foreach group [split_loads $enable_loads $limit] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set buffer [add_tree_buffer $master_name scan_en_tree_${enable_levels}_$index $group $x $y]
+        lappend next_loads [list $x $y [$buffer findITerm A]]
+        incr index
+    }
+    incr enable_buffers $index
+    incr enable_levels
+    set enable_loads $next_loads
+}
+
+set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
+set root [add_tree_buffer BUFx12f_ASAP7_75t_R scan_en_tree_root $enable_loads \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {[$pin_box yMax] + 2.0 * $dbu}]]
+[$root findITerm A] connect $enable_net
+incr enable_buffers
+incr enable_levels
+puts "scan_en tree: $enable_sinks loads, $enable_buffers buffers in $enable_levels levels"
+
+# scan_en is held by case analysis in both modes, so its nets carry no
+# slew. The hold is lifted for repair and again for the reports.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -86,6 +176,51 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 
+# scan_en tree: depth from the port, worst slew at its loads and its
+# slew violations, read while scan_en toggles. Other nets are left to the
+# sign-off check.
+set enable_depth 0
+set enable_pins {}
+set enable_net_names {}
+set nets [list $enable_net]
+while {[llength $nets] > 0} {
+    set next_nets {}
+    foreach net $nets {
+        lappend enable_net_names [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            dict set enable_pins [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]] 1
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend next_nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $next_nets] > 0} {
+        incr enable_depth
+    }
+    set nets $next_nets
+}
+
+unset_case_analysis [get_ports scan_en]
+set enable_slew 0.0
+foreach pin [get_pins -of_objects [get_nets $enable_net_names] -filter "direction == input"] {
+    set enable_slew [expr {max($enable_slew, [get_property $pin slew_max])}]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_case_analysis 0 [get_ports scan_en]
+
+set enable_violations 0
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> pin] && [dict exists $enable_pins $pin]} {
+        incr enable_violations
+    }
+}
+
 set core_box  [$block getCoreArea]
 set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
 set cell_area 0.0
@@ -108,6 +243,9 @@ puts $summary [format "%-28s %10.1f ps" "Setup TNS (func, SS)" [sta::time_sta_ui
 puts $summary [format "%-28s %10d" "Cells" $cells]
 puts $summary [format "%-28s %10.1f %%" "SLVT share" [expr {100.0 * $slvt / max($cells, 1)}]]
 puts $summary [format "%-28s %10.1f %%" "Utilization" [expr {100.0 * $cell_area / $core_area}]]
+puts $summary [format "%-28s %10d" "scan_en buffer levels" $enable_depth]
+puts $summary [format "%-28s %10.1f ps" "scan_en worst slew (SS)" $enable_slew]
+puts $summary [format "%-28s %10d" "scan_en slew violations" $enable_violations]
 close $summary
 puts [read [set file [open $out_dir/summary.rpt]]][close $file]
 
@@ -123,6 +261,10 @@ write_verilog $out_dir/quarto_ans.v
 # still be opened. The stage's stamp is written only when all pass.
 
 stop_on_unconstrained
+
+if {$enable_depth > 8 || $enable_violations > 0 || [dict size $enable_pins] < $enable_sinks} {
+    error "scan_en tree: $enable_depth buffer levels, $enable_violations slew violations"
+}
 
 set floating {}
 foreach inst [$block getInsts] {

@@ -15,6 +15,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# u_tok_b1 turned by 90 degrees, the orientation without pin access
+foreach inst [$block getInsts] {
+    if {[regexp {^u_tok_b1[./]u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # tok_valid moved from the west edge to the east edge
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

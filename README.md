@@ -10,13 +10,13 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-![Placed block](runs/images/r04_placement.png)
+![Placed block](runs/images/r06_placement.png)
 
 The block is **not signed off**, and the RTL is not frozen. The placed
-design meets setup in both modes. The stock clock tree misses its
-insertion and skew targets, and detailed routing stops at pin access on
-the turned token banks (runs R04 and R05), so no routed database, GDS or
-full sign-off run exists yet.
+design is within its stage target in both modes, on a floorplan with
+every macro upright so that all macro pins have router access (run R06).
+The stock clock tree misses its insertion and skew targets (run R05), so
+no routed database, GDS or full sign-off run exists yet.
 
 ## Targets
 
@@ -26,18 +26,18 @@ measured figure and the run or commit that produced it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, commit e184a99 |
-| Setup, func, SS, after placement (ideal clocks) | about -47 ps at this stage | +12.7 ps | run R04 |
-| Setup and hold, shift, after placement | 0 ps | +1,366.7 ps setup, +26.2 ps hold | run R04 |
+| Setup, func, SS, after placement (ideal clocks) | about -47 ps at this stage | -16.4 ps | run R06 |
+| Setup and hold, shift, after placement | 0 ps | +1,345.5 ps setup, +37.8 ps hold | run R06 |
 | Setup and hold closed, both modes, routed | 0 ps | not routed | run R05 |
 | Clock insertion delay, clk_core | 350 ps | 613.5 ps, stock tree on an earlier placement | run R05 |
 | Clock skew, clk_core | 80 ps | 226.9 ps arrival spread, same tree | run R05 |
-| SLVT cells | 32% | 12.1% synthesis, 7.4% placed | run R04 |
-| Utilization | 54%, 1.6:1, long side east-west | 54.0% planned (50.8% placed), 1.599:1 | run R04 |
-| Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.91%, no sign-off run | run R03 |
+| SLVT cells | 32% | 12.1% synthesis, 7.4% placed | run R06 |
+| Utilization | 54%, 1.6:1, long side east-west | 54.0% planned (50.1% placed), 1.600:1 | run R06 |
+| Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.85%, no sign-off run | run R06 |
 | Drop at clock-tree cells | 2% per rail | not run | - |
 | Cells | about 50,000 (estimate) | 96,232 after synthesis | run R01, commit e184a99 |
 | Sign-off lock, design, bench, coverage, mutants | pass | pass (lines 100%, branches 99.1%) | commit e184a99 |
-| Sign-off early run on the placed database | pass | PARTIAL, every judged check passes | run R04 |
+| Sign-off early run on the placed database | pass | PARTIAL, every judged check passes | run R04, and CI on each landing |
 
 ## Layout of the repository
 
