@@ -26,4 +26,5 @@ that the stage does not produce.
    R05a  23:38    global route    -164.8    -         -71.2 (FF)         0 (853 at first)  -                  -                   r05_clock_and_route_trials
    R05b  23:38    detailed route  -         -         -                  -                 stopped, DRT-0073  -                   r05_clock_and_route_trials
    R06   d2e41c5  placement       -16.4     -115      +37.8 (shift, SS)  0 (trial)         -                  14,054 (synthesis)  r06_upright_banks
+   R07   d2e41c5  clock tree      +3.5      0         +9.9 (FF)          -                 -                  -                   r07_clock_trunk
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================

@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------------
-# cts.tcl  Clock trees, post-tree repair and clock reports
+# cts.tcl  Clock trunk and tree, post-tree repair, clock reports
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/platform.tcl
+
+# The tree stage shares the machine with other jobs
+set_thread_count [expr {min($num_threads, 6)}]
 
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set in_db    [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/place/quarto_ans.odb"}]
@@ -39,97 +42,353 @@ set_kit_dont_use
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
 
-# ----------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------
-
-# The SRAM clock pins are taken off the net before the tree is built and
-# put back on a register leaf afterwards. Left on, the tree builder gives
-# them a macro tree of their own that arrives well ahead of the flops.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set iterm [$inst findITerm clk]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "macro [$inst getName] has no clock net"
-    }
-    dict set macro_clocks [$inst getName] [[$iterm getNet] getName]
-    $iterm disconnect
-}
-
-# BUFx12 in the flops' Vt throughout. Clock wires are estimated on M5 by
-# set_kit_parasitics. Dummy loads are left out because in this two-corner
-# session the tree builder stopped with CTS-0118, finding no master for
-# its dummy inverter.
+# Clock cells in the flops' Vt
 foreach inst [$block getInsts] {
     if {[regexp {^(SDF|DFF)\S*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> kind flop_flavour]} {
         break
     }
 }
-set clock_buffer BUFx12_ASAP7_75t_$flop_flavour
 
+proc kit_master {name} {
+    global flop_flavour
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$flop_flavour]
+    if {$master eq "NULL"} {
+        error "no master ${name}_ASAP7_75t_$flop_flavour"
+    }
+    return $master
+}
+
+# ----------------------------------------------------------------------
+# Leaf groups
+# ----------------------------------------------------------------------
+
+# Loads are {iterm x y} entries. A group is cut in two across its longer
+# side until it holds at most limit pins within a half-perimeter of span.
+proc split_group {loads limit span} {
+    set xs {}
+    set ys {}
+    foreach entry $loads {
+        lappend xs [lindex $entry 1]
+        lappend ys [lindex $entry 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $limit && $width + $height <= $span)} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set parts  [expr {max(2, int(ceil(double([llength $loads]) / $limit)))}]
+    set half   [expr {int(ceil($parts / 2.0)) * [llength $loads] / $parts}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_group [lrange $sorted $half end] $limit $span]]
+}
+
+proc input_loads {net {skip_pattern ""}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {$skip_pattern ne "" && [regexp $skip_pattern [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    return $loads
+}
+
+proc place_at_centre {inst group} {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+    }
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+}
+
+# Moves a group onto the output net of a new cell at the group's centre
+proc drive_group {group master inst_name net_name sig_type} {
+    global block
+    set inst [odb::dbInst_create $block $master $inst_name]
+    set net  [odb::dbNet_create $block $net_name]
+    $net setSigType $sig_type
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            [$inst findITerm [$mterm getName]] connect $net
+        }
+    }
+    foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_at_centre $inst $group
+    return $inst
+}
+
+# Puts levels of buffers between a net and its input loads. Each level is
+# a limit, a span in um and a buffer, and groups the loads left on the net
+# by the same cut as the leaves.
+proc fan_out {net levels prefix sig_type} {
+    global dbu
+    set level 0
+    foreach {limit span cell} $levels {
+        incr level
+        set master [kit_master $cell]
+        set number 0
+        foreach group [split_group [input_loads $net] $limit [expr {$span * $dbu}]] {
+            set buffer [drive_group $group $master ${prefix}_l${level}_$number \
+                ${prefix}_l${level}_net_$number $sig_type]
+            [$buffer findITerm A] connect $net
+            incr number
+        }
+        puts "$prefix level $level: $number $cell"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# Every gate is copied once for each leaf group of its registers and the
+# copy sits at the centre of its group, so a gate is a leaf cell of the
+# tree and drives its registers with no buffer below it. All copies share
+# the gate's enable and test enable. A gate of up to 20 registers stays as
+# it is, with ICGx4 for the drive.
+set leaf_limit 20
+set leaf_span  [expr {30 * $dbu}]
+set gate_master [kit_master ICGx4]
+
+set core_net [[$block findBTerm clk_core] getNet]
+set gates {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    }
+}
+
+set gate_copies 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set groups [split_group [input_loads $gated_net] $leaf_limit $leaf_span]
+
+    place_at_centre $gate [lindex $groups 0]
+    set number 0
+    foreach group [lrange $groups 1 end] {
+        incr number
+        set copy [drive_group $group $gate_master "[$gate getName]_copy$number" \
+            "[$gated_net getName]_copy$number" CLOCK]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        incr gate_copies
+    }
+}
+puts "Clock gates: [llength $gates], copies added: $gate_copies"
+
+# Every copy takes its test enable from the scan_mode port. With 1,485 SE
+# pins that net broke the slew limit, on itself and on the reset logic it
+# also drives, and repair_design leaves a constant net alone. The pins are
+# grouped under local buffers, and the buffers are chained in rows of
+# 30 um from the pin's side, so that no wire crosses the core. The chain
+# is slow, which does not matter because scan_mode is static in every
+# mode.
+set test_nets {}
+foreach gate $gates {
+    set test_net [[$gate findITerm SE] getNet]
+    if {[lsearch -exact $test_nets $test_net] < 0} {
+        lappend test_nets $test_net
+    }
+}
+
+set row_height [expr {30 * $dbu}]
+set number 0
+foreach test_net $test_nets {
+    fan_out $test_net {24 60 BUFx4f} test_enable_$number SIGNAL
+
+    set port [lindex [$test_net getBTerms] 0]
+    set start_x 0
+    set start_y 0
+    if {$port ne ""} {
+        set start_x [[[lindex [$port getBPins] 0] getBBox] xMin]
+        set start_y [[[lindex [$port getBPins] 0] getBBox] yMin]
+    }
+    set rows {}
+    foreach entry [input_loads $test_net] {
+        lassign $entry iterm x y
+        dict lappend rows [expr {abs($y - $start_y) / $row_height}] $entry
+    }
+    # The first row starts at the end nearer the pin
+    set chain {}
+    set reverse [expr {2 * $start_x > [[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]}]
+    foreach row [lsort -integer [dict keys $rows]] {
+        set order [lsort -integer -index 1 [dict get $rows $row]]
+        if {$reverse} {
+            set order [lreverse $order]
+        }
+        set chain [concat $chain $order]
+        set reverse [expr {!$reverse}]
+    }
+    set link_master [kit_master BUFx4f]
+    set links 0
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        lassign [lindex $chain [expr {$i - 1}]] previous_pin previous_x previous_y
+        lassign [lindex $chain $i] iterm x y
+        set previous_net [[[$previous_pin getInst] findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $previous_net
+
+        # A link across a gap gets a buffer halfway
+        if {abs($x - $previous_x) + abs($y - $previous_y) > 60 * $dbu} {
+            set middle [list [list $iterm [expr {($x + $previous_x) / 2}] [expr {($y + $previous_y) / 2}]]]
+            set link [drive_group $middle $link_master test_enable_${number}_link_$links \
+                test_enable_${number}_link_net_$links SIGNAL]
+            [$link findITerm A] connect $previous_net
+            incr links
+        }
+    }
+    puts "test_enable_$number chain: [llength $chain] buffers, $links link buffers"
+    incr number
+}
+
+# ----------------------------------------------------------------------
+# Ungated registers and SRAMs
+# ----------------------------------------------------------------------
+
+# Ungated registers get leaf buffers in the same groups, so that every
+# register is one leaf cell below the distribution. Each SRAM clock pin
+# gets a leaf buffer of its own, which keeps the macros on the register
+# arrival instead of a macro tree of their own.
+set leaf_master [kit_master BUFx4f]
+set leaf_groups [split_group [input_loads $core_net {^ICG|^fakeram}] $leaf_limit $leaf_span]
+foreach entry [input_loads $core_net {^(?!fakeram)}] {
+    lappend leaf_groups [list $entry]
+}
+
+set number 0
+foreach group $leaf_groups {
+    set leaf [drive_group $group $leaf_master clk_leaf_$number clk_leaf_net_$number CLOCK]
+    [$leaf findITerm A] connect $core_net
+    incr number
+}
+puts "Leaf buffers: $number"
+
+# ----------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------
+
+# The trunk runs from the pin at the northwest corner down the west side
+# and east to the tap at the centre of the leaf cells, one BUFx16f every
+# 115 um or less, the first one at the pin.
+set trunk_master BUFx16f_ASAP7_75t_$flop_flavour
+set trunk_step   [expr {115 * $dbu}]
+
+set sum_x 0
+set sum_y 0
+set leaves [input_loads $core_net]
+foreach entry $leaves {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+}
+set tap_x [expr {$sum_x / [llength $leaves]}]
+set tap_y [expr {$sum_y / [llength $leaves]}]
+
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set drop    [expr {abs($pin_y - $tap_y)}]
+set length  [expr {$drop + abs($tap_x - $pin_x)}]
+set stages  [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
+
+set points [list [list $pin_x [expr {$pin_y - 2 * $dbu}]]]
+for {set i 1} {$i <= $stages} {incr i} {
+    set distance [expr {$length * $i / $stages}]
+    if {$distance <= $drop} {
+        lappend points [list $pin_x [expr {$pin_y - $distance}]]
+    } else {
+        lappend points [list [expr {$pin_x + $distance - $drop}] $tap_y]
+    }
+}
+
+# insert_buffer puts each new buffer right behind the port, so the trunk
+# is built from the tap back to the pin. The tool appends a number to
+# every name given, and the tap net is found again by walking the chain.
+set index [llength $points]
+foreach point [lreverse $points] {
+    incr index -1
+    lassign $point x y
+    insert_buffer -net clk_core -buffer_cell $trunk_master \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_trunk_$index -net_name clk_trunk_$index
+}
+
+# insert_buffer may leave the loads on the original net object, so the
+# walk starts again from the port
+set tap_net [[$block findBTerm clk_core] getNet]
+set trunk_cells {}
+while 1 {
+    set next ""
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $trunk_master} {
+            lappend trunk_cells [[$iterm getInst] getName]
+            set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    if {$next eq ""} {
+        break
+    }
+    set tap_net $next
+}
+if {[llength $trunk_cells] != [llength $points]} {
+    error "trunk has [llength $trunk_cells] buffers, [llength $points] were inserted"
+}
+puts [format "Trunk: %d buffers over %.1f um to the tap at (%.1f, %.1f) um" [llength $points] \
+    [expr {double($length) / $dbu}] [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+
+# ----------------------------------------------------------------------
+# Distribution
+# ----------------------------------------------------------------------
+
+# Three levels of buffers between the tap and the leaf cells, each level
+# grouped by the same cut as the leaves: limit, span in um, buffer. The
+# stock tree builder made a binary tree of eight to ten BUFx12 levels
+# here, about 35 ps each at SS.
+set levels {
+    16  60  BUFx12
+    10 120  BUFx16f
+     5 300  BUFx24
+}
+
+fan_out $tap_net $levels clk CLOCK
+
+# ----------------------------------------------------------------------
+# clk_out tree
+# ----------------------------------------------------------------------
+
+# The tree builder takes only the nets named, with their names as stored
+# (brackets escaped), in one plain string
+set out_nets [list clk_out]
+foreach iterm [[[$block findBTerm clk_out] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend out_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+}
+
+# Dummy loads are left out because in this two-corner session the tree
+# builder stopped with CTS-0118, finding no master for its dummy inverter
 clock_tree_synthesis \
-    -root_buf $clock_buffer \
-    -buf_list $clock_buffer \
+    -clk_nets [join $out_nets " "] \
+    -root_buf BUFx12_ASAP7_75t_$flop_flavour \
+    -buf_list BUFx12_ASAP7_75t_$flop_flavour \
     -sink_clustering_enable \
     -repair_clock_nets \
     -dont_use_dummy_load
-
-# Leaf nets below a clock net: nets reached through tree buffers only that
-# drive at least one flip-flop
-proc clock_leaves {root_name} {
-    global block
-    set leaves {}
-    set pending [list [$block findNet $root_name]]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set drives_flop 0
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-                continue
-            }
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $master_name]} {
-                lappend pending [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} $master_name]} {
-                set drives_flop 1
-            }
-        }
-        if {$drives_flop} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-# Each SRAM clock pin goes on the leaf whose buffer is nearest to it
-set macro_leaves {}
-dict for {inst_name root_name} $macro_clocks {
-    set iterm [[$block findInst $inst_name] findITerm clk]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best_net [$block findNet $root_name]
-    set best_distance -1
-    foreach net [clock_leaves $root_name] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best_distance $distance
-            set best_net $net
-        }
-    }
-    $iterm connect $best_net
-    lappend macro_leaves [format "%-24s %-32s %8.1f um" $inst_name [$best_net getName] \
-        [expr {double($best_distance) / $dbu}]]
-}
-puts "SRAM clock pins:\n  [join $macro_leaves "\n  "]"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -146,6 +405,38 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Late arrival at SS at every register and SRAM clock pin of a clock,
+# counted from the clock source as report_clock_latency counts it. Clock
+# gate pins are not sinks.
+proc sink_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks {}
+        foreach clock_object [get_property $pin clocks] {
+            lappend clocks [get_name $clock_object]
+        }
+        if {$clocks ne [list $clock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "no arrival at [get_full_name $pin]"
+        }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    if {[llength $arrivals] == 0} {
+        error "clock $clock reaches no register"
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+
+foreach clock {clk_core clk_out} {
+    set arrivals [sink_arrivals $clock]
+    puts [format "Tree %-8s sinks %6d  latest %6.1f ps  spread %5.1f ps" $clock [llength $arrivals] \
+        [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+}
+puts "Tree built in [expr {[clock seconds] - $start_time}] s"
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -164,12 +455,20 @@ puts [format "Before repair: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" \
 # not recover.
 repair_design
 repair_timing -setup -repair_tns 0 -verbose
+set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# After legalizing and mirroring, hold on short register-to-register
+# paths came out up to 15 ps below the repair's figure, so hold is
+# repaired once more after both
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+set hold_cells [expr {[llength [$block getInsts]] - $cells_after_setup}]
 check_placement -verbose
 global_connect
 
@@ -193,8 +492,8 @@ report_clock_latency -scenes SS -digits 1 > $clock_file
 report_clock_skew -setup -scenes SS -digits 1 >> $clock_file
 report_clock_skew -hold -scenes FF -digits 1 >> $clock_file
 
-# Insertion delay and arrival spread of each clock at the slow corner,
-# from the rising edge of report_clock_latency
+# report_clock_latency takes its minimum from early arrivals, so its skew
+# line carries the 5% derate of both branches
 proc clock_latency_figures {clock} {
     sta::redirect_string_begin
     report_clock_latency -clocks $clock -scenes SS -digits 1
@@ -224,6 +523,15 @@ proc clock_skew_figures {} {
     return $skews
 }
 
+set sink_file [open $out_dir/clock_sinks.txt w]
+puts $sink_file "# Late SS arrival (ps) at each register and SRAM clock pin, written by cts.tcl"
+foreach clock {clk_core clk_out} {
+    foreach entry [sink_arrivals $clock] {
+        puts $sink_file [format "%-8s %7.1f %s" $clock {*}$entry]
+    }
+}
+close $sink_file
+
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -237,26 +545,27 @@ set core_box  [$block getCoreArea]
 set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
 
 set summary [open $out_dir/summary.rpt w]
-puts $summary [format "%-28s %10.1f ps" "Setup WNS (func, SS)" [sta::worst_slack -max -scene SS]]
-puts $summary [format "%-28s %10.1f ps" "Setup TNS (func, SS)" [sta::total_negative_slack -max -scene SS]]
-puts $summary [format "%-28s %10.1f ps" "Hold WNS (func, SS)" [sta::worst_slack -min -scene SS]]
-puts $summary [format "%-28s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack -min -scene FF]]
-set clock_names {}
-foreach clock_object [all_clocks] {
-    lappend clock_names [get_name $clock_object]
-}
+puts $summary [format "%-32s %10.1f ps" "Setup WNS (func, SS)" [sta::worst_slack -max -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Setup TNS (func, SS)" [sta::total_negative_slack -max -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, SS)" [sta::worst_slack -min -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack -min -scene FF]]
+puts $summary [format "%-32s %10d" "Hold repair cells" $hold_cells]
 set skews [clock_skew_figures]
-foreach clock [lsort $clock_names] {
+foreach clock {clk_core clk_out} {
     lassign [clock_latency_figures $clock] latest spread
+    set arrivals [sink_arrivals $clock]
     if {![dict exists $skews $clock]} {
         error "report_clock_skew gave no figure for $clock"
     }
-    puts $summary [format "%-28s %10.1f ps" "Insertion $clock (SS)" $latest]
-    puts $summary [format "%-28s %10.1f ps" "Arrival spread $clock (SS)" $spread]
-    puts $summary [format "%-28s %10.1f ps" "Setup skew $clock (SS)" [dict get $skews $clock]]
+    puts $summary [format "%-32s %10.1f ps" "Insertion $clock (SS)" $latest]
+    puts $summary [format "%-32s %10.1f ps" "Late arrival spread $clock (SS)" \
+        [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+    puts $summary [format "%-32s %10.1f ps" "Early-late spread $clock (SS)" $spread]
+    puts $summary [format "%-32s %10.1f ps" "Setup skew $clock (SS)" [dict get $skews $clock]]
 }
-puts $summary [format "%-28s %10d" "Cells" $cells]
-puts $summary [format "%-28s %10.1f %%" "Utilization" [expr {100.0 * $cell_area / $core_area}]]
+puts $summary [format "%-32s %10d" "Cells" $cells]
+puts $summary [format "%-32s %10.1f %%" "Utilization" [expr {100.0 * $cell_area / $core_area}]]
+puts $summary [format "%-32s %10d s" "Stage run time" [expr {[clock seconds] - $start_time}]]
 close $summary
 puts [read [set file [open $out_dir/summary.rpt]]][close $file]
 

@@ -15,8 +15,10 @@ second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 The block is **not signed off**, and the RTL is not frozen. The placed
 design is within its stage target in both modes, on a floorplan with
 every macro upright so that all macro pins have router access (run R06).
-The stock clock tree misses its insertion and skew targets (run R05), so
-no routed database, GDS or full sign-off run exists yet.
+The clock tree, now a scripted trunk with the clock gates cloned at the
+leaves, closes setup and hold at its stage but misses the insertion and
+skew targets (run R07). No routed database, GDS or full sign-off run
+exists yet.
 
 ## Targets
 
@@ -28,9 +30,9 @@ measured figure and the run or commit that produced it.
 | Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, commit e184a99 |
 | Setup, func, SS, after placement (ideal clocks) | about -47 ps at this stage | -16.4 ps | run R06 |
 | Setup and hold, shift, after placement | 0 ps | +1,345.5 ps setup, +37.8 ps hold | run R06 |
-| Setup and hold closed, both modes, routed | 0 ps | not routed | run R05 |
-| Clock insertion delay, clk_core | 350 ps | 613.5 ps, stock tree on an earlier placement | run R05 |
-| Clock skew, clk_core | 80 ps | 226.9 ps arrival spread, same tree | run R05 |
+| Setup and hold, func, after the clock tree | 0 ps | +3.5 ps setup (SS), +9.9 ps hold (FF), not routed | run R07 |
+| Clock insertion delay, clk_core | 350 ps | 442.7 ps (stock tree: 613.5 ps) | runs R07, R05 |
+| Clock skew, clk_core | 80 ps | 85.7 ps late-arrival spread (stock tree: 226.9 ps) | runs R07, R05 |
 | SLVT cells | 32% | 12.1% synthesis, 7.4% placed | run R06 |
 | Utilization | 54%, 1.6:1, long side east-west | 54.0% planned (50.1% placed), 1.600:1 | run R06 |
 | Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.85%, no sign-off run | run R06 |
