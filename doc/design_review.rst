@@ -119,8 +119,8 @@ tree and routing trials (run R05).
    F1    high      The token banks turned R90 and R270 have no pin access      The banks stand upright, which the plan allows once the     Pin access of every macro at the floorplan stage. Detailed
                    point (DRT-0073); a bare fakeram7_2048x39 routes only in    core is taller than 166.6 um.                               routing: not yet run.
                    R0, MY and R180.
-   F2    high      The stock tree pads every branch to the deepest of 174      A trunk with every clock gate at one depth below its tap,   Clock insertion and skew check after the tree.
-                   gated subtrees: 613 ps of insertion and 227 ps of spread.   the plan's fallback of R11.
+   F2    high      The stock tree pads every branch to the deepest of 174      A scripted trunk with the clock gates cloned at the         Clock insertion and skew check after the tree: 442.7 ps
+                   gated subtrees: 613 ps of insertion and 227 ps of spread.   leaves, the plan's fallback of R11.                         and 85.7 ps in run R07, both still over their limits.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding

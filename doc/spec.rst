@@ -319,11 +319,29 @@ it.
 9. Clock tree
 =============
 
-clk_core enters at the north edge beside the west corner, and most of its
-sinks lie east of the centre. The tree is built by the stock tree builder
-from the pin, with clock wire RC taken on M5 and BUFx12 buffers, because
-that builder balances gated against ungated branches. The SRAM clock pins
-hang on the register tree. clk_out has a small local tree in the east band.
+clk_core enters at the north edge beside the northwest corner, and its
+sinks spread over the whole core. The stock tree builder, run from the pin,
+padded every branch to the deepest of 174 gated subtrees and reached
+613.5 ps of insertion and 226.9 ps of spread (run R05), so the tree is
+built by script in the form that the design review (R11) gives as the
+fallback:
+
+1. Each clock gate is cloned per group of at most 20 flip-flops within
+   30 um, placed at the centre of its group and sized to ICGx4, so that
+   every gate is the last stage before its flip-flops. Ungated flip-flops
+   and each SRAM clock pin get leaf buffers of the same kind, and the SRAM
+   clock pins hang on the register tree.
+2. A trunk of BUFx16f buffers runs from the pin down the west side and
+   east to the centre of the leaves.
+3. Three levels of buffers distribute the trunk to the leaves.
+4. The gates' test enables, which hang on scan_mode, are grouped under
+   buffer chains, because repair leaves a net held by case analysis alone.
+
+clk_out has a small tree from the stock builder in the east band. The
+targets are an insertion delay of 350 ps or less and a skew of 80 ps or
+less at SS, where skew is the spread of the late clock arrivals over every
+flip-flop and SRAM clock pin. Run R07 reaches 442.7 ps and 85.7 ps, so both
+stay open. The trunk is not yet held to M6 and M7 in routing.
 
 10. Power grid and IR
 =====================
