@@ -2,9 +2,9 @@
 .. design_review.rst  Review findings and what covers them
 .. ----------------------------------------------------------------------
 
-=======================
+========================
 Quarto-ANS Design Review
-=======================
+========================
 
 1. Findings
 ===========
@@ -26,37 +26,37 @@ target at risk or an undefined outcome, and low for unclear text.
 
 .. table:: Findings of the plan review
 
-   ====  ========  ==========================================================  ==========================================================  ==========================================================
-   ID    Severity  Failing case                                                Fix                                                         Covered by
-   ====  ========  ==========================================================  ==========================================================  ==========================================================
-   R1    high      Encoder reads and refill writes want the same token bank    Reads issue out of order from a read-ahead buffer indexed   Schedule model encode trial (2,050 cycles against 2,731
-                   on about a third of the cycles; in-order queues take        by step. The buffer holds 8 steps, since 4 gave 2,291        in order). Assertion in token_store that no bank sees two
-                   2,306 or more cycles a tile.                                cycles a tile in the RTL.                                   accesses a cycle. workload cycles_per_tile.
-   R2    high      The drain's header reads of u_chist and the encoder's       u_obuf takes encoder writes on even and drain reads on      Assertions in chist_arbiter and out_drain. workload,
-                   u_obuf writes meet other users on single-port macros.       odd cycles. u_chist has a fixed priority.                   out_stall and heavy runs.
-   R3    high      Output held off for microseconds lets clustering of tile    A header-sent flag per u_chist half and context map.        out_stall (out_ready low for over 5,000 clk_core cycles),
-                   k+2 overwrite tile k's header data.                         Clustering waits for it.                                    heavy.
-   R4    high      A group stream rarely ends on a word boundary, so written   Lengths are kept in bits, the drain shifts out the pad,     Decoder round trip in the model tests. Every bench run
-                   backwards it starts mid-word.                               and the header gives lengths in bits.                       compares every output word.
-   R5    high      A core reset leaves counts in the histogram macros.         The four macros are cleared in 256 cycles after every       core_reset (the same tokens sent again after the reset
-                                                                               core reset, with tok_ready low.                             must give the same words; a token waits at the first
-                                                                                                                                           cycle of tok_ready). Gate simulation from random and
-                                                                                                                                           all-ones starts: not yet run.
-   R6    high      A reserved word loses its group-end flag, and a group can  The flag acts on a dropped word, and a group closes at      errors, random_errors.
-                   pass 256 tokens.                                            256 tokens, both with a status bit.
-   R7    high      A core reset alone lets stale FIFO words out.               FIFO pointers reset only with both resets; every reset      core_reset, out_reset, with the bench's check that
-                                                                               ends in a flush handshake.                                  out_valid stays low until the next header.
-   R8    high      The stock fakeram models OR writes into the old word, and   Own plain-write models, starting at X, for the five         repeat (runs of one context and symbol, neighbours in one
-                   fakeram7_128x64 has none.                                   macro types.                                                word). Macro pins against Liberty: sign-off macros check,
-                                                                                                                                           not yet run.
-   R9    high      33 terms per cost increase make 8 lanes take 5 cycles, and  A separate term unit for the merged total.                  Schedule model, workload cycles_per_tile 2,422.
+   ====  ========  ============================================================  ============================================================  ==========================================================
+   ID    Severity  Failing case                                                  Fix                                                           Covered by
+   ====  ========  ============================================================  ============================================================  ==========================================================
+   R1    high      Encoder reads and refill writes want the same token bank      Reads issue out of order from a read-ahead buffer indexed     Schedule model encode trial (2,050 cycles against 2,731
+                   on about a third of the cycles; in-order queues take          by step. The buffer holds 8 steps, since 4 gave 2,291         in order). Assertion in token_store that no bank sees two
+                   2,306 or more cycles a tile.                                  cycles a tile in the RTL.                                     accesses a cycle. workload cycles_per_tile.
+   R2    high      The drain's header reads of u_chist and the encoder's         u_obuf takes encoder writes on even and drain reads on        Assertions in chist_arbiter and out_drain. workload,
+                   u_obuf writes meet other users on single-port macros.         odd cycles. u_chist has a fixed priority.                     out_stall and heavy runs.
+   R3    high      Output held off for microseconds lets clustering of tile      A header-sent flag per u_chist half and context map.          out_stall (out_ready low for over 5,000 clk_core cycles),
+                   k+2 overwrite tile k's header data.                           Clustering waits for it.                                      heavy.
+   R4    high      A group stream rarely ends on a word boundary, so written     Lengths are kept in bits, the drain shifts out the pad,       Decoder round trip in the model tests. Every bench run
+                   backwards it starts mid-word.                                 and the header gives lengths in bits.                         compares every output word.
+   R5    high      A core reset leaves counts in the histogram macros.           The four macros are cleared in 256 cycles after every         core_reset (the same tokens sent again after the reset
+                                                                                 core reset, with tok_ready low.                               must give the same words; a token waits at the first
+                                                                                                                                               cycle of tok_ready). Gate simulation from random and
+                                                                                                                                               all-ones starts: not yet run.
+   R6    high      A reserved word loses its group-end flag, and a group can  T  he flag acts on a dropped word, and a group closes at      e  rrors, random_errors.
+                   pass 256 tokens.                                              256 tokens, both with a status bit.
+   R7    high      A core reset alone lets stale FIFO words out.                 FIFO pointers reset only with both resets; every reset        core_reset, out_reset, with the bench's check that
+                                                                                 ends in a flush handshake.                                    out_valid stays low until the next header.
+   R8    high      The stock fakeram models OR writes into the old word, and     Own plain-write models, starting at X, for the five           repeat (runs of one context and symbol, neighbours in one
+                   fakeram7_128x64 has none.                                     macro types.                                                  word). Macro pins against Liberty: sign-off macros check,
+                                                                                                                                               not yet run.
+   R9    high      33 terms per cost increase make 8 lanes take 5 cycles, and    A separate term unit for the merged total.                    Schedule model, workload cycles_per_tile 2,422.
                    the period passes 2,500.
-   R10   high      A 50 um checkerboard from (25, 25) gives 15 bump sites and  Bump offset chosen for the most sites, written into the     Grid-only IR estimate at the floorplan. Sign-off ir with
-                   about 3.3% drop.                                            integration notes with its polarity. M8 and M9 sized for    the bump feed points: not yet run.
-                                                                               the checkerboard.
-   R11   medium    Below a hand-built trunk, gated and ungated branches are    The stock tree builder from the pin comes first, with M5    Insertion and skew script after the tree: not yet run.
-                   not balanced; skew reaches 69 to 98 ps.                     wire RC and BUFx12.
-   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   R10   high      A 50 um checkerboard from (25, 25) gives 15 bump sites and    Bump offset chosen for the most sites, written into the       Grid-only IR estimate at the floorplan. Sign-off ir with
+                   about 3.3% drop.                                              integration notes with its polarity. M8 and M9 sized for      the bump feed points: not yet run.
+                                                                                 the checkerboard.
+   R11   medium    Below a hand-built trunk, gated and ungated branches are      The stock tree builder from the pin comes first, with M5      Clock check after the tree: 442.7 ps and 85.7 ps
+                   not balanced; skew reaches 69 to 98 ps.                       wire RC and BUFx12; it missed, so the trunk of F2.            in run R07, both still over their limits.
+   ====  ========  ============================================================  ============================================================  ==========================================================
 
 1.2 Second review of the plan
 -----------------------------
@@ -86,24 +86,24 @@ target at risk or an undefined outcome, and low for unclear text.
 
 .. table:: Findings on the changes
 
-   ====  ========  ==========================================================  ==========================================================  ==========================================================
-   ID    Severity  Failing case                                                Fix                                                         Covered by
-   ====  ========  ==========================================================  ==========================================================  ==========================================================
-   C1    medium    A clear of the histogram set after clustering, and the      The cluster engine clears words in cycles it does not       workload cycles_per_tile 2,422.
-                   64-word u_chist write, are not in the cycle budget; a       otherwise use, so the clear is off the critical chain.
+   ====  ========  ============================================================  ============================================================  ==========================================================
+   ID    Severity  Failing case                                                  Fix                                                           Covered by
+   ====  ========  ============================================================  ============================================================  ==========================================================
+   C1    medium    A clear of the histogram set after clustering, and the        The cluster engine clears words in cycles it does not         workload cycles_per_tile 2,422.
+                   64-word u_chist write, are not in the cycle budget; a         otherwise use, so the clear is off the critical chain.
                    plain clear makes the period 2,570.
-   C2    medium    Each side deciding on its own whether both were in reset    Every reset of either domain ends in a flush, whether or    Drain unit bench reset_both. Top-level bench: each reset
-                   can leave the pointers unequal after a short core reset.    not the other side is in reset.                             alone only.
-   C3    low       The last token of a tile and the first of the next can     tok_ready is low for one cycle after the last word of       framing (a tile ending on lane 0 with the same word as the
-                   reach one lane in consecutive cycles.                       every tile.                                                 next tile's first token).
-   C4    low       A CLUSTER_LIMIT written before the first tile after reset   A limit written while a tile is in its initial state       framing (limit 2 written before a tile's first token).
-                   cannot apply to it.                                         applies to that tile.                                       Model test test_limit_in_initial_state.
-   C5    low       The port view of a one-sided reset (out_valid dropped,      Stated in the interface specification, section 7.           core_reset, out_reset.
+   C2    medium    Each side deciding on its own whether both were in reset      Every reset of either domain ends in a flush, whether or      Drain unit bench reset_both. Top-level bench: each reset
+                   can leave the pointers unequal after a short core reset.      not the other side is in reset.                               alone only.
+   C3    low       The last token of a tile and the first of the next can     t  ok_ready is low for one cycle after the last word of       f  raming (a tile ending on lane 0 with the same word as the
+                   reach one lane in consecutive cycles.                         every tile.                                                   next tile's first token).
+   C4    low       A CLUSTER_LIMIT written before the first tile after reset     A limit written while a tile is in its initial state       f  raming (limit 2 written before a tile's first token).
+                   cannot apply to it.                                           applies to that tile.                                         Model test test_limit_in_initial_state.
+   C5    low       The port view of a one-sided reset (out_valid dropped,        Stated in the interface specification, section 7.             core_reset, out_reset.
                    FIFO words discarded, which tile comes next) is unstated.
-   C6    low       One 257-token group frames every later tile one group       Stated, with TILE_END as the sender's recovery.             errors.
+   C6    low       One 257-token group frames every later tile one group         Stated, with TILE_END as the sender's recovery.               errors.
                    late.
-   C7    low       The stated length bound was loose.                          7,216 bits and 57 rows stated.                              Model tests.
-   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   C7    low       The stated length bound was loose.                            7,216 bits and 57 rows stated.                                Model tests.
+   ====  ========  ============================================================  ============================================================  ==========================================================
 
 1.4 Found by the first flow runs
 --------------------------------

@@ -278,18 +278,18 @@ header words are listed below.
 
 .. table:: Tile header
 
-   =======  =======  ===============================================================
-   Word     Bits     Content
-   =======  =======  ===============================================================
-   0        63:32    sync pattern 0x4A584C54
-   0        31:16    tile number
-   0        15:8     status byte (section 3.4)
-   0        7:4      K, the number of clusters, 1 to 8
-   0        3:0      0
-   1 to 2            context map, context c in word 1 + c/16, bits 4(c%16)+2 to 4(c%16), the bit above each field 0
-   3 to 66           frequencies, cluster q symbol s in word 3 + 8q + s/4, bits 16(s%4)+15 to 16(s%4)
-   67 to 68          group lengths in bits, group g in word 67 + g/4, bits 16(g%4)+15 to 16(g%4)
-   =======  =======  ===============================================================
+   ========  =======  ===============================================================
+   Word      Bits     Content
+   ========  =======  ===============================================================
+   0         63:32    sync pattern 0x4A584C54
+   0         31:16    tile number
+   0         15:8     status byte (section 3.4)
+   0         7:4      K, the number of clusters, 1 to 8
+   0         3:0      0
+   1 to 2             context map, context c in word 1 + c/16, bits 4(c%16)+2 to 4(c%16), the bit above each field 0
+   3 to 66            frequencies, cluster q symbol s in word 3 + 8q + s/4, bits 16(s%4)+15 to 16(s%4)
+   67 to 68           group lengths in bits, group g in word 67 + g/4, bits 16(g%4)+15 to 16(g%4)
+   ========  =======  ===============================================================
 
 Each frequency field holds 0 to 4096 and each length field 0 to 7,216, so
 their upper bits are 0.

@@ -201,7 +201,7 @@ distance by which tile k+2's intake trails the encoder of tile k.
    Bound                            Reason                                          8 lanes
    ===============================  ==============================================  ==========
    P >= C                           one clustering engine                           see 6.3
-   P >= 2,048 + B_w                 u_freq and u_alias are single-buffered           see 6.3
+   P >= 2,048 + B_w                 u_freq and u_alias are single-buffered          see 6.3
    2P >= 2,048 + C + B + d          tile k+2 trails the encoder of tile k           see 6.3
    ===============================  ==============================================  ==========
 

@@ -42,16 +42,16 @@ and the project's clock check on the same database::
 
 .. table:: Clock tree before and after
 
-   ==========================================  ==============  ==============
-   Figure                                      R05 (stock)     R07 (trunk)
-   ==========================================  ==============  ==============
-   Insertion clk_core, SS (ps)                 613.5           442.7
-   Late arrival spread clk_core, SS (ps)       226.9           85.7
-   Setup WNS / TNS, SS (ps)                    -146.2 / -36.6k +3.5 / 0
-   Hold WNS, FF (ps)                           -68.4           +9.9
-   Hold repair cells                           13,034          8,822
-   Cells                                       112,886         105,171
-   ==========================================  ==============  ==============
+   ==========================================  ===============  ==============
+   Figure                                      R05 (stock)      R07 (trunk)
+   ==========================================  ===============  ==============
+   Insertion clk_core, SS (ps)                 613.5            442.7
+   Late arrival spread clk_core, SS (ps)       226.9            85.7
+   Setup WNS / TNS, SS (ps)                    -146.2 / -36.6k  +3.5 / 0
+   Hold WNS, FF (ps)                           -68.4            +9.9
+   Hold repair cells                           13,034           8,822
+   Cells                                       112,886          105,171
+   ==========================================  ===============  ==============
 
 Setup and hold now close at this stage, but insertion and skew still miss.
 On the worst branch the trunk takes about 180 ps to the tap, the three
