@@ -27,4 +27,5 @@ that the stage does not produce.
    R05b  23:38    detailed route  -         -         -                  -                 stopped, DRT-0073  -                   r05_clock_and_route_trials
    R06   d2e41c5  placement       -16.4     -115      +37.8 (shift, SS)  0 (trial)         -                  14,054 (synthesis)  r06_upright_banks
    R07   d2e41c5  clock tree      +3.5      0         +9.9 (FF)          -                 -                  -                   r07_clock_trunk
+   R08   d2e41c5  global route    +2.7      -         +9.6 (FF)          0                 -                  -                   r08_global_route
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================

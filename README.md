@@ -17,8 +17,9 @@ design is within its stage target in both modes, on a floorplan with
 every macro upright so that all macro pins have router access (run R06).
 The clock tree, now a scripted trunk with the clock gates cloned at the
 leaves, closes setup and hold at its stage but misses the insertion and
-skew targets (run R07). No routed database, GDS or full sign-off run
-exists yet.
+skew targets (run R07). Global routing then has no overflow and setup and
+hold stay closed on its parasitics (run R08). Detailed routing, the GDS
+and the full sign-off run have not been run yet.
 
 ## Targets
 
@@ -30,7 +31,7 @@ measured figure and the run or commit that produced it.
 | Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, commit e184a99 |
 | Setup, func, SS, after placement (ideal clocks) | about -47 ps at this stage | -16.4 ps | run R06 |
 | Setup and hold, shift, after placement | 0 ps | +1,345.5 ps setup, +37.8 ps hold | run R06 |
-| Setup and hold, func, after the clock tree | 0 ps | +3.5 ps setup (SS), +9.9 ps hold (FF), not routed | run R07 |
+| Setup and hold, func, after global routing | 0 ps | +2.7 ps setup (SS), +9.6 ps hold (FF), no overflow; not detail-routed | run R08 |
 | Clock insertion delay, clk_core | 350 ps | 442.7 ps (stock tree: 613.5 ps) | runs R07, R05 |
 | Clock skew, clk_core | 80 ps | 85.7 ps late-arrival spread (stock tree: 226.9 ps) | runs R07, R05 |
 | SLVT cells | 32% | 12.1% synthesis, 7.4% placed | run R06 |
