@@ -135,3 +135,22 @@ ci-flow: place check-floorplan check-floorplan-bad
 
 early: place
 	signoff run signoff/quarto_ans.toml --early $(BUILD_DIR)/place/quarto_ans.odb
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# The whole sign-off run, then the project's own checks on the final
+# database. The own checks run even when sign-off fails, and the target
+# fails if either did.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+
+signoff: views
+	status=0; \
+	signoff run signoff/quarto_ans.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	$(MAKE) checks SLVT_DB=$(BUILD_DIR)/final/quarto_ans.odb \
+	    SCAN_DB=$(BUILD_DIR)/final/quarto_ans.odb SCAN_ORDER=$(BUILD_DIR)/place/scan_chains.txt \
+	    || status=1; \
+	exit $$status

@@ -2,12 +2,13 @@
 # quarto_ans.toml  Sign-off configuration of quarto_ans
 # ----------------------------------------------------------------------
 
-include = "signoff/quarto_ans.limits.toml"
+include = ["signoff/quarto_ans.limits.toml", "signoff/quarto_ans.power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/synth/quarto_ans.v"
-odb   = "build/place/quarto_ans.odb"
+odb   = "build/final/quarto_ans.odb"
+gds   = "build/final/quarto_ans.gds"
 
 # ======================================================================
 # Modes
@@ -130,6 +131,12 @@ reason = "scan flops and the eight chains are inserted by the flow after synthes
 # ======================================================================
 # Power
 # ======================================================================
+
+# Feed points under the bump pads, from the grid stage. The committed copy
+# must equal the one that the flow writes.
+[[rebuilt]]
+committed = "signoff/quarto_ans.power.toml"
+built     = "build/pdn/power_sources.toml"
 
 [power]
 workload = "test=workload"
