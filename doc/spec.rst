@@ -421,23 +421,42 @@ at every reset. Its runs are listed below.
    ===========================  ============================================================
 
 The sign-off command runs these on the RTL, measures their line and branch
-coverage (100% and 99.1% at commit e184a99), and draws mutants. The
-mutants that survive at that commit are listed below; none of them has a
-test yet.
+coverage (100% and 99.2% at commit eba70e1), and draws mutants. The bench
+catches 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn
+in control logic. The seven survivors are listed below with the reason
+that each one leaves every output unchanged. The reasons come from reading
+the RTL, and assertions for each of them held on a copy of the RTL over
+the 12 bench runs and 12 further random runs. That is no proof, and the
+command's own proof does not settle them within its time limit on a design
+of this size, so they still count as survivors and no test was added. The
+reason given for the cluster 7 mutant rests on the schedule of 8 cost
+lanes and must be checked again if COST_LANES changes.
 
 .. table:: Surviving mutants
 
    ====================================================  ==============================================
    Mutant                                                Reason it survives
    ====================================================  ==============================================
-   token_store: ts_entry forced on empty steps           the encoder ignores the entry of an empty step
-   table_divider: stage_valid written one stage off      not yet analysed
-   tok_intake: set_handed bit 1                          not yet analysed
+   token_store: stale ts_entry on an empty step          every use of the entry in the encoder is
+                                                         qualified by the step's empty flag
+   table_divider: stage_valid[0] loses its reset         a stale valid leaves the divider 13 cycles
+                                                         after the reset, while table_build is still
+                                                         idle and ignores the divider's output
+   tok_intake: set 0 release clears set_handed[1]        set_handed[1] is set only while
+                                                         cluster_engine owns set 1. The engine owns
+                                                         one set at a time, so the bit is already 0
+                                                         when set 0 is released
    cluster_engine: merge_raw0 bit 11 stuck at 0          a lane takes at most 1,024 tokens of a tile,
                                                          so the bit is always 0
-   cluster_engine: update_write into a gate enable       not yet analysed
-   cluster_engine: redo_flag condition                   not yet analysed
-   table_build: last_step with build_step stuck at 1     not yet analysed
+   cluster_engine: update_write inverted in cluster 7    cluster 7 takes its new value one cycle late.
+                                                         When a decision is written, the next context
+                                                         has issued only its first few evaluations,
+                                                         so cluster 7 is not read until much later
+   cluster_engine: redo_flag clear condition stuck at 0  redo_flag is set only during assignment, and
+                                                         the last decision of a tile clears it
+                                                         because no later context has been issued
+   table_build: build_step dropped from last_step        build_count reaches 31 only while
+                                                         build_active is set
    ====================================================  ==============================================
 
 The project's own checks cover what the sign-off does not measure: the
