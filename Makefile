@@ -153,4 +153,5 @@ signoff: views
 	$(MAKE) checks SLVT_DB=$(BUILD_DIR)/final/quarto_ans.odb \
 	    SCAN_DB=$(BUILD_DIR)/final/quarto_ans.odb SCAN_ORDER=$(BUILD_DIR)/place/scan_chains.txt \
 	    || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	exit $$status

@@ -18,7 +18,7 @@ CLOCK_CELLS    := $(CHECKS_DIR)/clock_route/clock_cells.txt
 CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit
 
 .PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
-        check-xprop check-scan-shift
+        check-xprop check-scan-shift ir-maps
 
 checks: check-slvt check-clock check-clock-drop check-xprop check-scan-shift
 
@@ -49,6 +49,15 @@ check-clock-drop:
 	    echo "clock_cell_drop FAIL $(CLOCK_CELLS) is missing or older than $(CLOCK_ROUTE_DB) (make check-clock-route)"; \
 	    exit 1; }
 	python3 scripts/clock_cell_drop.py --ir-dir $(IR_DIR) --cells $(CLOCK_CELLS) 2>&1 | tee $(CHECKS_DIR)/clock_drop.log
+
+# IR maps of the sign-off run, one picture per rail, with the bump feed
+# points marked
+ir-maps:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(CHECKS_DIR)/ir_VDD.png --net VDD \
+	    --sources $(BUILD_DIR)/pdn/feed_points.txt --pixel-um 0.5 2>&1 | tee $(CHECKS_DIR)/ir_maps.log
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(CHECKS_DIR)/ir_VSS.png --net VSS --ground \
+	    --sources $(BUILD_DIR)/pdn/feed_points.txt --pixel-um 0.5 2>&1 | tee -a $(CHECKS_DIR)/ir_maps.log
 
 check-xprop:
 	scripts/xprop_sim.sh rtl

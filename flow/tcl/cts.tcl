@@ -44,18 +44,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set start_time [clock seconds]
 
-# Clock cells in the flops' Vt
+# Flops keep the Vt that synthesis gave them
 foreach inst [$block getInsts] {
     if {[regexp {^(SDF|DFF)\S*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> kind flop_flavour]} {
         break
     }
 }
 
-proc kit_master {name} {
-    global flop_flavour
-    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$flop_flavour]
+# Clock cells are SLVT. In the flops' LVT the tree had 443 ps of
+# insertion at SS, and 379 ps in SLVT, for about 2% of the cells.
+set clock_flavour SL
+
+proc kit_master {name flavour} {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour]
     if {$master eq "NULL"} {
-        error "no master ${name}_ASAP7_75t_$flop_flavour"
+        error "no master ${name}_ASAP7_75t_$flavour"
     }
     return $master
 }
@@ -134,12 +137,12 @@ proc drive_group {group master inst_name net_name sig_type} {
 # Puts levels of buffers between a net and its input loads. Each level is
 # a limit, a span in um and a buffer, and groups the loads left on the net
 # by the same cut as the leaves.
-proc fan_out {net levels prefix sig_type} {
+proc fan_out {net levels prefix sig_type flavour} {
     global dbu
     set level 0
     foreach {limit span cell} $levels {
         incr level
-        set master [kit_master $cell]
+        set master [kit_master $cell $flavour]
         set number 0
         foreach group [split_group [input_loads $net] $limit [expr {$span * $dbu}]] {
             set buffer [drive_group $group $master ${prefix}_l${level}_$number \
@@ -162,7 +165,7 @@ proc fan_out {net levels prefix sig_type} {
 # it is, with ICGx4 for the drive.
 set leaf_limit 20
 set leaf_span  [expr {30 * $dbu}]
-set gate_master [kit_master ICGx4]
+set gate_master [kit_master ICGx4 $clock_flavour]
 
 set core_net [[$block findBTerm clk_core] getNet]
 set gates {}
@@ -210,7 +213,7 @@ foreach gate $gates {
 set row_height [expr {30 * $dbu}]
 set number 0
 foreach test_net $test_nets {
-    fan_out $test_net {24 60 BUFx4f} test_enable_$number SIGNAL
+    fan_out $test_net {24 60 BUFx4f} test_enable_$number SIGNAL $flop_flavour
 
     set port [lindex [$test_net getBTerms] 0]
     set start_x 0
@@ -235,7 +238,7 @@ foreach test_net $test_nets {
         set chain [concat $chain $order]
         set reverse [expr {!$reverse}]
     }
-    set link_master [kit_master BUFx4f]
+    set link_master [kit_master BUFx4f $flop_flavour]
     set links 0
     for {set i 1} {$i < [llength $chain]} {incr i} {
         lassign [lindex $chain [expr {$i - 1}]] previous_pin previous_x previous_y
@@ -265,7 +268,7 @@ foreach test_net $test_nets {
 # register is one leaf cell below the distribution. Each SRAM clock pin
 # gets a leaf buffer of its own, which keeps the macros on the register
 # arrival instead of a macro tree of their own.
-set leaf_master [kit_master BUFx4f]
+set leaf_master [kit_master BUFx4f $clock_flavour]
 set leaf_groups [split_group [input_loads $core_net {^ICG|^fakeram}] $leaf_limit $leaf_span]
 foreach entry [input_loads $core_net {^(?!fakeram)}] {
     lappend leaf_groups [list $entry]
@@ -285,9 +288,10 @@ puts "Leaf buffers: $number"
 
 # The trunk runs from the pin at the northwest corner down the west side
 # and east to the tap at the centre of the leaf cells, one BUFx16f every
-# 115 um or less, the first one at the pin.
-set trunk_master BUFx16f_ASAP7_75t_$flop_flavour
-set trunk_step   [expr {115 * $dbu}]
+# 170 um or less, the first one at the pin. Routed on M6 and M7, the
+# longer step saved 14 ps at global route over a step of 115 um.
+set trunk_master BUFx16f_ASAP7_75t_$clock_flavour
+set trunk_step   [expr {170 * $dbu}]
 
 set sum_x 0
 set sum_y 0
@@ -365,7 +369,7 @@ set levels {
      5 300  BUFx24
 }
 
-fan_out $tap_net $levels clk CLOCK
+fan_out $tap_net $levels clk CLOCK $clock_flavour
 
 # ----------------------------------------------------------------------
 # clk_out tree
@@ -384,8 +388,8 @@ foreach iterm [[[$block findBTerm clk_out] getNet] getITerms] {
 # builder stopped with CTS-0118, finding no master for its dummy inverter
 clock_tree_synthesis \
     -clk_nets [join $out_nets " "] \
-    -root_buf BUFx12_ASAP7_75t_$flop_flavour \
-    -buf_list BUFx12_ASAP7_75t_$flop_flavour \
+    -root_buf BUFx12_ASAP7_75t_$clock_flavour \
+    -buf_list BUFx12_ASAP7_75t_$clock_flavour \
     -sink_clustering_enable \
     -repair_clock_nets \
     -dont_use_dummy_load

@@ -82,10 +82,12 @@ proc split_loads {loads limit} {
         [split_loads [lrange $sorted $half end] $limit]]
 }
 
+# Each net is named apart from its buffer, because a SPEF reader takes an
+# internal node such as NAME:12 for pin 12 of an instance NAME
 proc add_tree_buffer {master_name name loads x y} {
     global block
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach load $loads {
         set iterm [lindex $load 2]

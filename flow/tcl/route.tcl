@@ -46,8 +46,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global route
 # ----------------------------------------------------------------------
 
-# M8 and M9 carry only the grid
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M8 and M9 carry only the grid. The trunk and the upper tree levels
+# take M6 and M7, whose resistance is about 60% of M5's: at global route
+# that took 27 ps off the insertion delay. The router applies the clock
+# range to clock nets that drive no register, so leaf nets stay on the
+# signal layers.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 pin_access
@@ -61,7 +65,10 @@ if {[catch {global_route -congestion_iterations 30 \
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------
 
-set hold_margin 10
+# After detailed routing, setup came out 9 ps and hold 13 ps below their
+# global-route figures (run R09), so both are repaired with that in hand
+set hold_margin  15
+set setup_margin 10
 
 estimate_parasitics -global_routing
 puts [format "Global route: setup WNS %.1f ps, hold WNS %.1f ps (FF)" \
@@ -75,7 +82,7 @@ set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
