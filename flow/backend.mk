@@ -17,8 +17,12 @@ ROUTE_INPUTS := flow/tcl/platform.tcl flow/tcl/route.tcl $(FUNC_SDC)
 ROUTE_HASH   := $(call input_hash,$(CTS_HASH),$(ROUTE_INPUTS))
 ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
+ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl $(FUNC_SDC)
+ECO_HASH   := $(call input_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+ECO_STAMP  := $(BUILD_DIR)/eco/inputs-$(ECO_HASH).stamp
+
 FINISH_INPUTS := flow/tcl/platform.tcl flow/tcl/finish.tcl
-FINISH_HASH   := $(call input_hash,$(ROUTE_HASH),$(FINISH_INPUTS))
+FINISH_HASH   := $(call input_hash,$(ECO_HASH),$(FINISH_INPUTS))
 FINISH_STAMP  := $(BUILD_DIR)/final/layout-$(FINISH_HASH).stamp
 
 VIEWS_INPUTS := flow/tcl/platform.tcl flow/tcl/finish.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -29,10 +33,11 @@ VIEWS_STAMP  := $(BUILD_DIR)/final/views-$(VIEWS_HASH).stamp
 # Stages
 # ======================================================================
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts:    $(CTS_STAMP)
 route:  $(ROUTE_STAMP)
+eco:    $(ECO_STAMP)
 finish: $(FINISH_STAMP)
 views:  $(VIEWS_STAMP)
 
@@ -50,8 +55,17 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(OPENROAD) flow/tcl/route.tcl 2>&1 | tee $(BUILD_DIR)/route/route.log
 	echo $(ROUTE_HASH) >$@
 
+# The last timing and slew misses are repaired on the routed database,
+# which passes through unchanged when it has none
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	sha256sum $(ECO_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/eco/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/eco
+	$(OPENROAD) flow/tcl/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/eco.log
+	echo $(ECO_HASH) >$@
+
 # The picture is drawn by the GUI without a display
-$(FINISH_STAMP): | $(ROUTE_STAMP)
+$(FINISH_STAMP): | $(ECO_STAMP)
 	sha256sum $(FINISH_INPUTS) >/dev/null
 	rm -f $(BUILD_DIR)/final/layout-*.stamp $(BUILD_DIR)/final/views-*.stamp
 	mkdir -p $(BUILD_DIR)/final

@@ -8,8 +8,8 @@ BAD_DIR        := $(CHECKS_DIR)/bad
 
 SLVT_DB        ?= $(BUILD_DIR)/final/quarto_ans.odb
 CLOCK_CTS_DB   ?= $(BUILD_DIR)/cts/quarto_ans.odb
-CLOCK_ROUTE_DB ?= $(BUILD_DIR)/route/quarto_ans.odb
-CLOCK_SPEF     ?=
+CLOCK_ROUTE_DB ?= $(BUILD_DIR)/final/quarto_ans.odb
+CLOCK_SPEF     ?= $(BUILD_DIR)/final/quarto_ans.spef
 IR_DIR         ?= $(BUILD_DIR)/signoff/quarto_ans/ir
 XPROP_NETLIST  ?= $(BUILD_DIR)/synth/quarto_ans.v
 SCAN_DB        ?= $(BUILD_DIR)/place/quarto_ans.odb

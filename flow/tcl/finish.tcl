@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/platform.tcl
 
-set in_dir  $build_dir/route
+set in_dir  $build_dir/eco
 set out_dir [stage_dir final]
 
 # FINISH_STEP selects the session: layout (the default), views, sdc with

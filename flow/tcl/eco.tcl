@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/platform.tcl
+
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set in_dir   $build_dir/route
+set out_dir  [stage_dir eco]
+
+# ----------------------------------------------------------------------
+# Design, corners and extracted parasitics
+# ----------------------------------------------------------------------
+
+proc read_corner_liberty {corner flavours} {
+    global platform_dir macro_masters
+    foreach flavour $flavours {
+        set vt ${flavour}VT
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+read_db $in_dir/quarto_ans.odb
+define_corners SS FF
+set flavours [db_flavours]
+read_corner_liberty SS $flavours
+read_corner_liberty FF $flavours
+set_kit_parasitics
+set_kit_dont_use
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+read_spef -corner SS $in_dir/quarto_ans.spef
+read_spef -corner FF $in_dir/quarto_ans.spef
+
+set block [ord::get_db_block]
+
+proc slew_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+set setup_before [sta::worst_slack -max -scene SS]
+set hold_before  [sta::worst_slack -min -scene FF]
+set slew_before  [slew_violations]
+puts [format "Routed: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d slew or load violations" \
+    $setup_before $hold_before $slew_before]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# A clean routed database passes through unchanged
+set changed_nets {}
+if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    global_route -start_incremental
+
+    # A few picoseconds in hand cover the difference between the estimate
+    # on the new wires and their extraction
+    repair_design
+    repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 3 -verbose
+
+    # Only new and resized cells move in legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Every net on a new, resized or moved cell is routed again
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: [dict size $changed_nets] nets to route again"
+
+    global_route -end_incremental
+    global_connect
+
+    set drc_file $out_dir/eco_drc.rpt
+    detailed_route -output_drc $drc_file -verbose 1
+} else {
+    set drc_file ""
+}
+
+write_db  $out_dir/quarto_ans.odb
+write_def $out_dir/quarto_ans.def
+
+# ----------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------
+
+file delete -force $out_dir/quarto_ans.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/quarto_ans.spef
+if {![file exists $out_dir/quarto_ans.spef]} {
+    error "no SPEF written: the database has no routed wires to extract"
+}
+read_spef -corner SS $out_dir/quarto_ans.spef
+read_spef -corner FF $out_dir/quarto_ans.spef
+
+set report_file $out_dir/timing_func.rpt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_file
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded \
+    -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+set markers 0
+if {$drc_file ne ""} {
+    set file [open $drc_file]
+    while {[gets $file line] >= 0} {
+        if {[string match "*violation type*" $line]} {
+            incr markers
+        }
+    }
+    close $file
+}
+
+set summary [open $out_dir/summary.rpt w]
+puts $summary [format "%-32s %10.1f ps" "Setup WNS before (func, SS)" $setup_before]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS before (func, FF)" $hold_before]
+puts $summary [format "%-32s %10d" "Slew or load violations before" $slew_before]
+puts $summary [format "%-32s %10.1f ps" "Setup WNS (func, SS)" [sta::worst_slack -max -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Setup TNS (func, SS)" [sta::total_negative_slack -max -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, SS)" [sta::worst_slack -min -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack -min -scene FF]]
+puts $summary [format "%-32s %10d" "Slew or load violations" [slew_violations]]
+puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
+puts $summary [format "%-32s %10d" "Router violations" $markers]
+close $summary
+puts [read [set file [open $out_dir/summary.rpt]]][close $file]
+
+if {$markers > 0} {
+    error "$markers router violations left, listed in $drc_file"
+}
+stop_on_unconstrained
