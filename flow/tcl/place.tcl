@@ -149,6 +149,20 @@ puts "scan_en tree: $enable_sinks loads, $enable_buffers buffers in $enable_leve
 
 # scan_en is held by case analysis in both modes, so its nets carry no
 # slew. The hold is lifted for repair and again for the reports.
+# Synthesis leaves one tie cell for all the loads of a constant. One of
+# them drove 68 pins, with 4.1 ns of slew at sign-off (run R09), and
+# repair_design leaves constant nets alone, so each load gets its own.
+set tie_ports {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE(HI|LO)} $master -> kind]} {
+        dict set tie_ports [get_full_name [get_lib_cells */$master]]/[expr {$kind eq "HI" ? "H" : "L"}] 1
+    }
+}
+foreach port [dict keys $tie_ports] {
+    repair_tie_fanout -separation 1 $port
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
