@@ -28,4 +28,5 @@ that the stage does not produce.
    R06   d2e41c5  placement       -16.4     -115      +37.8 (shift, SS)  0 (trial)         -                  14,054 (synthesis)  r06_upright_banks
    R07   d2e41c5  clock tree      +3.5      0         +9.9 (FF)          -                 -                  -                   r07_clock_trunk
    R08   d2e41c5  global route    +2.7      -         +9.6 (FF)          0                 -                  -                   r08_global_route
+   R09   d2e41c5  detailed route  -6.5      -13       -3.3 (FF)          0                 0 (router, DRC)    17,014 (placed)     r09_first_routed
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
