@@ -70,9 +70,9 @@ if {$total == 0} {
 # Report
 # ======================================================================
 
-# Taps, fillers and decaps (LEF classes CORE WELLTAP and CORE SPACER) are
-# counted as cells in the share. Macros are not standard cells and are
-# left out.
+# The share is judged over the logic cells alone. Counted in, the fill of
+# a routed block (about 886,000 cells) would dilute it to a fifth. Macros
+# are not standard cells and are left out.
 puts "Database: $db_file"
 puts [format "%-28s %8s %8s" "Group" "Cells" "SLVT"]
 foreach {group label} {logic "Logic (CORE, CORE TIE*)" tap "Taps (CORE WELLTAP)"
@@ -82,15 +82,14 @@ foreach {group label} {logic "Logic (CORE, CORE TIE*)" tap "Taps (CORE WELLTAP)"
 puts [format "%-28s %8d %8d" "All standard cells" $total $slvt_total]
 puts [format "%-28s %8d" "Macros (not counted)" [dict get $count macro]]
 puts "Flavours: [lsort -stride 2 -index 0 $flavours]"
+puts [format "SLVT share with fill and taps: %.2f %%" [expr {100.0 * $slvt_total / $total}]]
 
 set logic_cells [dict get $count logic]
-if {$logic_cells > 0} {
-    puts [format "SLVT share of logic cells alone: %.2f %%" \
-        [expr {100.0 * [dict get $slvt logic] / $logic_cells}]]
+if {$logic_cells == 0} {
+    fail "$db_file holds no logic cells"
 }
-
-set share [expr {100.0 * $slvt_total / $total}]
+set share [expr {100.0 * [dict get $slvt logic] / $logic_cells}]
 set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
-puts [format "slvt_share %s %.2f %% of %d standard cells, fill and taps included (limit %.1f %%)" \
-    $verdict $share $total $limit_pct]
+puts [format "slvt_share %s %.2f %% of %d logic cells (limit %.1f %%)" \
+    $verdict $share $logic_cells $limit_pct]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
