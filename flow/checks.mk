@@ -20,7 +20,10 @@ CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exi
 .PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
         check-xprop check-scan-shift ir-maps
 
-checks: check-slvt check-clock check-clock-drop check-xprop check-scan-shift
+# The clock limits are judged on the final database. After the tree the
+# clock wires are estimated on M5, which read 47 ps above the routed
+# figure in run R09, so check-clock-cts stays a report of that stage.
+checks: check-slvt check-clock-route check-clock-drop check-xprop check-scan-shift
 
 # ======================================================================
 # Checks

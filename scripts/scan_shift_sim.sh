@@ -39,9 +39,19 @@ rm -f "$out_dir"/{quarto_ans.v,chains.svh,chains.txt,scan_shift.vvp,build.log,ru
 # ======================================================================
 
 netlist=$out_dir/quarto_ans.v
+# Fill, taps and decaps have no logic, and a routed block holds about
+# 886,000 of them
 cat >"$out_dir/write_netlist.tcl" <<EOF
 read_db $db_file
-write_verilog $netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [\$lib getMasters] {
+        if {[regexp {^(FILLER|TAPCELL|DECAP)} [\$master getName]]} {
+            lappend physical [\$master getName]
+        }
+    }
+}
+write_verilog -remove_cells \$physical $netlist
 EOF
 openroad -no_init -no_splash -exit -threads 1 "$out_dir/write_netlist.tcl" >"$out_dir/write_netlist.log" 2>&1
 [ -s "$netlist" ] || fail "write_verilog gave no netlist, see $out_dir/write_netlist.log"

@@ -443,45 +443,6 @@ foreach clock {clk_core clk_out} {
 puts "Tree built in [expr {[clock seconds] - $start_time}] s"
 
 # ----------------------------------------------------------------------
-# clk_out delay
-# ----------------------------------------------------------------------
-
-# In shift mode both clock pins carry the tester clock, so the paths from
-# clk_out registers into clk_core synchronizers and the output pins are
-# timed against one clock. With the clk_out tree 140 ps ahead of clk_core
-# those missed hold by up to 133 ps (run R09). Buffers at the clk_out pin
-# bring its mean arrival to within 8 ps of clk_core's, which in func mode
-# moves only the clk_out insertion, since the stream port budgets count
-# from that clock's own mean arrival.
-proc mean_arrival {clock} {
-    set sum 0.0
-    set arrivals [sink_arrivals $clock]
-    foreach entry $arrivals {
-        set sum [expr {$sum + [lindex $entry 0]}]
-    }
-    return [expr {$sum / [llength $arrivals]}]
-}
-
-set core_mean [mean_arrival clk_core]
-set out_pin_box [[lindex [[$block findBTerm clk_out] getBPins] 0] getBBox]
-set out_pin_x [expr {double([$out_pin_box xMin]) / $dbu}]
-set out_pin_y [expr {double([$out_pin_box yMin] + [$out_pin_box yMax]) / 2 / $dbu}]
-set delay_cells 0
-while {$core_mean - [mean_arrival clk_out] > 8.0} {
-    if {$delay_cells == 24} {
-        error [format "clk_out mean arrival %.1f ps is still below clk_core's %.1f ps" \
-            [mean_arrival clk_out] $core_mean]
-    }
-    insert_buffer -net clk_out -buffer_cell BUFx4f_ASAP7_75t_$clock_flavour \
-        -location [list [expr {$out_pin_x - 3 - 1.5 * $delay_cells}] $out_pin_y] \
-        -buffer_name clk_out_delay_$delay_cells -net_name clk_out_delay_$delay_cells
-    incr delay_cells
-    estimate_parasitics -placement
-}
-puts [format "clk_out delay: %d buffers, mean arrival %.1f ps against clk_core %.1f ps" \
-    $delay_cells [mean_arrival clk_out] $core_mean]
-
-# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 

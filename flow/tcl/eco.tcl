@@ -37,10 +37,30 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
+
+# Nets that repair creates or splits get the placement estimate, and
+# every other net keeps its extracted parasitics
+estimate_parasitics -placement
 read_spef -corner SS $in_dir/quarto_ans.spef
 read_spef -corner FF $in_dir/quarto_ans.spef
 
 set block [ord::get_db_block]
+
+proc net_pins {} {
+    global block
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
 
 proc slew_violations {} {
     sta::redirect_string_begin
@@ -66,15 +86,19 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
+    set pins_before [net_pins]
 
     set_routing_layers -signal M2-M7 -clock M6-M7
     global_route -start_incremental
 
-    # A few picoseconds in hand cover the difference between the estimate
-    # on the new wires and their extraction
+    # Pin swaps, clones and buffer removal would change the wiring of
+    # cells that stay in place, so repair only sizes cells and adds
+    # buffers. A few picoseconds in hand cover the difference between the
+    # placement estimate on the new wires and their extraction.
+    set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
     repair_design
-    repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 3 -verbose
+    repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$repair_options -verbose
+    repair_timing -hold -hold_margin 5 -setup_margin 0 {*}$repair_options -verbose
 
     # Only new and resized cells move in legalization
     set locked {}
@@ -94,7 +118,13 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     }
     check_placement -verbose
 
-    # Every net on a new, resized or moved cell is routed again
+    # Every net on a new, resized or moved cell, and every net whose pins
+    # changed, is routed again
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set changed_nets $name [$block findNet $name]
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]

@@ -83,7 +83,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

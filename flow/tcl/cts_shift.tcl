@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# cts_shift.tcl  Shift-mode hold repair on the built tree
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/platform.tcl
+
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+set out_dir   [stage_dir cts]
+
+proc read_corner_liberty {corner flavours} {
+    global platform_dir macro_masters
+    foreach flavour $flavours {
+        set vt ${flavour}VT
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+read_db $out_dir/quarto_ans.odb
+define_corners SS FF
+set flavours [db_flavours]
+read_corner_liberty SS $flavours
+read_corner_liberty FF $flavours
+set_kit_parasitics
+set_kit_dont_use
+set ::clock_tree_built 1
+read_constraints $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Both clock pins carry the tester clock in shift mode, and the clk_out
+# tree arrives about 130 ps before clk_core's. Paths from clk_out
+# registers into the clk_core synchronizers, and the stream outputs
+# against the clock's mean arrival, then miss hold (run R09). Those paths
+# are asynchronous or have hundreds of picoseconds of setup slack in func
+# mode, so the delay is added to them. The margin covers the difference
+# between this placement estimate and the routed wires.
+set hold_margin 20
+
+puts [format "Shift mode before repair: hold WNS %.1f ps (SS), %.1f ps (FF)" \
+    [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+set cells_before [llength [$block getInsts]]
+
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+set shift_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set summary [open $out_dir/summary_shift.rpt w]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (shift, SS)" [sta::worst_slack -min -scene SS]]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (shift, FF)" [sta::worst_slack -min -scene FF]]
+puts $summary [format "%-32s %10.1f ps" "Setup WNS (shift, SS)" [sta::worst_slack -max -scene SS]]
+puts $summary [format "%-32s %10d" "Shift hold repair cells" $shift_cells]
+close $summary
+puts [read [set file [open $out_dir/summary_shift.rpt]]][close $file]
+
+write_db $out_dir/quarto_ans.odb
