@@ -149,8 +149,48 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     global_route -end_incremental
     global_connect
 
+    # On a routed block the router can stop on a pin of a cell that the
+    # ECO did not touch, finding no access point for it (DRT-1231, run R10).
+    # The wires of every net on that cell are destroyed and the route is
+    # run again. After three such rounds every signal wire is destroyed
+    # and the whole block is routed again on its guides.
     set drc_file $out_dir/eco_drc.rpt
-    detailed_route -output_drc $drc_file -verbose 1
+    set attempt 0
+    while {[catch {tee -variable dr_log {detailed_route -output_drc $drc_file -verbose 1}} message]} {
+        incr attempt
+        if {$attempt > 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $dr_log -> inst_name]} {
+            error "ECO detailed route, attempt $attempt: $message"
+        }
+        if {$attempt == 4} {
+            set count 0
+            foreach net [$block getNets] {
+                if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    dict set changed_nets [$net getName] $net
+                    incr count
+                }
+            }
+            puts "ECO: DRT-1231 on $inst_name after three rounds; wires of all $count signal and clock nets destroyed"
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO detailed route: no instance $inst_name after: $message"
+        }
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set changed_nets [$net getName] $net
+                incr count
+            }
+        }
+        puts "ECO: DRT-1231 on $inst_name, attempt $attempt; wires of its $count nets destroyed"
+    }
 } else {
     set drc_file ""
 }
