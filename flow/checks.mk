@@ -18,12 +18,12 @@ CLOCK_CELLS    := $(CHECKS_DIR)/clock_route/clock_cells.txt
 CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit
 
 .PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
-        check-xprop check-scan-shift ir-maps
+        check-xprop check-scan-shift ir-maps shift-skew
 
 # The clock limits are judged on the final database. After the tree the
 # clock wires are estimated on M5, which read 47 ps above the routed
 # figure in run R09, so check-clock-cts stays a report of that stage.
-checks: check-slvt check-clock-route check-clock-drop check-xprop check-scan-shift
+checks: check-slvt check-clock-route check-clock-drop check-xprop check-scan-shift shift-skew
 
 # ======================================================================
 # Checks
@@ -61,6 +61,15 @@ ir-maps:
 	    --sources $(BUILD_DIR)/pdn/feed_points.txt --pixel-um 0.5 2>&1 | tee $(CHECKS_DIR)/ir_maps.log
 	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(CHECKS_DIR)/ir_VSS.png --net VSS --ground \
 	    --sources $(BUILD_DIR)/pdn/feed_points.txt --pixel-um 0.5 2>&1 | tee -a $(CHECKS_DIR)/ir_maps.log
+
+# Shift-mode hold slack between the clock domains, a report for the
+# integration notes, one corner a session
+shift-skew:
+	mkdir -p $(CHECKS_DIR)
+	CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(CHECK_OPENROAD) scripts/shift_skew.tcl 2>&1 | tee $(CHECKS_DIR)/shift_skew_SS.log
+	CORNER=FF CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(CHECK_OPENROAD) scripts/shift_skew.tcl 2>&1 | tee $(CHECKS_DIR)/shift_skew_FF.log
 
 check-xprop:
 	scripts/xprop_sim.sh rtl
