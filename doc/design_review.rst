@@ -108,8 +108,9 @@ target at risk or an undefined outcome, and low for unclear text.
 1.4 Found by the first flow runs
 --------------------------------
 
-Two faults of the plan were not found by a review but by the first clock
-tree and routing trials (run R05).
+These faults were not found by a review but by flow runs: the first clock
+tree and routing trials (run R05) and the first routed block with its
+sign-off run (run R09).
 
 .. table:: Findings of the first runs
 
@@ -117,10 +118,72 @@ tree and routing trials (run R05).
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    F1    high      The token banks turned R90 and R270 have no pin access      The banks stand upright, which the plan allows once the     Pin access of every macro at the floorplan stage. Detailed
-                   point (DRT-0073); a bare fakeram7_2048x39 routes only in    core is taller than 166.6 um.                               routing: not yet run.
+                   point (DRT-0073); a bare fakeram7_2048x39 routes only in    core is taller than 166.6 um.                               routing with no router violation (runs R09 and R10).
                    R0, MY and R180.
-   F2    high      The stock tree pads every branch to the deepest of 174      A scripted trunk with the clock gates cloned at the         Clock insertion and skew check after the tree: 442.7 ps
-                   gated subtrees: 613 ps of insertion and 227 ps of spread.   leaves, the plan's fallback of R11.                         and 85.7 ps in run R07, both still over their limits.
+   F2    high      The stock tree pads every branch to the deepest of 174      A scripted trunk with the clock gates cloned at the         Clock insertion and skew check after routing: 395.3 ps and
+                   gated subtrees: 613 ps of insertion and 227 ps of spread.   leaves, the plan's fallback of R11.                         70.3 ps in run R09 (LVT tree); SLVT tree not yet checked.
+   F3    high      The scan enable tree names each net like its buffer. A      Scan enable nets take a _net suffix.                        Sign-off parasitics, equiv, rtl, structure, crossings and
+                   SPEF reader takes scan_en_tree_0_565:200 for pin 200 of                                                                 gatesim on the final netlist (not yet run).
+                   that instance, so 1,171 nets lose their parasitics, and
+                   Yosys refuses the final netlist (run R09).
+   F4    high      One tie cell drives 68 pins, 12 of them flip-flop inputs,   repair_tie_fanout after placement gives each load its own   Sign-off electrical (not yet run).
+                   at 4.1 ns of slew, and repair leaves constant nets alone    tie cell.
+                   (run R09).
+   F5    high      In shift mode both clock pins carry the tester clock, and   A shift-mode hold repair at SS and FF with 20 ps in hand    Sign-off slack in shift mode, all corners (not yet run).
+                   clk_out arrives about 140 ps before clk_core. Hold from     ends the clock stage. A delay chain at the clk_out pin was
+                   clk_out registers into the clk_core synchronizers misses    tried first and dropped (finding P1).
+                   by up to 133 ps, and the stream outputs by 31 to 53 ps
+                   (run R09).
+   F6    medium    Clock slew reaches 61.8 ps at TT at 5 register clock pins,  SLVT clock cells, and the tree above the leaves routed on   Sign-off clocks (not yet run).
+                   against 60 ps (run R09).                                    M6 and M7.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.5 Review of the changes after the first full pass
+---------------------------------------------------
+
+The changes that followed run R09 (SLVT clock cells and a longer trunk
+step, the tree above the leaves on M6 and M7, a delay chain at the clk_out
+pin for shift mode, a tie cell per load, the ECO stage and larger repair
+margins) were reviewed by working cases through static timing of the new
+tree at SS and FF in both modes, on placement and global-route
+parasitics. No fault was found in the SLVT cells, the routing layers or
+the tie cells.
+
+.. table:: Findings of the review of the changes
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   P1    high      The clk_out delay chain, balanced at SS, is mostly cell     The chain is dropped. Shift-mode hold is repaired at SS     Sign-off slack in shift mode (not yet run).
+                   delay, which shrinks more at FF than the wire-heavy         and FF on the synchronizer inputs and stream outputs (F5).
+                   clk_core tree: means of 345.1 and 344.2 ps at SS become
+                   244.8 and 209.6 ps at FF, and hold from clk_out registers
+                   into clk_core synchronizers misses by up to 27.1 ps at FF.
+                   No chain length closes both corners.
+   P2    high      With the chain, rst_out_n to its synchronizer misses hold   As P1.                                                      Sign-off slack in shift mode (not yet run).
+                   by 15.4 ps at SS in shift mode, because the capture clock
+                   moved 145 ps later against the tester reference.
+   P3    medium    The chain was sized on the M5 clock wire estimate, while    As P1.                                                      Clock check after routing (not yet run).
+                   routing on M6 and M7 moves clk_core about 22 ps earlier,
+                   and clk_out insertion came within 3 ps of 350 ps.
+   P4    medium    After the tree, clock wires are estimated on M5, so the     make signoff judges the clock limits on the final           make signoff (not yet run).
+                   after-tree clock check fails by construction (374.4 ps on   database. The after-tree report stays a separate target.
+                   a tree that reads 346.2 ps at global route).
+   P5    high      The ECO took only nets on new, resized or moved cells. Pin  Repair without those moves, and every net whose pins        ECO stage and sign-off routing and LVS (not yet run).
+                   swaps, clones and buffer removal change the wiring of       changed is stripped and routed again as well.
+                   cells that stay, which leaves shorts or opens.
+   P6    medium    The ECO repaired with no wire estimate for new nets, and    Placement estimate for new nets with the extraction kept    ECO stage summary (not yet run).
+                   with 3 ps margins against a routing loss of 9 to 13 ps.     for the others, and 5 ps margins on the short new wires.
+   P7    medium    The ECO judges func mode only and never stops on timing.    Not fixed. Shift mode is repaired at the clock stage with   Sign-off slack (not yet run).
+                                                                               20 ps in hand, and sign-off judges both modes.
+   P8    medium    Hold repair at global route could take back the 10 ps       Hold repair keeps the setup margin.                         Routing stage summary (run R10).
+                   setup margin.
+   P9    medium    The integration notes set no limit on skew between the two  The integration notes state the allowed skew.               Quarto-ANS Integration Notes, section 4.
+                   clock pins in shift mode, which the cross-domain hold
+                   margins depend on.
+   P10   low       Stale text: the clock tree section, the corner of the port  Text corrected.                                             This table and the documents.
+                   budgets in the integration notes, no rows for the R09
+                   faults.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding

@@ -46,7 +46,8 @@ Interface document, section 7.
 ==============
 
 The port budgets below are measured from the mean clock arrival at the
-block's registers, at the slow corner, and include the 5% OCV derate.
+block's registers, at each corner from that corner's own mean, and
+include the 5% OCV derate.
 
 .. table:: Port budgets
 
@@ -57,13 +58,26 @@ block's registers, at the slow corner, and include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
+The latest clock arrival at the registers of the routed block at SS,
+from the routing stage's report of run R10 before its ECO, is 322.5 ps
+for clk_core and 180.5 ps for clk_out. The earliest and mean arrivals of
+the routed block have not been reported yet.
+
 4. Test
 =======
 
 The block has eight scan chains, from scan_in[i] to scan_out[i] on the
 south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
-carry the same 100 MHz tester clock. Each chain inverts the shifted data
-at every flip-flop, because SDFHx1 has only an inverting output. The chain
+carry the same 100 MHz tester clock. The tester clock may reach clk_out
+at most 123 ps later and at most 25 ps earlier than clk_core, measured
+at the block's pins. That is the worst hold slack left in shift mode on
+the functional paths between the two domains, at FF, on the clock-tree
+database of run R11 with wires estimated from placement
+(scripts/shift_skew.tcl; at SS the figures are 163 ps and 180 ps). The
+figures of the routed block have not been reported yet. The
+scan chains themselves cross between the domains through lockup latches
+and hold at any skew below half the tester period. Each chain inverts
+the shifted data at every flip-flop, because SDFHx1 has only an inverting output. The chain
 order is written by the flow into the build folder with each layout.
 
 5. Power

@@ -262,11 +262,29 @@ The figures below are those of run R06 (the netlist of commit d2e41c5).
    core at 54%                                 59,441        (17,986 + 312 + 13,806) / 0.54
    ==========================================  ============  =====================================
 
-This gives a core of 308.4 x 192.8 um (1.600:1). The core is taller than a 2048x39 macro (166.6 um), so the two token
-banks stand upright. They were first laid as east-west strips along the
+This gives a core of 308.4 x 192.8 um (1.600:1). The core is taller than
+a 2048x39 macro (166.6 um), so the two token banks stand upright. They were first laid as east-west strips along the
 north and south edges (R90 and R270), but in those orientations the
 router finds no access point for their pins (run R05), so every macro now
 stands in R0 or MY.
+
+The outline is fixed at RTL freeze. The table below gives it with the
+placed cell area of the frozen RTL (make place at commit b642ca0).
+
+.. table:: Outline at RTL freeze
+
+   ====================================  ==============================
+   Item                                  Value
+   ====================================  ==============================
+   die                                   310.608 x 194.940 um
+   core                                  308.448 x 192.780 um, 1.600:1
+   core origin from the die origin       (1.080, 1.080) um
+   placed standard cells                 94,392 cells, 15,745.7 um2
+   taps                                  215.8 um2
+   macros                                13,806.4 um2
+   utilization after placement           50.1%
+   bump offset (first VDD bump)          (5.3, 22.5) um from the die origin
+   ====================================  ==============================
 
 8.2 Macros and pins
 -------------------
@@ -332,16 +350,48 @@ fallback:
    and each SRAM clock pin get leaf buffers of the same kind, and the SRAM
    clock pins hang on the register tree.
 2. A trunk of BUFx16f buffers runs from the pin down the west side and
-   east to the centre of the leaves.
+   east to the centre of the leaves, with one buffer at the pin and one at
+   least every 170 um.
 3. Three levels of buffers distribute the trunk to the leaves.
 4. The gates' test enables, which hang on scan_mode, are grouped under
    buffer chains, because repair leaves a net held by case analysis alone.
 
+Every clock cell is SLVT, while the flip-flops keep the Vt that synthesis
+gave them. This is about 2% of the cells, and it took the insertion at the
+tree stage from 442.7 ps to 379.2 ps. The router puts the clock nets that
+drive no register, the trunk and the three distribution levels, on M6 and
+M7, whose resistance per micron is about 60% of M5's. At global route this
+took a further 27 ps off the insertion. Leaf nets use the signal layers.
+
 clk_out has a small tree from the stock builder in the east band. The
 targets are an insertion delay of 350 ps or less and a skew of 80 ps or
-less at SS, where skew is the spread of the late clock arrivals over every
-flip-flop and SRAM clock pin. Run R07 reaches 442.7 ps and 85.7 ps, so both
-stay open. The trunk is not yet held to M6 and M7 in routing.
+less at SS for each clock, where skew is the spread of the late clock
+arrivals over every flip-flop and SRAM clock pin. They are judged on the
+routed database. After the tree, clock wires are estimated on M5, which
+reads about 50 ps above the routed figure, so the after-tree report is for
+reference only.
+
+.. table:: Clock figures at SS by run
+
+   ==========================  =========  ===========  ===========
+   Tree                        Run        Insertion    Skew
+   ==========================  =========  ===========  ===========
+   stock builder, placed       R05        613.5 ps     226.9 ps
+   scripted, LVT, placed       R07        442.7 ps     85.7 ps
+   scripted, LVT, routed       R09        395.3 ps     70.3 ps
+   scripted, SLVT, placed      R10        374.4 ps     73.7 ps
+   scripted, SLVT, routed      R10        322.5 ps     not measured
+   ==========================  =========  ===========  ===========
+
+In shift mode both clock pins carry the tester clock, and the clk_out tree
+arrives about 130 ps before clk_core's. Paths from clk_out registers into
+the clk_core synchronizers, and the stream outputs, are then timed as
+paths of one clock. The clock stage ends with a shift-mode hold repair at
+SS and FF with 20 ps in hand, which puts the delay on those paths. They
+are asynchronous in func mode, or have hundreds of picoseconds of setup
+slack there. A delay chain at the clk_out pin was tried first and dropped,
+because a chain balanced at SS leaves clk_out about 35 ps ahead at FF
+(Quarto-ANS Design Review, finding P1).
 
 10. Power grid and IR
 =====================
@@ -367,8 +417,11 @@ floorplan and stitched by location after global placement into 8 chains of
 near-equal length. The flip-flops of each chain are grouped by clock
 domain before they are ordered by location, and a lockup latch (DLLx1) is
 placed at every point where a chain crosses between clk_core and clk_out
-flip-flops, in either direction, because the two clock pins have no
-bounded skew in shift mode. No chain ends on the first stage of a
+flip-flops, in either direction, so that the chains shift correctly
+at any skew between the two clock pins below half the tester period. The functional paths
+between the domains are repaired for hold in shift mode (section 9), and
+hold there only within the skew between the clock pins that the
+Quarto-ANS Integration Notes allow. No chain ends on the first stage of a
 synchronizer. SDFHx1 has only an inverting output, so every chain
 inverts at each flip-flop.
 

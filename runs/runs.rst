@@ -29,4 +29,7 @@ that the stage does not produce.
    R07   d2e41c5  clock tree      +3.5      0         +9.9 (FF)          -                 -                  -                   r07_clock_trunk
    R08   d2e41c5  global route    +2.7      -         +9.6 (FF)          0                 -                  -                   r08_global_route
    R09   d2e41c5  detailed route  -6.5      -13       -3.3 (FF)          0                 0 (router, DRC)    17,014 (placed)     r09_first_routed
+   R10a  d2e41c5  clock tree      -1.3      -1        +9.9 (FF)          -                 -                  -                   r10_clean_clone
+   R10   d2e41c5  detailed route  +9.9      0         +3.9 (FF)          0                 0 (router)         -                   r10_clean_clone (ECO stopped)
+   R11   d2e41c5  detailed route  +9.9      0         +3.9 (FF)          0                 0 (router)         -                   r11_eco_retry
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================

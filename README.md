@@ -10,37 +10,56 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-![Placed block](runs/images/r06_placement.png)
+![Routed block](runs/images/r09_routed.png)
 
-The block is **not signed off**, and the RTL is not frozen. The placed
-design is within its stage target in both modes, on a floorplan with
-every macro upright so that all macro pins have router access (run R06).
-The clock tree, now a scripted trunk with the clock gates cloned at the
-leaves, closes setup and hold at its stage but misses the insertion and
-skew targets (run R07). Global routing then has no overflow and setup and
-hold stay closed on its parasitics (run R08). Detailed routing, the GDS
-and the full sign-off run have not been run yet.
+The block is **not signed off**. The RTL is frozen (below). The first
+whole sign-off run, on the first routed block (run R09), ended in SIGNOFF
+FAIL with 18 checks passed, and each cause found there has a fix in the
+flow. A rebuild of the block with those fixes from a clean clone by
+`make signoff` (run R10) routed with no router violation, met setup and
+hold in func mode on extracted parasitics, and brought clk_core's
+insertion delay to 322.5 ps, but its ECO stage stopped on a router error
+(DRT-1231) before the GDS, so that rebuild has not reached sign-off. The
+ECO stage now routes again after that error. Every open item stands in
+signoff/pending with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit d2e41c5, the last commit that changed rtl/.
+The results of runs R06 to R10 called for no further RTL change: every
+fault they found lay in the flow, the constraints or the floorplan. The
+outline, the placed cell area and the bump offset of the frozen RTL stand
+in the Quarto-ANS Specification, section 8.1 (table "Outline at RTL
+freeze"); from here on the outline is a limit. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
 The table gives each target of the specification against the latest
-measured figure and the run or commit that produced it.
+measured figure and the run or commit that produced it. Runs are recorded
+in runs/; R10 was built from commit b642ca0 with the RTL of d2e41c5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, commit e184a99 |
-| Setup, func, SS, after placement (ideal clocks) | about -47 ps at this stage | -16.4 ps | run R06 |
-| Setup and hold, shift, after placement | 0 ps | +1,345.5 ps setup, +37.8 ps hold | run R06 |
-| Setup and hold, func, after global routing | 0 ps | +2.7 ps setup (SS), +9.6 ps hold (FF), no overflow; not detail-routed | run R08 |
-| Clock insertion delay, clk_core | 350 ps | 442.7 ps (stock tree: 613.5 ps) | runs R07, R05 |
-| Clock skew, clk_core | 80 ps | 85.7 ps late-arrival spread (stock tree: 226.9 ps) | runs R07, R05 |
-| SLVT cells | 32% | 12.1% synthesis, 7.4% placed | run R06 |
-| Utilization | 54%, 1.6:1, long side east-west | 54.0% planned (50.1% placed), 1.600:1 | run R06 |
-| Static IR drop per rail | 3% at 1.25x power-virus power | grid-only estimate 1.85%, no sign-off run | run R06 |
-| Drop at clock-tree cells | 2% per rail | not run | - |
-| Cells | about 50,000 (estimate) | 96,232 after synthesis | run R01, commit e184a99 |
-| Sign-off lock, design, bench, coverage, mutants | pass | pass (lines 100%, branches 99.1%) | commit e184a99 |
-| Sign-off early run on the placed database | pass | PARTIAL, every judged check passes | run R04, and CI on each landing |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit 0c781ec |
+| Setup, func, SS, after detailed route | 0 ps | +9.9 ps (TNS 0) before the ECO; not yet judged by sign-off | run R10 |
+| Hold, func, FF, after detailed route | 0 ps | +3.9 ps before the ECO; not yet judged by sign-off | run R10 |
+| Setup and hold, shift, after the clock tree | 0 ps | +1,410.8 ps setup (SS), +20.0 ps hold (FF), placement estimate | run R10 |
+| Setup and hold, all modes and corners, sign-off | 0 ps | FAIL: func setup -6.5 ps, hold -3.3 ps, shift hold -133 ps (LVT tree, before the fixes) | run R09 |
+| Clock insertion delay, clk_core, SS | 350 ps | 322.5 ps (route stage report); own check on the routed SLVT tree not yet run | run R10 |
+| Clock skew, clk_core, SS | 80 ps | 73.7 ps after the tree (placement estimate); 70.3 ps routed with the LVT tree | runs R10, R09 |
+| SLVT cells | 32% | 6.77% of logic cells on the final database | run R09 |
+| Utilization | 54%, 1.6:1, long side east-west | 52.9% routed (50.1% placed), 1.600:1 | run R10 |
+| Static IR drop per rail | 3% at 1.25x power-virus power | not measured: sign-off ir could not read R09's final netlist | run R09 |
+| Drop at clock-tree cells | 2% per rail at 1.25x power-virus power | not run | - |
+| Routed design with no router violation | 0 | 0 | runs R09, R10 |
+| Cells | about 50,000 (estimate) | 96,232 after synthesis, 111,932 routed | runs R01, R10 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit 0c781ec |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit 0c781ec |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed | run R09 |
+
+The block is one level, `quarto_ans`, with no hardened block inside, so
+flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -59,16 +78,40 @@ measured figure and the run or commit that produced it.
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off), OpenROAD
-and OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog and Python 3. The build folder is
-`build/`.
+The project needs the `signoff` command, which is the project's sign-off:
+only its SIGNOFF PASS signs the block off. It also needs OpenROAD and
+OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7 platform and its
+fakeram macros, Yosys with `read_slang`, Verilator, Icarus Verilog and
+Python 3 with NumPy. The build folder is `build/`.
+
+## Own checks
+
+These check the targets that signoff does not measure. Each is run once on
+a planted bad input and seen to fail there (`make check-own-bad`, and
+`make check-floorplan-bad` for the floorplan check).
+
+| Check | Target | Make target |
+|---|---|---|
+| scripts/check_floorplan.tcl | utilization 54%, outline 1.6:1 | check-floorplan |
+| scripts/check_slvt.tcl | SLVT share of logic cells 32% or less | check-slvt |
+| scripts/clock_report.tcl | insertion 350 ps and skew 80 ps at SS, each clock | check-clock-route (check-clock-cts reports the tree stage) |
+| scripts/clock_cell_drop.py | drop at any clock-tree cell 1.6% per rail at the measured power | check-clock-drop |
+| scripts/xprop_sim.sh | no control output unknown after reset, four-state Icarus, RTL and netlist | check-xprop |
+| scripts/scan_shift_sim.sh | a pattern through all 8 chains in shift mode | check-scan-shift |
+
+scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
+slack between the two clock domains and judges nothing. scripts/ir_map.py
+(make ir-maps) draws the IR map of each rail from the sign-off run.
 
 ## Use
 
-    .ci/run            # continuous integration: model tests, bench, mutants, flow to placement
+    .ci/run            # continuous integration: model tests, bench, coverage, mutants, flow to placement, own checks
     make synth         # ORFS synthesis at the slow corner
     make place         # floorplan, power grid, scan and placement
+    make route         # clock tree and routing
+    make views         # ECO, finish, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
+    make signoff       # all of the above, then the whole sign-off run, the own checks and the IR maps
     make ci-flow       # the flow through placement with its stops, and the floorplan check
 
-Each stage reruns when the content of its inputs changes.
+Each stage reruns when the content of its inputs changes. Detailed
+routing at 8 threads takes about 45 GB of memory.
