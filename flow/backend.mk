@@ -18,7 +18,10 @@ ROUTE_HASH   := $(call input_hash,$(CTS_HASH),$(ROUTE_INPUTS))
 ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
 ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl $(FUNC_SDC)
-ECO_HASH   := $(call input_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+# ECO_SKIP=1 passes the routed database through without repair
+ECO_SKIP   ?= 0
+export ECO_SKIP
+ECO_HASH   := $(call input_hash,$(ROUTE_HASH) eco_skip=$(ECO_SKIP),$(ECO_INPUTS))
 ECO_STAMP  := $(BUILD_DIR)/eco/inputs-$(ECO_HASH).stamp
 
 FINISH_INPUTS := flow/tcl/platform.tcl flow/tcl/finish.tcl

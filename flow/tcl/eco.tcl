@@ -79,9 +79,15 @@ puts [format "Routed: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d slew or 
 # Repair
 # ----------------------------------------------------------------------
 
-# A clean routed database passes through unchanged
+# A clean routed database passes through unchanged, and so does any
+# routed database when ECO_SKIP is 1 (run R11: the ECO's detailed route
+# kept 23 violations through all its iterations)
 set changed_nets {}
-if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+set eco_skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
+if {$eco_skip} {
+    puts "ECO: skipped (ECO_SKIP=1); the routed database passes through unchanged"
+}
+if {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -221,6 +227,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 
 set markers 0
 if {$drc_file ne ""} {
+    if {![file exists $drc_file]} {
+        error "ECO detailed route wrote no violation report $drc_file"
+    }
     set file [open $drc_file]
     while {[gets $file line] >= 0} {
         if {[string match "*violation type*" $line]} {
@@ -241,6 +250,7 @@ puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack 
 puts $summary [format "%-32s %10d" "Slew or load violations" [slew_violations]]
 puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
 puts $summary [format "%-32s %10d" "Router violations" $markers]
+puts $summary [format "%-32s %10s" "ECO skipped (ECO_SKIP)" [expr {$eco_skip ? "yes" : "no"}]]
 close $summary
 puts [read [set file [open $out_dir/summary.rpt]]][close $file]
 
