@@ -54,8 +54,8 @@ target at risk or an undefined outcome, and low for unclear text.
    R10   high      A 50 um checkerboard from (25, 25) gives 15 bump sites and    Bump offset chosen for the most sites, written into the       Grid-only IR estimate at the floorplan. Sign-off ir with
                    about 3.3% drop.                                              integration notes with its polarity. M8 and M9 sized for      the bump feed points: not yet run.
                                                                                  the checkerboard.
-   R11   medium    Below a hand-built trunk, gated and ungated branches are      The stock tree builder from the pin comes first, with M5      Clock check after the tree: 442.7 ps and 85.7 ps
-                   not balanced; skew reaches 69 to 98 ps.                       wire RC and BUFx12; it missed, so the trunk of F2.            in run R07, both still over their limits.
+   R11   medium    Below a hand-built trunk, gated and ungated branches are      The stock tree builder from the pin comes first, with M5      Clock check after routing: 322.5 ps and 56.4 ps
+                   not balanced; skew reaches 69 to 98 ps.                       wire RC and BUFx12; it missed, so the trunk of F2.            in run R11, both within their limits.
    ====  ========  ============================================================  ============================================================  ==========================================================
 
 1.2 Second review of the plan
@@ -121,7 +121,7 @@ sign-off run (run R09).
                    point (DRT-0073); a bare fakeram7_2048x39 routes only in    core is taller than 166.6 um.                               routing with no router violation (runs R09 and R10).
                    R0, MY and R180.
    F2    high      The stock tree pads every branch to the deepest of 174      A scripted trunk with the clock gates cloned at the         Clock insertion and skew check after routing: 395.3 ps and
-                   gated subtrees: 613 ps of insertion and 227 ps of spread.   leaves, the plan's fallback of R11.                         70.3 ps in run R09 (LVT tree); SLVT tree not yet checked.
+                   gated subtrees: 613 ps of insertion and 227 ps of spread.   leaves, the plan's fallback of R11.                         70.3 ps in R09 (LVT); 322.5 and 56.4 ps in R11 (SLVT).
    F3    high      The scan enable tree names each net like its buffer. A      Scan enable nets take a _net suffix.                        Sign-off parasitics, equiv, rtl, structure, crossings and
                    SPEF reader takes scan_en_tree_0_565:200 for pin 200 of                                                                 gatesim on the final netlist (not yet run).
                    that instance, so 1,171 nets lose their parasitics, and
@@ -163,7 +163,7 @@ the tie cells.
    P2    high      With the chain, rst_out_n to its synchronizer misses hold   As P1.                                                      Sign-off slack in shift mode (not yet run).
                    by 15.4 ps at SS in shift mode, because the capture clock
                    moved 145 ps later against the tester reference.
-   P3    medium    The chain was sized on the M5 clock wire estimate, while    As P1.                                                      Clock check after routing (not yet run).
+   P3    medium    The chain was sized on the M5 clock wire estimate, while    As P1.                                                      Clock check after routing (run R11).
                    routing on M6 and M7 moves clk_core about 22 ps earlier,
                    and clk_out insertion came within 3 ps of 350 ps.
    P4    medium    After the tree, clock wires are estimated on M5, so the     make signoff judges the clock limits on the final           make signoff (not yet run).

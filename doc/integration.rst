@@ -58,10 +58,17 @@ include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
-The latest clock arrival at the registers of the routed block at SS,
-from the routing stage's report of run R10 before its ECO, is 322.5 ps
-for clk_core and 180.5 ps for clk_out. The earliest and mean arrivals of
-the routed block have not been reported yet.
+The clock arrivals of the routed block at SS (run R11, make
+check-clock-route) are given below for the chip's clock balancing.
+
+.. table:: Clock arrivals at SS
+
+   =========  ============  ============  ============
+   Clock      Earliest      Mean          Latest
+   =========  ============  ============  ============
+   clk_core   266.1 ps      302.4 ps      322.5 ps
+   clk_out    175.4 ps      177.9 ps      180.5 ps
+   =========  ============  ============  ============
 
 4. Test
 =======
@@ -69,12 +76,11 @@ the routed block have not been reported yet.
 The block has eight scan chains, from scan_in[i] to scan_out[i] on the
 south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
 carry the same 100 MHz tester clock. The tester clock may reach clk_out
-at most 123 ps later and at most 25 ps earlier than clk_core, measured
+at most 96 ps later and at most 56 ps earlier than clk_core, measured
 at the block's pins. That is the worst hold slack left in shift mode on
-the functional paths between the two domains, at FF, on the clock-tree
-database of run R11 with wires estimated from placement
-(scripts/shift_skew.tcl; at SS the figures are 163 ps and 180 ps). The
-figures of the routed block have not been reported yet. The
+the functional paths between the two domains, at FF, on the routed
+database of run R11 with extracted parasitics (make shift-skew; at SS the
+figures are 139 ps and 207 ps). The
 scan chains themselves cross between the domains through lockup latches
 and hold at any skew below half the tester period. Each chain inverts
 the shifted data at every flip-flop, because SDFHx1 has only an inverting output. The chain

@@ -381,7 +381,12 @@ reference only.
    scripted, LVT, routed       R09        395.3 ps     70.3 ps
    scripted, SLVT, placed      R10        374.4 ps     73.7 ps
    scripted, SLVT, routed      R10        322.5 ps     not measured
+   scripted, SLVT, routed      R11        322.5 ps     56.4 ps
    ==========================  =========  ===========  ===========
+
+On the routed database of run R11 both clocks meet their targets:
+clk_core has 322.5 ps of insertion and 56.4 ps of skew over 23,553 sinks,
+and clk_out 180.5 ps and 5.1 ps over 93 sinks (make check-clock-route).
 
 In shift mode both clock pins carry the tester clock, and the clk_out tree
 arrives about 130 ps before clk_core's. Paths from clk_out registers into

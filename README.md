@@ -19,9 +19,12 @@ flow. A rebuild of the block with those fixes from a clean clone by
 `make signoff` (run R10) routed with no router violation, met setup and
 hold in func mode on extracted parasitics, and brought clk_core's
 insertion delay to 322.5 ps, but its ECO stage stopped on a router error
-(DRT-1231) before the GDS, so that rebuild has not reached sign-off. The
-ECO stage now routes again after that error. Every open item stands in
-signoff/pending with its figure.
+(DRT-1231) before the GDS, so that rebuild has not reached sign-off. A
+second rebuild (run R11) repeated R10 figure for figure. Its ECO routed
+again past DRT-1231 but kept 23 router violations, so the clean routed
+database is finished without the ECO (`make signoff ECO_SKIP=1`). On that
+database both clocks meet their insertion and skew targets. Every open
+item stands in signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -46,8 +49,8 @@ in runs/; R10 was built from commit b642ca0 with the RTL of d2e41c5.
 | Hold, func, FF, after detailed route | 0 ps | +3.9 ps before the ECO; not yet judged by sign-off | run R10 |
 | Setup and hold, shift, after the clock tree | 0 ps | +1,410.8 ps setup (SS), +20.0 ps hold (FF), placement estimate | run R10 |
 | Setup and hold, all modes and corners, sign-off | 0 ps | FAIL: func setup -6.5 ps, hold -3.3 ps, shift hold -133 ps (LVT tree, before the fixes) | run R09 |
-| Clock insertion delay, clk_core, SS | 350 ps | 322.5 ps (route stage report); own check on the routed SLVT tree not yet run | run R10 |
-| Clock skew, clk_core, SS | 80 ps | 73.7 ps after the tree (placement estimate); 70.3 ps routed with the LVT tree | runs R10, R09 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 322.5 ps and 180.5 ps on the routed database | run R11 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 56.4 ps and 5.1 ps on the routed database | run R11 (make check-clock-route) |
 | SLVT cells | 32% | 6.77% of logic cells on the final database | run R09 |
 | Utilization | 54%, 1.6:1, long side east-west | 52.9% routed (50.1% placed), 1.600:1 | run R10 |
 | Static IR drop per rail | 3% at 1.25x power-virus power | not measured: sign-off ir could not read R09's final netlist | run R09 |
