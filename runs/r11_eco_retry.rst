@@ -88,3 +88,102 @@ same report gave::
 
 The routed figures bound the skew that the tester clock may have between clk_out and
 clk_core in the Quarto-ANS Integration Notes, section 4.
+
+Finish and sign-off
+===================
+
+With ``ECO_SKIP=1`` the ECO stage passed the routed database through and
+extracted it again; finish (fill, GDS, picture) and the views followed.
+The whole sign-off run then read the final database, GDS and netlist in
+func and shift at SS, TT and FF. Run in the clone outside the repository's
+usual place, its lock check had no locked copy to compare and was not
+applicable.
+
+.. figure:: images/r11_routed.png
+
+   Routed block of run R11, supply nets and fill hidden
+   (scripts/png_shrink.py from the finish stage's picture).
+
+The verdict was SIGNOFF FAIL with 17 checks passed (placement, macros,
+grid, routing, drc on 128 of 640 windows, lvs, corners, sdc, constrained,
+exceptions, design, bench, coverage, mutants, size, goals, rebuilt). Six
+checks failed only because a pending row written after run R09 no longer
+had a failure under it: gatesim, equiv, power, ir, parasitics and clocks
+now pass on their items, and their rows are removed. Six stayed open:
+
+.. table:: Open sign-off items of run R11
+
+   ===========  ==============================================================
+   Check        Figure
+   ===========  ==============================================================
+   slack        func setup and hold met at every corner (setup +9.9 ps at
+                SS, hold +3.9 ps at FF); shift-mode output hold at out_data
+                misses by 0.3 ps at SS (2 of 75 pins), 24.5 ps at TT (62)
+                and 40.3 ps at FF (64), worst u_fifo.held_data[50] to
+                out_data[50]
+   electrical   5 pins over the 320 ps slew limit at SS, worst place5314/A
+                at 342.1 ps; these are the misses that the skipped ECO would
+                have repaired
+   structure    lockup latch scan_lockup_7_0 not listed under [[allow]]
+   crossings    u_fifo.held_data[45] (clk_out) to scan_out[7] (clk_core) in
+                func mode: scan chain 7 ends on a clk_out flip-flop
+   rtl          9,492 of 23,494 registers' next states and 320 of 876 macro
+                inputs differ from the RTL; not yet diagnosed. The final
+                netlist passes gatesim and is proved equal to the
+                synthesized one (equiv)
+   record       runs/signoff.csv had no row
+   ===========  ==============================================================
+
+The main figures of the run (report.json)::
+
+    setup_slack_func_SS_ns    0.009926    hold_slack_func_FF_ns     0.003908
+    hold_slack_shift_SS_ns   -0.000277    hold_slack_shift_FF_ns   -0.040311
+    clock_latency_ns          0.279982    clock_skew_ns             0.144482
+    clock_slew_ps            52.383       port_skew_ns              0.116722
+    power_mw                 89.98        (macros 62.57, clock 9.41)
+    ir_drop_pct               2.143       ir_drop_mv               15.001
+    placed_cells            111932        cell_area_um2         17428.8
+    utilisation_pct          52.89        wire_length_um       753753
+
+The power set-up uses the test=workload run over its steady window (12,053
+to 21,268 ns) and the 28 VDD and 30 VSS bump feed points of the floorplan.
+The macros' power is only what their Liberty gives, so power and drop are
+estimates (sign-off's note).
+
+Own checks
+==========
+
+make signoff runs the own checks after sign-off. The clock-cell drop check
+failed, and make stopped the list there, so the four-state simulation,
+the scan shift simulation and the shift-skew report were run after it by
+hand in the same clone (``make -k check-xprop check-scan-shift
+shift-skew``, on the final database).
+
+::
+
+    slvt_share PASS 8.19 % of 111932 logic cells (limit 32.0 %)
+    insertion_clk_core       PASS 322.5 ps (limit 350 ps)
+    skew_clk_core            PASS 56.4 ps (limit 80 ps)
+    insertion_clk_out        PASS 180.5 ps (limit 350 ps)
+    skew_clk_out             PASS 5.1 ps (limit 80 ps)
+    clock_cell_drop_VDD FAIL 1.796 % (12.58 mV) at clk_l1_8 (14.256, 91.53), 2.246 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
+    clock_cell_drop_VSS PASS 1.499 % (10.49 mV) at clk_leaf_255 (20.25, 42.66), 1.873 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
+
+The worst clock cells on VDD lie in the west band, next to the trunk::
+
+    Rail  Cell                               Master                Drop mV  Drop %  x 1.25 %
+    VDD   clk_l1_8                           BUFx12_ASAP7_75t_SL     12.58   1.796    2.246
+    VDD   clk_trunk_06834                    BUFx16f_ASAP7_75t_SL    12.36   1.766    2.207
+    VDD   clk_leaf_3                         BUFx4f_ASAP7_75t_SL     12.12   1.732    2.165
+    VSS   clk_leaf_255                       BUFx4f_ASAP7_75t_SL     10.49   1.499    1.873
+
+IR maps under the workload (make ir-maps), drop from blue (none) to red
+(the worst figure) on the bar below each map, bump feed points marked +:
+
+.. figure:: images/r11_ir_VDD.png
+
+   VDD, worst 15.00 mV (2.14% of 0.7 V).
+
+.. figure:: images/r11_ir_VSS.png
+
+   VSS, worst 14.14 mV (2.02% of 0.7 V).

@@ -32,4 +32,5 @@ that the stage does not produce.
    R10a  d2e41c5  clock tree      -1.3      -1        +9.9 (FF)          -                 -                  -                   r10_clean_clone
    R10   d2e41c5  detailed route  +9.9      0         +3.9 (FF)          0                 0 (router)         -                   r10_clean_clone (ECO stopped)
    R11   d2e41c5  detailed route  +9.9      0         +3.9 (FF)          0                 0 (router)         -                   r11_eco_retry
+   R11a  d2e41c5  sign-off        +9.9      0         -40.3 (shift FF)   0                 PASS (drc, lvs)    17,429 (final)      r11_eco_retry
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================

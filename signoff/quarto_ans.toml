@@ -113,6 +113,16 @@ scheme = "qualified"
 from   = ["*g_slot*.word*"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
+# The stitch by location can end a chain on a clk_out flip-flop (run R11:
+# chain 7 ends on u_fifo.held_data[45]). Its scan_out pin is timed on
+# clk_core in func mode only so that no port is unconstrained.
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo.held_data"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "a scan chain's last flip-flop to its scan_out pin, which carries no data in func mode and is not read by the chip there; in shift mode both clock pins carry the one tester clock"
+
 [[crossing]]
 scheme = "static"
 from   = ["scan_mode", "scan_en"]
@@ -127,6 +137,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the eight chains are inserted by the flow after synthesis"
+
+# The flow places a lockup latch where a chain crosses between the clock
+# domains (run R11 has one, scan_lockup_7_0)
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain crosses between clk_core and clk_out flip-flops, so that the chain shifts at any skew between the clock pins below half the tester period (Quarto-ANS Specification, section 11)"
 
 # ======================================================================
 # Power

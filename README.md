@@ -10,21 +10,22 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-![Routed block](runs/images/r09_routed.png)
+The block is **not signed off**. The RTL is frozen (below). Run R11 rebuilt
+the block from a clean clone with `make signoff` and took it to a routed
+database with no router violation, a GDS, the hand-off views and a whole
+sign-off run in func and shift at SS, TT and FF. Func mode meets setup and
+hold at every corner, both clocks meet their insertion and skew targets,
+and the static drop is 2.14%. Sign-off ended in SIGNOFF FAIL with 17
+checks passed: six checks failed only on pending rows left from run R09,
+which are now removed, and six stay open: shift-mode output hold (up to
+-40.3 ps at FF), five slew misses, an unlisted lockup latch and scan-out
+crossing (entries now added, not yet rerun), a register comparison with
+the RTL not yet diagnosed, and the record. The ECO stage's detailed route
+kept 23 violations, so the block is finished without it (`make signoff
+ECO_SKIP=1`). The drop at the clock-tree cells misses on VDD (1.80%
+against 1.60%). Every open item stands in signoff/pending with its figure.
 
-The block is **not signed off**. The RTL is frozen (below). The first
-whole sign-off run, on the first routed block (run R09), ended in SIGNOFF
-FAIL with 18 checks passed, and each cause found there has a fix in the
-flow. A rebuild of the block with those fixes from a clean clone by
-`make signoff` (run R10) routed with no router violation, met setup and
-hold in func mode on extracted parasitics, and brought clk_core's
-insertion delay to 322.5 ps, but its ECO stage stopped on a router error
-(DRT-1231) before the GDS, so that rebuild has not reached sign-off. A
-second rebuild (run R11) repeated R10 figure for figure. Its ECO routed
-again past DRT-1231 but kept 23 router violations, so the clean routed
-database is finished without the ECO (`make signoff ECO_SKIP=1`). On that
-database both clocks meet their insertion and skew targets. Every open
-item stands in signoff/pending with its figure.
+![Routed block](runs/images/r11_routed.png)
 
 ## RTL freeze
 
@@ -40,26 +41,26 @@ reason from a report, a review or a failing test.
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/; R10 was built from commit b642ca0 with the RTL of d2e41c5.
+in runs/; R11 was built from commits 0c781ec to 743cea4 (flow) with the
+RTL of d2e41c5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit 0c781ec |
-| Setup, func, SS, after detailed route | 0 ps | +9.9 ps (TNS 0) before the ECO; not yet judged by sign-off | run R10 |
-| Hold, func, FF, after detailed route | 0 ps | +3.9 ps before the ECO; not yet judged by sign-off | run R10 |
-| Setup and hold, shift, after the clock tree | 0 ps | +1,410.8 ps setup (SS), +20.0 ps hold (FF), placement estimate | run R10 |
-| Setup and hold, all modes and corners, sign-off | 0 ps | FAIL: func setup -6.5 ps, hold -3.3 ps, shift hold -133 ps (LVT tree, before the fixes) | run R09 |
+| Setup, func, every corner, sign-off | 0 ps | +9.9 ps (SS), +164.9 ps (TT), +249.2 ps (FF) | run R11 |
+| Hold, func, every corner, sign-off | 0 ps | +25.3 ps (SS), +16.7 ps (TT), +3.9 ps (FF) | run R11 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,480.9 ps (SS); hold -0.3 ps (SS), -24.5 ps (TT), -40.3 ps (FF) at out_data | run R11 |
 | Clock insertion delay at SS, clk_core and clk_out | 350 ps | 322.5 ps and 180.5 ps on the routed database | run R11 (make check-clock-route) |
 | Clock skew at SS, clk_core and clk_out | 80 ps | 56.4 ps and 5.1 ps on the routed database | run R11 (make check-clock-route) |
-| SLVT cells | 32% | 6.77% of logic cells on the final database | run R09 |
-| Utilization | 54%, 1.6:1, long side east-west | 52.9% routed (50.1% placed), 1.600:1 | run R10 |
-| Static IR drop per rail | 3% at 1.25x power-virus power | not measured: sign-off ir could not read R09's final netlist | run R09 |
-| Drop at clock-tree cells | 2% per rail at 1.25x power-virus power | not run | - |
-| Routed design with no router violation | 0 | 0 | runs R09, R10 |
-| Cells | about 50,000 (estimate) | 96,232 after synthesis, 111,932 routed | runs R01, R10 |
+| SLVT cells | 32% | 8.19% of logic cells on the final database | run R11 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 52.9% routed (50.1% placed), core 308.4 x 192.8 um, 1.600:1 | run R11 |
+| Static IR drop per rail | 3% at 1.25x power-virus power | 2.14% (VDD 15.0 mV), 2.02% (VSS) at the workload's 90.0 mW | run R11 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.80% (miss), VSS 1.50% | run R11 (make check-clock-drop) |
+| Routed design with no router violation | 0 | 0 (ECO skipped: its route kept 23) | run R11 |
+| Cells | about 50,000 (estimate) | 96,232 after synthesis, 111,932 routed | run R11 |
 | Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit 0c781ec |
 | Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit 0c781ec |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed | run R09 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed, 6 open | run R11 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
