@@ -162,7 +162,7 @@ if {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)} {
     # and the whole block is routed again on its guides.
     set drc_file $out_dir/eco_drc.rpt
     set attempt 0
-    while {[catch {tee -variable dr_log {detailed_route -output_drc $drc_file -verbose 1}} message]} {
+    while {[catch {tee -variable dr_log [list detailed_route -output_drc $drc_file -verbose 1]} message]} {
         incr attempt
         if {$attempt > 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $dr_log -> inst_name]} {
             error "ECO detailed route, attempt $attempt: $message"
