@@ -46,8 +46,11 @@ overwritten by the next ECO run)::
     Metal Spacing        4      8      0      0
     Short                0      3      1      7
 
-The router wrote no violation report, and the stage stopped on the
-missing file after extraction. The ECO database was not used. ``make
+The stage then stopped after extraction on a missing violation report:
+tee had passed the router the literal file name ``$drc_file``, under
+which the report of the 23 violations (12 metal spacing, 11 shorts, such
+as net4108 against net22465 on M2 at (139.6, 169.8) um) was written in
+the working folder. Commit 02e1af2 hands tee the command as a list. The ECO database was not used. ``make
 signoff ECO_SKIP=1`` (commit 743cea4) then passed the clean routed
 database through the ECO stage unchanged and went on to the finish, the
 views and sign-off.
@@ -187,3 +190,26 @@ IR maps under the workload (make ir-maps), drop from blue (none) to red
 .. figure:: images/r11_ir_VSS.png
 
    VSS, worst 14.14 mV (2.02% of 0.7 V).
+
+The four-state simulation, the scan shift simulation and the shift-skew
+report, run after the stop::
+
+    xprop_rtl PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    xprop_netlist PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    scan_shift PASS 8 chains of 2955 2955 2954 2954 2954 2954 2954 2954 flops, delay equal to length,
+        compared: 526 scan_out bits, 378160 flop and latch states over the last 16 edges
+    FF clk_core to clk_out hold WNS     96.9 ps
+    FF clk_out to clk_core hold WNS     56.1 ps
+
+Record and the two new entries
+==============================
+
+A second whole run, ``signoff run signoff/quarto_ans.toml --record -j 4``
+with its own out folder, ran beside the first on the same build and gave
+the same verdict and figures; it wrote runs/signoff.csv (16 figures),
+which is committed. ``signoff run --only structure,crossings`` with the
+[[allow]] entry for the lockup latches and the [[crossing]] entry for the
+scan-out pin of chain 7 then passed both checks on their items (the
+latch listed, the crossing taken on its reason as scheme other, which
+sign-off prints as not verified), so their pending rows are removed. The
+checks left open are slack, electrical and rtl.
