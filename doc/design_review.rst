@@ -41,18 +41,18 @@ target at risk or an undefined outcome, and low for unclear text.
    R5    high      A core reset leaves counts in the histogram macros.           The four macros are cleared in 256 cycles after every         core_reset (the same tokens sent again after the reset
                                                                                  core reset, with tok_ready low.                               must give the same words; a token waits at the first
                                                                                                                                                cycle of tok_ready). Gate simulation from random and
-                                                                                                                                               all-ones starts: not yet run.
+                                                                                                                                               all-ones starts: passes, run R11.
    R6    high      A reserved word loses its group-end flag, and a group can  T  he flag acts on a dropped word, and a group closes at      e  rrors, random_errors.
                    pass 256 tokens.                                              256 tokens, both with a status bit.
    R7    high      A core reset alone lets stale FIFO words out.                 FIFO pointers reset only with both resets; every reset        core_reset, out_reset, with the bench's check that
                                                                                  ends in a flush handshake.                                    out_valid stays low until the next header.
    R8    high      The stock fakeram models OR writes into the old word, and     Own plain-write models, starting at X, for the five           repeat (runs of one context and symbol, neighbours in one
                    fakeram7_128x64 has none.                                     macro types.                                                  word). Macro pins against Liberty: sign-off macros check,
-                                                                                                                                               not yet run.
+                                                                                                                                               passes, run R11.
    R9    high      33 terms per cost increase make 8 lanes take 5 cycles, and    A separate term unit for the merged total.                    Schedule model, workload cycles_per_tile 2,422.
                    the period passes 2,500.
    R10   high      A 50 um checkerboard from (25, 25) gives 15 bump sites and    Bump offset chosen for the most sites, written into the       Grid-only IR estimate at the floorplan. Sign-off ir with
-                   about 3.3% drop.                                              integration notes with its polarity. M8 and M9 sized for      the bump feed points: not yet run.
+                   about 3.3% drop.                                              integration notes with its polarity. M8 and M9 sized for      the bump feed points: 2.14%, run R11.
                                                                                  the checkerboard.
    R11   medium    Below a hand-built trunk, gated and ungated branches are      The stock tree builder from the pin comes first, with M5      Clock check after routing: 322.5 ps and 56.4 ps
                    not balanced; skew reaches 69 to 98 ps.                       wire RC and BUFx12; it missed, so the trunk of F2.            in run R11, both within their limits.
@@ -123,18 +123,18 @@ sign-off run (run R09).
    F2    high      The stock tree pads every branch to the deepest of 174      A scripted trunk with the clock gates cloned at the         Clock insertion and skew check after routing: 395.3 ps and
                    gated subtrees: 613 ps of insertion and 227 ps of spread.   leaves, the plan's fallback of R11.                         70.3 ps in R09 (LVT); 322.5 and 56.4 ps in R11 (SLVT).
    F3    high      The scan enable tree names each net like its buffer. A      Scan enable nets take a _net suffix.                        Sign-off parasitics, equiv, rtl, structure, crossings and
-                   SPEF reader takes scan_en_tree_0_565:200 for pin 200 of                                                                 gatesim on the final netlist (not yet run).
+                   SPEF reader takes scan_en_tree_0_565:200 for pin 200 of                                                                 gatesim on the final netlist (run R11).
                    that instance, so 1,171 nets lose their parasitics, and
                    Yosys refuses the final netlist (run R09).
-   F4    high      One tie cell drives 68 pins, 12 of them flip-flop inputs,   repair_tie_fanout after placement gives each load its own   Sign-off electrical (not yet run).
+   F4    high      One tie cell drives 68 pins, 12 of them flip-flop inputs,   repair_tie_fanout after placement gives each load its own   Sign-off electrical (run R11).
                    at 4.1 ns of slew, and repair leaves constant nets alone    tie cell.
                    (run R09).
-   F5    high      In shift mode both clock pins carry the tester clock, and   A shift-mode hold repair at SS and FF with 20 ps in hand    Sign-off slack in shift mode, all corners (not yet run).
+   F5    high      In shift mode both clock pins carry the tester clock, and   A shift-mode hold repair at SS and FF with 20 ps in hand    Shift slack, all corners (R11: out_data hold open).
                    clk_out arrives about 140 ps before clk_core. Hold from     ends the clock stage. A delay chain at the clk_out pin was
                    clk_out registers into the clk_core synchronizers misses    tried first and dropped (finding P1).
                    by up to 133 ps, and the stream outputs by 31 to 53 ps
                    (run R09).
-   F6    medium    Clock slew reaches 61.8 ps at TT at 5 register clock pins,  SLVT clock cells, and the tree above the leaves routed on   Sign-off clocks (not yet run).
+   F6    medium    Clock slew reaches 61.8 ps at TT at 5 register clock pins,  SLVT clock cells, and the tree above the leaves routed on   Sign-off clocks (run R11).
                    against 60 ps (run R09).                                    M6 and M7.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
@@ -154,27 +154,27 @@ the tie cells.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   P1    high      The clk_out delay chain, balanced at SS, is mostly cell     The chain is dropped. Shift-mode hold is repaired at SS     Sign-off slack in shift mode (not yet run).
+   P1    high      The clk_out delay chain, balanced at SS, is mostly cell     The chain is dropped. Shift-mode hold is repaired at SS     Shift slack (R11: out_data hold open).
                    delay, which shrinks more at FF than the wire-heavy         and FF on the synchronizer inputs and stream outputs (F5).
                    clk_core tree: means of 345.1 and 344.2 ps at SS become
                    244.8 and 209.6 ps at FF, and hold from clk_out registers
                    into clk_core synchronizers misses by up to 27.1 ps at FF.
                    No chain length closes both corners.
-   P2    high      With the chain, rst_out_n to its synchronizer misses hold   As P1.                                                      Sign-off slack in shift mode (not yet run).
+   P2    high      With the chain, rst_out_n to its synchronizer misses hold   As P1.                                                      Sign-off slack in shift mode (run R11).
                    by 15.4 ps at SS in shift mode, because the capture clock
                    moved 145 ps later against the tester reference.
    P3    medium    The chain was sized on the M5 clock wire estimate, while    As P1.                                                      Clock check after routing (run R11).
                    routing on M6 and M7 moves clk_core about 22 ps earlier,
                    and clk_out insertion came within 3 ps of 350 ps.
-   P4    medium    After the tree, clock wires are estimated on M5, so the     make signoff judges the clock limits on the final           make signoff (not yet run).
+   P4    medium    After the tree, clock wires are estimated on M5, so the     make signoff judges the clock limits on the final           make signoff (run R11).
                    after-tree clock check fails by construction (374.4 ps on   database. The after-tree report stays a separate target.
                    a tree that reads 346.2 ps at global route).
-   P5    high      The ECO took only nets on new, resized or moved cells. Pin  Repair without those moves, and every net whose pins        ECO stage and sign-off routing and LVS (not yet run).
+   P5    high      The ECO took only nets on new, resized or moved cells. Pin  Repair without those moves, and every net whose pins        ECO stage (R11: its route kept 23 violations).
                    swaps, clones and buffer removal change the wiring of       changed is stripped and routed again as well.
                    cells that stay, which leaves shorts or opens.
    P6    medium    The ECO repaired with no wire estimate for new nets, and    Placement estimate for new nets with the extraction kept    ECO stage summary (not yet run).
                    with 3 ps margins against a routing loss of 9 to 13 ps.     for the others, and 5 ps margins on the short new wires.
-   P7    medium    The ECO judges func mode only and never stops on timing.    Not fixed. Shift mode is repaired at the clock stage with   Sign-off slack (not yet run).
+   P7    medium    The ECO judges func mode only and never stops on timing.    Not fixed. Shift mode is repaired at the clock stage with   Sign-off slack (run R11).
                                                                                20 ps in hand, and sign-off judges both modes.
    P8    medium    Hold repair at global route could take back the 10 ps       Hold repair keeps the setup margin.                         Routing stage summary (run R10).
                    setup margin.
