@@ -141,8 +141,9 @@ early: place
 # ======================================================================
 
 # The whole sign-off run, then the project's own checks on the final
-# database. The own checks run even when sign-off fails, and the target
-# fails if either did.
+# database. The own checks run even when sign-off fails, each of them
+# even when another fails (make -k, since run R11 stopped the list at the
+# first failed check), and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
@@ -150,7 +151,7 @@ SIGNOFF_JOBS ?= 4
 signoff: views
 	status=0; \
 	signoff run signoff/quarto_ans.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
-	$(MAKE) checks SLVT_DB=$(BUILD_DIR)/final/quarto_ans.odb \
+	$(MAKE) -k checks SLVT_DB=$(BUILD_DIR)/final/quarto_ans.odb \
 	    SCAN_DB=$(BUILD_DIR)/final/quarto_ans.odb SCAN_ORDER=$(BUILD_DIR)/place/scan_chains.txt \
 	    || status=1; \
 	$(MAKE) ir-maps || status=1; \

@@ -49,6 +49,17 @@ set block [ord::get_db_block]
 # between this placement estimate and the routed wires.
 set hold_margin 20
 
+# The stream outputs came out 60 ps below this stage's figure at sign-off
+# (run R11: +20.0 ps here at FF, -40.3 ps at out_data in sign-off), so
+# the outputs are repaired against an extra 70 ps of hold. The change is
+# to this session's copy of the port budget only, not to the sign-off
+# SDC. These paths have over 800 ps of setup slack in func mode.
+set output_hold_extra 70
+source /opt/signoff/sdc.tcl
+set_output_delay {*}[at_mean_arrival clk_shift] -min [expr {-$output_hold_extra}] \
+    [get_ports {scan_out[*] tok_ready out_valid out_data[*] out_last}]
+estimate_parasitics -placement
+
 puts [format "Shift mode before repair: hold WNS %.1f ps (SS), %.1f ps (FF)" \
     [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
 set cells_before [llength [$block getInsts]]
@@ -60,7 +71,15 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
+
+# The summary is against the sign-off budget again
+set_output_delay {*}[at_mean_arrival clk_shift] -min 0 \
+    [get_ports {scan_out[*] tok_ready out_valid out_data[*] out_last}]
 estimate_parasitics -placement
+
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 \
+    -to [get_ports {scan_out[*] tok_ready out_valid out_data[*] out_last}] \
+    > $out_dir/timing_shift_outputs.rpt
 
 set shift_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set summary [open $out_dir/summary_shift.rpt w]

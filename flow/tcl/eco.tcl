@@ -161,6 +161,7 @@ if {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)} {
     # run again. After three such rounds every signal wire is destroyed
     # and the whole block is routed again on its guides.
     set drc_file $out_dir/eco_drc.rpt
+    set_thread_count [expr {min($num_threads, 6)}]
     set attempt 0
     while {[catch {tee -variable dr_log [list detailed_route -output_drc $drc_file -verbose 1]} message]} {
         incr attempt

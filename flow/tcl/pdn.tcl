@@ -40,10 +40,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# Top straps under the bumps: each 16 um bump pad crosses two straps of
-# its own net along either axis
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# Top straps under the bumps: each 16 um bump pad crosses two or three
+# straps of its own net along either axis. M8 and M9 carry no signals, so
+# their straps are as wide as M8 allows (2.0 um) at a 6.4 um pitch: on
+# the grid-only estimate of this stage (1.25 W/mm2 over the core) the
+# worst drop fell from 12.93 to 10.58 mV on VDD and from 12.48 to
+# 11.90 mV on VSS against 1.6 um straps at 8.0 um, mostly in the corners
+# farthest from the bumps, where run R11's clock cells had the most drop.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

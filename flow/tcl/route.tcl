@@ -74,7 +74,10 @@ estimate_parasitics -global_routing
 puts [format "Global route: setup WNS %.1f ps, hold WNS %.1f ps (FF)" \
     [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene FF]]
 
-repair_design
+# Five pins came out up to 7% over the 320 ps slew limit on the extracted
+# wires of run R11 after meeting it here, so slew and load are repaired
+# with 15% and 10% in hand
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -103,8 +106,10 @@ write_db $out_dir/quarto_ans_grt.odb
 # Detailed route
 # ----------------------------------------------------------------------
 
-# The router keeps to the layers of set_routing_layers and runs on the
-# thread count that platform.tcl takes from NUM_THREADS
+# The router keeps to the layers of set_routing_layers. It took up to
+# 45 GB at 8 threads (run R10), so it runs on at most 6 threads to stay
+# inside a 48 GB machine.
+set_thread_count [expr {min($num_threads, 6)}]
 set drc_file $out_dir/route_drc.rpt
 
 detailed_route -output_drc $drc_file -verbose 1
