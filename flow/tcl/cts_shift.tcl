@@ -32,9 +32,24 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_constraints $shift_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, as
+# scan_mode holds every gate's SE in shift mode, so the registers behind
+# the gates would go untimed here while sign-off times them (run R11
+# missed hold at out_data, launched by the gated u_fifo.held_data). Their
+# SE pins are set to 0 in this session only, which leaves the gate's clock
+# arc as it is.
 set block [ord::get_db_block]
+set gate_test_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_test_pins [get_pins [$inst getName]/SE]
+    }
+}
+suppress_message STA 1521
+set_case_analysis 0 $gate_test_pins
+puts "Clock gates timed through in shift mode: [llength $gate_test_pins]"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Repair
@@ -49,17 +64,6 @@ set block [ord::get_db_block]
 # between this placement estimate and the routed wires.
 set hold_margin 20
 
-# The stream outputs came out 60 ps below this stage's figure at sign-off
-# (run R11: +20.0 ps here at FF, -40.3 ps at out_data in sign-off), so
-# the outputs are repaired against an extra 70 ps of hold. The change is
-# to this session's copy of the port budget only, not to the sign-off
-# SDC. These paths have over 800 ps of setup slack in func mode.
-set output_hold_extra 70
-source /opt/signoff/sdc.tcl
-set_output_delay {*}[at_mean_arrival clk_shift] -min [expr {-$output_hold_extra}] \
-    [get_ports {scan_out[*] tok_ready out_valid out_data[*] out_last}]
-estimate_parasitics -placement
-
 puts [format "Shift mode before repair: hold WNS %.1f ps (SS), %.1f ps (FF)" \
     [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
 set cells_before [llength [$block getInsts]]
@@ -72,9 +76,6 @@ set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 
-# The summary is against the sign-off budget again
-set_output_delay {*}[at_mean_arrival clk_shift] -min 0 \
-    [get_ports {scan_out[*] tok_ready out_valid out_data[*] out_last}]
 estimate_parasitics -placement
 
 report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 \
