@@ -392,7 +392,11 @@ In shift mode both clock pins carry the tester clock, and the clk_out tree
 arrives about 130 ps before clk_core's. Paths from clk_out registers into
 the clk_core synchronizers, and the stream outputs, are then timed as
 paths of one clock. The clock stage ends with a shift-mode hold repair at
-SS and FF with 20 ps in hand, which puts the delay on those paths. They
+SS and FF with 20 ps in hand, which puts the delay on those paths. The
+clock gates' SE pins are held at 1 by scan_mode in shift mode, and
+OpenSTA then passes no clock edge through the gate, so the repair session
+sets those pins to 0 to time the registers behind the gates (the stream
+outputs are launched by the gated u_fifo.held_data). They
 are asynchronous in func mode, or have hundreds of picoseconds of setup
 slack there. A delay chain at the clk_out pin was tried first and dropped,
 because a chain balanced at SS leaves clk_out about 35 ps ahead at FF
@@ -405,7 +409,12 @@ Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, M7
 straps, and wide M8 and M9 straps under the chip's VDD/VSS bump array at a
 50 um pitch. The array alternates VDD and VSS in a checkerboard, and each
 bump feeds the M9 straps of its net that cross a 16 um square centred on
-it. These feed points are the sources of the IR analysis.
+it. These feed points are the sources of the IR analysis. M8 and M9
+carry no signals, so their straps are 2.0 um wide, the most that M8
+allows, at a 6.4 um pitch with 1.2 um between the nets. On the grid
+stage's estimate with 1.25 W/mm2 spread over the core, that took the worst
+drop from 12.93 to 10.58 mV on VDD and from 12.48 to 11.90 mV on VSS
+against 1.6 um straps at 8.0 um.
 
 Static drop must stay within 3% per rail at 1.25 times the power-virus
 power, which is 2.4% at the measured power, and within 2% per rail (1.6%
