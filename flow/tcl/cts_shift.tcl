@@ -34,21 +34,56 @@ read_constraints $shift_sdc
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, as
-# scan_mode holds every gate's SE in shift mode, so the registers behind
-# the gates would go untimed here while sign-off times them (run R11
-# missed hold at out_data, launched by the gated u_fifo.held_data). Their
-# SE pins are set to 0 in this session only, which leaves the gate's clock
-# arc as it is.
+# scan_mode holds every gate's SE in shift mode, so registers behind the
+# gates go untimed here while sign-off times them. Run R11 missed hold at
+# out_data, launched by the gated u_fifo.held_data. The SE pins of the
+# gates that clock an output port's register are set to 0 in this session
+# only. Timing every gate so gave 17,294 hold misses and 16,537 repair
+# cells, where sign-off had found misses only at the outputs.
 set block [ord::get_db_block]
+
+proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 set gate_test_pins {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gate_test_pins [get_pins [$inst getName]/SE]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set register [driver_through_buffers [$bterm getNet]]
+    if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set gate [driver_through_buffers [[$register findITerm CLK] getNet]]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        set pin [get_pins [$gate getName]/SE]
+        if {[lsearch -exact $gate_test_pins $pin] < 0} {
+            lappend gate_test_pins $pin
+        }
     }
 }
 suppress_message STA 1521
-set_case_analysis 0 $gate_test_pins
-puts "Clock gates timed through in shift mode: [llength $gate_test_pins]"
+if {[llength $gate_test_pins] > 0} {
+    set_case_analysis 0 $gate_test_pins
+}
+puts "Clock gates of output registers timed through in shift mode: [llength $gate_test_pins]"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
