@@ -196,17 +196,23 @@ checks) were reviewed by working cases through the technology LEF, the
 generated feed points and the stage reports of the clock-tree database.
 Finding Q1 led to the cause of run R11's shift hold miss, which was then
 found by static timing of that database and fixed in the repair session.
+The findings are those of one reviewer's reading, and the cases were not
+all run.
 
 .. table:: Findings of the review of the changes after run R11
 
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   Q1    high      The 70 ps output margin added only 15 hold cells, and the   The registers behind clock gates were untimed in the shift  Sign-off slack in shift mode (run R12).
+   Q1    high      The 70 ps output margin added only 15 hold cells, and the   Registers behind clock gates were untimed in the shift      Sign-off slack in shift mode (run R12).
                    outputs already read 95 to 135 ps at FF at the clock        repair session, since OpenSTA passes no clock edge through
-                   stage, so the margin could not close R11's -40.3 ps at      an ICG whose SE is held at 1. out_data then had no path
-                   out_data.                                                   there (-56.0 ps once timed). The gates' SE pins are set to
-                                                                               0 in that session, and the margin is dropped.
+                   stage, so the margin could not close R11's -40.3 ps at      an ICG whose SE is held at 1, so out_data had no path
+                   out_data.                                                   there (-56.0 ps once timed). The SE pins of the seven
+                                                                               gates that clock output registers are set to 0 in that
+                                                                               session, and the margin is dropped. With every gate so
+                                                                               timed, 17,294 endpoints missed hold at FF, where R11's
+                                                                               sign-off had found misses only at the outputs. That
+                                                                               difference is not diagnosed.
    Q2    medium    The margin's buffers made out_last the worst func setup     The margin is dropped (Q1).                                 Routing stage summary and sign-off setup (run R12).
                    endpoint at global route (-9.7 ps before repair), and the
                    comment claimed 800 ps of setup slack where out_data has
@@ -218,8 +224,8 @@ found by static timing of that database and fixed in the repair session.
                    pitch, 6 of 72 feed points lie up to 0.58 um outside their  strap should count only when its width lies under the pad.
                    pads, and one VSS strap reaches 20 nm under its pad.        Not in run R12, because it changes the grid stage and
                                                                                would place the block again.
-   Q5    medium    The func-only repairs after the tree can act on paths       Not changed. The shift-skew report times the gates (Q1),    Sign-off slack in shift mode (run R12).
-                   that the shift repair delayed, and no stage reports shift   and sign-off judges both modes.
+   Q5    medium    The func-only repairs after the tree can act on paths       Not changed. Sign-off judges both modes.                    Sign-off slack in shift mode (run R12).
+                   that the shift repair delayed, and no stage reports shift
                    mode after routing.
    Q6    low       The output delay was restored with a reference pin          The margin and its restore are dropped (Q1).                This table.
                    chosen again, and only its minimum.

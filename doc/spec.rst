@@ -394,9 +394,10 @@ the clk_core synchronizers, and the stream outputs, are then timed as
 paths of one clock. The clock stage ends with a shift-mode hold repair at
 SS and FF with 20 ps in hand, which puts the delay on those paths. The
 clock gates' SE pins are held at 1 by scan_mode in shift mode, and
-OpenSTA then passes no clock edge through the gate, so the repair session
-sets those pins to 0 to time the registers behind the gates (the stream
-outputs are launched by the gated u_fifo.held_data). They
+OpenSTA then passes no clock edge through the gate. The repair session
+sets the SE pins of the gates that clock an output port's register to 0,
+so that those registers are timed (the stream outputs are launched by the
+gated u_fifo.held_data). They
 are asynchronous in func mode, or have hundreds of picoseconds of setup
 slack there. A delay chain at the clk_out pin was tried first and dropped,
 because a chain balanced at SS leaves clk_out about 35 ps ahead at FF

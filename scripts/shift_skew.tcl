@@ -54,18 +54,6 @@ set_kit_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-# the gates' SE pins are set to 0 here to time the registers behind them
-set gate_test_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gate_test_pins [get_pins [$inst getName]/SE]
-    }
-}
-suppress_message STA 1521
-set_case_analysis 0 $gate_test_pins
-
 if {$spef_file eq "placement"} {
     estimate_parasitics -placement
 } else {
