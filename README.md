@@ -16,15 +16,22 @@ database with no router violation, a GDS, the hand-off views and a whole
 sign-off run in func and shift at SS, TT and FF. Func mode meets setup and
 hold at every corner, both clocks meet their insertion and skew targets,
 and the static drop is 2.14%. Sign-off ended in SIGNOFF FAIL with 17
-checks passed: six checks failed only on pending rows left from run R09,
-which are now removed. Of the six open checks, structure and crossings
-pass with the entries added after the run, and the record is committed
-(runs/signoff.csv); three stay open: shift-mode output hold (up to
--40.3 ps at FF), five slew misses, and a register comparison with the
-RTL not yet diagnosed. The ECO stage's detailed route
-kept 23 violations, so the block is finished without it (`make signoff
-ECO_SKIP=1`). The drop at the clock-tree cells misses on VDD (1.80%
-against 1.60%). Every open item stands in signoff/pending with its figure.
+checks passed, and the record is committed (runs/signoff.csv). Open after
+R11: shift-mode output hold (up to -40.3 ps at FF), five slew misses, the
+register comparison with the RTL, the ECO stage's route (23 violations,
+so the block was finished with `make signoff ECO_SKIP=1`) and the drop at
+the clock-tree cells on VDD (1.80% against 1.60%). Every open item
+stands in signoff/pending with its figure.
+
+Run R12, recorded in runs/, rebuilds the block with fixes for
+three of these: wider M8 and M9 straps for the clock-cell drop, slew and
+load margins at global route, and the shift-mode hold repair now timing
+the registers behind the clock gates that launch the outputs, which it
+had left untimed, the cause of R11's output hold miss. The register
+comparison fails because synthesis merges registers with equal inputs.
+A synthesis that keeps them apart (commit 65cb869) passed that check on
+its floorplan database and is not yet taken to layout. The figures below
+are R11's until R12's sign-off is recorded.
 
 ![Routed block](runs/images/r11_routed.png)
 
@@ -118,5 +125,6 @@ slack between the two clock domains and judges nothing. scripts/ir_map.py
     make signoff       # all of the above, then the whole sign-off run, the own checks and the IR maps
     make ci-flow       # the flow through placement with its stops, and the floorplan check
 
-Each stage reruns when the content of its inputs changes. Detailed
-routing at 8 threads takes about 45 GB of memory.
+Each stage reruns when the content of its inputs changes. The detailed
+router runs on at most 6 threads, because at 8 it took up to 45 GB of
+memory (run R10).
