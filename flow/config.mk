@@ -54,3 +54,6 @@ export SYNTH_HIERARCHICAL = 0
 # delay mapping.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
+
+# Flat register names and no merged registers, for the RTL comparison
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/tcl/synth_registers.tcl

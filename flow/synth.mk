@@ -22,7 +22,8 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_RTL    ?= $(shell cd $(SYNTH_ROOT) && python3 -c \
     'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_RTL    := $(SYNTH_RTL)
-SYNTH_INPUTS := design.json flow/config.mk flow/synth.mk constraints/func.sdc $(SYNTH_RTL)
+SYNTH_INPUTS := design.json flow/config.mk flow/synth.mk flow/tcl/synth_registers.tcl \
+                constraints/func.sdc $(SYNTH_RTL)
 SYNTH_HASH   := $(shell cd $(SYNTH_ROOT) && (sha256sum $(SYNTH_INPUTS); \
     echo $(FLOW_HOME); yosys -V) | sha256sum | cut -c1-16)
 SYNTH_STAMP  := $(SYNTH_DIR)/inputs-$(SYNTH_HASH).stamp
