@@ -204,7 +204,7 @@ all run.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   Q1    high      The 70 ps output margin added only 15 hold cells, and the   Registers behind clock gates were untimed in the shift      Sign-off slack in shift mode (run R12).
+   Q1    high      The 70 ps output margin added only 15 hold cells, and the   Registers behind clock gates were untimed in the shift      Sign-off slack in shift mode (not yet run).
                    outputs already read 95 to 135 ps at FF at the clock        repair session, since OpenSTA passes no clock edge through
                    stage, so the margin could not close R11's -40.3 ps at      an ICG whose SE is held at 1, so out_data had no path
                    out_data.                                                   there (-56.0 ps once timed). The SE pins of the seven
@@ -213,29 +213,29 @@ all run.
                                                                                timed, 17,294 endpoints missed hold at FF, where R11's
                                                                                sign-off had found misses only at the outputs. That
                                                                                difference is not diagnosed.
-   Q2    medium    The margin's buffers made out_last the worst func setup     The margin is dropped (Q1).                                 Routing stage summary and sign-off setup (run R12).
+   Q2    medium    The margin's buffers made out_last the worst func setup     The margin is dropped (Q1).                                 Routing stage summary and sign-off setup (not yet run).
                    endpoint at global route (-9.7 ps before repair), and the
                    comment claimed 800 ps of setup slack where out_data has
                    about 420 ps and out_last 14.5 ps.
-   Q3    medium    The grid estimate names no clock cell, and most of the      Not changed. The wider straps lower the drop everywhere;    make check-clock-drop (run R12).
+   Q3    medium    The grid estimate names no clock cell, and most of the      Not changed. The wider straps lower the drop everywhere;    make check-clock-drop (not yet run).
                    12.58 mV at clk_l1_8 may be local current that the top      whether that is enough at the clock cells is measured.
                    straps do not carry.
    Q4    medium    With a 6.4 um pitch that does not divide the 50 um bump     Open. A 6.25 um pitch gives every pad whole straps, and a   Grid stage feed points (not yet run).
                    pitch, 6 of 72 feed points lie up to 0.58 um outside their  strap should count only when its width lies under the pad.
                    pads, and one VSS strap reaches 20 nm under its pad.        Not in run R12, because it changes the grid stage and
                                                                                would place the block again.
-   Q5    medium    The func-only repairs after the tree can act on paths       Not changed. Sign-off judges both modes.                    Sign-off slack in shift mode (run R12).
+   Q5    medium    The func-only repairs after the tree can act on paths       Not changed. Sign-off judges both modes.                    Sign-off slack in shift mode (not yet run).
                    that the shift repair delayed, and no stage reports shift
                    mode after routing.
    Q6    low       The output delay was restored with a reference pin          The margin and its restore are dropped (Q1).                This table.
                    chosen again, and only its minimum.
-   Q7    low       The committed feed points and the grid are two files that   Committed together. Sign-off compares the two (rebuilt).    Sign-off rebuilt (run R12).
+   Q7    low       The committed feed points and the grid are two files that   Committed together. Sign-off compares the two (rebuilt).    Sign-off rebuilt (not yet run).
                    can disagree.
-   Q8    low       The ECO's repair_design keeps no slew margin for its new    Not changed, because the ECO's other nets keep their        Sign-off electrical (run R12).
+   Q8    low       The ECO's repair_design keeps no slew margin for its new    Not changed, because the ECO's other nets keep their        Sign-off electrical (not yet run).
                    nets.                                                       extracted parasitics.
    Q9    low       At NUM_THREADS=8 the router now runs on 6 threads, so run   Stated in the run record of R12.                            Run R12 record.
                    R12's routing is no repeat of R11's.
-   Q10   low       check-clock-drop depends on check-clock-route only by its   Not changed. The check fails when its cell list is older    make signoff (run R12).
+   Q10   low       check-clock-drop depends on check-clock-route only by its   Not changed. The check fails when its cell list is older    make signoff (not yet run).
                    place in the list, which make -j could reorder.             than the database, so a wrong order cannot pass.
    Q11   low       Stale text on the straps and the shift repair.              Text corrected.                                             This table and the documents.
    ====  ========  ==========================================================  ==========================================================  ==========================================================

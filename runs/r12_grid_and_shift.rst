@@ -108,4 +108,43 @@ Stage figures
                                            (FF), 65 buffers for slew and load
    ======================================  ===========================================
 
-The detailed router on 6 threads held about 36 GB during its first pass.
+Global route ended with no overflow on any layer (17.7% of the resources
+used).
+
+Detailed route stopped
+======================
+
+The detailed router on 6 threads took just over an hour for its first
+pass and ended it with 32,141 violations, at a peak of 45.0 GB of the
+machine's 48 GB::
+
+    [INFO DRT-0199]   Number of violations = 32141.
+    [INFO DRT-0267] cpu time = 05:57:08, elapsed time = 01:03:03, memory = 44006.98 (MB), peak = 44989.62 (MB)
+
+Its second pass reached 10% in 6.6 minutes, which put the end of the
+route well past the time left for finish, views and sign-off in this
+session, so the run was stopped there. R12 has no routed database, and
+sign-off and the own checks on the final database did not run. The
+fixes of R12 are therefore judged only at the clock-tree and global-route
+stages. On this machine the router's memory, not its threads, bounds the
+run. From the first pass, the route stage of a full rebuild is estimated
+at two and a half hours or more, and ``make signoff`` from an empty folder
+at about six.
+
+Next run
+========
+
+The next run builds the netlist of commit 65cb869, which keeps registers
+apart for the rtl check. Its clock-tree stage has run in a second build
+folder::
+
+    Setup WNS (func, SS)                   -0.0 ps
+    Hold WNS (func, FF)                     9.7 ps
+    Hold repair cells                      7703
+    Insertion clk_core (SS)               381.8 ps
+    Hold WNS (shift, FF)                   20.0 ps
+    Shift hold repair cells                1718
+    Utilization                            51.9 %
+
+Its placement read -58.1 ps of setup with ideal clocks, against -16.4 ps
+for R12's netlist, and the tree stage's repair recovered it.

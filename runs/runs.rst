@@ -33,4 +33,7 @@ that the stage does not produce.
    R10   d2e41c5  detailed route  +9.9      0         +3.9 (FF)          0                 0 (router)         -                   r10_clean_clone (ECO stopped)
    R11   d2e41c5  detailed route  +9.9      0         +3.9 (FF)          0                 0 (router)         -                   r11_eco_retry
    R11a  d2e41c5  sign-off        +9.9      0         -40.3 (shift FF)   0                 PASS (drc, lvs)    17,429 (final)      r11_eco_retry
+   R12a  d2e41c5  clock tree      -1.3      -1        +20.0 (shift FF)   -                 -                  -                   r12_grid_and_shift
+   R12   d2e41c5  global route    +3.1      -         +13.0 (FF)         0                 -                  -                   r12_grid_and_shift (route stopped)
+   R13a  65cb869  clock tree      -0.0      0         +9.7 (FF)          -                 -                  -                   r12_grid_and_shift (next run)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================

@@ -23,15 +23,17 @@ so the block was finished with `make signoff ECO_SKIP=1`) and the drop at
 the clock-tree cells on VDD (1.80% against 1.60%). Every open item
 stands in signoff/pending with its figure.
 
-Run R12, recorded in runs/, rebuilds the block with fixes for
-three of these: wider M8 and M9 straps for the clock-cell drop, slew and
-load margins at global route, and the shift-mode hold repair now timing
-the registers behind the clock gates that launch the outputs, which it
-had left untimed, the cause of R11's output hold miss. The register
-comparison fails because synthesis merges registers with equal inputs.
-A synthesis that keeps them apart (commit 65cb869) passed that check on
-its floorplan database and is not yet taken to layout. The figures below
-are R11's until R12's sign-off is recorded.
+Run R12, recorded in runs/, rebuilt the block with fixes for three of
+these: wider M8 and M9 straps for the clock-cell drop, slew and load
+margins at global route, and a shift-mode hold repair that now times the
+registers behind the clock gates that launch the outputs, which it had
+left untimed, the cause of R11's output hold miss. R12 was stopped in
+detailed routing, whose first pass took over an hour on this machine, so
+these fixes are judged only up to global route. The register comparison
+fails because synthesis merges registers with equal inputs. A synthesis
+that keeps them apart (commit 65cb869) passed that check on its
+floorplan database, and its clock-tree stage has run. The figures below
+are R11's.
 
 ![Routed block](runs/images/r11_routed.png)
 
