@@ -220,10 +220,11 @@ all run.
    Q3    medium    The grid estimate names no clock cell, and most of the      Not changed. The wider straps lower the drop everywhere;    make check-clock-drop (not yet run).
                    12.58 mV at clk_l1_8 may be local current that the top      whether that is enough at the clock cells is measured.
                    straps do not carry.
-   Q4    medium    With a 6.4 um pitch that does not divide the 50 um bump     Open. A 6.25 um pitch gives every pad whole straps, and a   Grid stage feed points (not yet run).
-                   pitch, 6 of 72 feed points lie up to 0.58 um outside their  strap should count only when its width lies under the pad.
-                   pads, and one VSS strap reaches 20 nm under its pad.        Not in run R12, because it changes the grid stage and
-                                                                               would place the block again.
+   Q4    medium    With a 6.4 um pitch that does not divide the 50 um bump     A 6.25 um pitch (1.125 um between the nets), so every pad   Grid stage of the next run's build folder;
+                   pitch, 6 of 72 feed points lie up to 0.58 um outside their  covers whole straps in the same pattern, and a strap        sign-off rebuilt and ir (not yet run).
+                   pads, and one VSS strap reaches 20 nm under its pad.        feeds only when it lies wholly under the pad (26 VDD and
+                                                                               28 VSS points). Grid estimate 11.77 mV on VDD and
+                                                                               11.20 mV on VSS. After run R12.
    Q5    medium    The func-only repairs after the tree can act on paths       Not changed. Sign-off judges both modes.                    Sign-off slack in shift mode (not yet run).
                    that the shift repair delayed, and no stage reports shift
                    mode after routing.

@@ -286,6 +286,12 @@ placed cell area of the frozen RTL (make place at commit b642ca0).
    bump offset (first VDD bump)          (5.3, 22.5) um from the die origin
    ====================================  ==============================
 
+The floorplan script sets this core outright. It still derives a core
+from the netlist's area and reports it: the netlist that keeps every
+register apart for the comparison with the RTL asked for 309.312 x
+193.320 um, which would have moved the first bump to (5.7, 22.7) um, and
+its planned utilization in the frozen core is 54.3%.
+
 8.2 Macros and pins
 -------------------
 
@@ -412,10 +418,12 @@ straps, and wide M8 and M9 straps under the chip's VDD/VSS bump array at a
 bump feeds the M9 straps of its net that cross a 16 um square centred on
 it. These feed points are the sources of the IR analysis. M8 and M9
 carry no signals, so their straps are 2.0 um wide, the most that M8
-allows, at a 6.4 um pitch with 1.2 um between the nets. On the grid
-stage's estimate with 1.25 W/mm2 spread over the core, that took the worst
-drop from 12.93 to 10.58 mV on VDD and from 12.48 to 11.90 mV on VSS
-against 1.6 um straps at 8.0 um.
+allows, at a 6.25 um pitch with 1.125 um between the nets. The pitch
+divides the bump pitch, so every pad covers whole straps in the same
+pattern, and only a strap that lies wholly under a pad is fed by it. On
+the grid stage's estimate with 1.25 W/mm2 spread over the core, the worst
+drop is 11.77 mV on VDD and 11.20 mV on VSS, against 12.93 and 12.48 mV
+with 1.6 um straps at 8.0 um.
 
 Static drop must stay within 3% per rail at 1.25 times the power-virus
 power, which is 2.4% at the measured power, and within 2% per rail (1.6%

@@ -147,4 +147,15 @@ folder::
     Utilization                            51.9 %
 
 Its placement read -58.1 ps of setup with ideal clocks, against -16.4 ps
-for R12's netlist, and the tree stage's repair recovered it.
+for R12's netlist, and the tree stage's repair recovered it. That build's
+floorplan had derived its core from the larger netlist (309.312 x
+193.320 um, first bump at (5.7, 22.7) um), which the frozen outline does
+not allow. The floorplan script now sets the frozen core outright, and
+the grid takes a 6.25 um strap pitch, which divides the bump pitch, with
+feed points only on straps wholly under a pad (Quarto-ANS Design Review,
+finding Q4). Its grid stage on the frozen outline::
+
+    VDD           11.77         1.68   19.8720 182.7900
+    VSS           11.20         1.60   290.7360 193.3200
+
+The placement and clock tree of that build are therefore to be run again.

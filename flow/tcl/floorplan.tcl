@@ -91,6 +91,16 @@ set site_group  [expr {4 * $site_width}]
 set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_group) * $site_group}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_pair) * $row_pair}]
 
+# Frozen outline
+# The outline is a limit from RTL freeze on (Quarto-ANS Specification,
+# section 8.1), so the core keeps it and the estimate above is only
+# reported against it. The netlist that keeps every register apart
+# asked for 309.312 x 193.320 um.
+set planned_width  $core_width
+set planned_height $core_height
+set core_width  308.448
+set core_height 192.780
+
 set margin 1.08
 set core_llx $margin
 set core_lly $margin
@@ -111,7 +121,8 @@ set_routing_layers -clock  M4-M7
 
 puts [format "Outline: cells %.0f um2 (scan %.0f, hold %.0f), macros %.0f um2, taps %.0f um2" \
     $planned_cells $scan_area $hold_area $macro_area $taps_area]
-puts [format "Outline: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+puts [format "Outline: core %.3f x %.3f um (estimate %.3f x %.3f um), utilization %.1f%%" \
+    $core_width $core_height $planned_width $planned_height \
     [expr {100.0 * ($macro_area + $planned_cells + $taps_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------

@@ -40,15 +40,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# Top straps under the bumps: each 16 um bump pad crosses two or three
-# straps of its own net along either axis. M8 and M9 carry no signals, so
-# their straps are as wide as M8 allows (2.0 um) at a 6.4 um pitch: on
-# the grid-only estimate of this stage (1.25 W/mm2 over the core) the
-# worst drop fell from 12.93 to 10.58 mV on VDD and from 12.48 to
-# 11.90 mV on VSS against 1.6 um straps at 8.0 um, mostly in the corners
-# farthest from the bumps, where run R11's clock cells had the most drop.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
+# Top straps under the bumps. M8 and M9 carry no signals, so their straps
+# are as wide as M8 allows (2.0 um). The 6.25 um pitch divides the 50 um
+# bump pitch, so every pad covers whole straps in the same pattern.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -75,7 +71,7 @@ pdngen
 # Bump feed points
 # ----------------------------------------------------------------------
 
-# A bump feeds every M9 strap of its net that crosses its pad
+# A bump feeds every M9 strap of its net that lies wholly under its pad
 proc m9_straps {net_name} {
     global block dbu
     set straps {}
@@ -100,7 +96,7 @@ foreach site $bump_sites {
     set fed 0
     foreach strap [dict get $straps $net] {
         lassign $strap x0 y0 x1 y1
-        if {$x1 < $bump_x - $half_pad || $x0 > $bump_x + $half_pad} continue
+        if {$x0 < $bump_x - $half_pad || $x1 > $bump_x + $half_pad} continue
         if {$y1 < $bump_y - $half_pad || $y0 > $bump_y + $half_pad} continue
         set point_x [expr {($x0 + $x1) / 2.0}]
         set point_y [expr {min(max($bump_y, $y0), $y1)}]
