@@ -32,8 +32,9 @@ detailed routing, whose first pass took over an hour on this machine, so
 these fixes are judged only up to global route. The register comparison
 fails because synthesis merges registers with equal inputs. A synthesis
 that keeps them apart (commit 65cb869) passed that check on its
-floorplan database, and its clock-tree stage has run. The figures below
-are R11's.
+floorplan database. Its first floorplan grew the frozen outline, so the
+floorplan now sets the frozen core outright (commit 99aa2b1), and the
+netlist has not yet been placed in it. The figures below are R11's.
 
 ![Routed block](runs/images/r11_routed.png)
 
