@@ -220,11 +220,9 @@ all run.
    Q3    medium    The grid estimate names no clock cell, and most of the      Not changed. The wider straps lower the drop everywhere;    make check-clock-drop (not yet run).
                    12.58 mV at clk_l1_8 may be local current that the top      whether that is enough at the clock cells is measured.
                    straps do not carry.
-   Q4    medium    With a 6.4 um pitch that does not divide the 50 um bump     A 6.25 um pitch (1.125 um between the nets), so every pad   Grid stage of the next run's build folder;
-                   pitch, 6 of 72 feed points lie up to 0.58 um outside their  covers whole straps in the same pattern, and a strap        sign-off rebuilt and ir (not yet run).
-                   pads, and one VSS strap reaches 20 nm under its pad.        feeds only when it lies wholly under the pad (26 VDD and
-                                                                               28 VSS points). Grid estimate 11.77 mV on VDD and
-                                                                               11.20 mV on VSS. After run R12.
+   Q4    medium    With a 6.4 um pitch that does not divide the 50 um bump     A 6.25 um pitch with a VDD strap centred on every bump      Grid stage estimate (Quarto-ANS Specification,
+                   pitch, 6 of 72 feed points lie up to 0.58 um outside their  column, and a strap feeds only when it lies wholly under    section 10); sign-off rebuilt and ir (not yet run).
+                   pads, and one VSS strap reaches 20 nm under its pad.        the pad (38 VDD and 28 VSS points, S1). After run R12.
    Q5    medium    The func-only repairs after the tree can act on paths       Not changed. Sign-off judges both modes.                    Sign-off slack in shift mode (not yet run).
                    that the shift repair delayed, and no stage reports shift
                    mode after routing.
@@ -239,6 +237,45 @@ all run.
    Q10   low       check-clock-drop depends on check-clock-route only by its   Not changed. The check fails when its cell list is older    make signoff (not yet run).
                    place in the list, which make -j could reorder.             than the database, so a wrong order cannot pass.
    Q11   low       Stale text on the straps and the shift repair.              Text corrected.                                             This table and the documents.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.7 Review of the synthesis, outline and grid changes
+-----------------------------------------------------
+
+The synthesis that keeps every register apart, the crossing entry under
+the new register name, the frozen outline in the floorplan script and
+the first 6.25 um strap pitch were reviewed by tracing both synthesized
+netlists, the floorplan and grid stage results and the technology LEF.
+No flow, synthesis or sign-off run was made for the review.
+
+.. table:: Findings of the review of the synthesis, outline and grid changes
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   S1    high      At a 6.25 um pitch from a 2.0 um offset, the VDD straps     Offset 1.095 um, which centres a VDD strap on every bump    Grid stage estimate; make check-clock-drop (not yet run).
+                   sat 0.905 um off the bump columns, so each VDD pad covered  column: 38 VDD and 28 VSS feed points, 10.28 and
+                   only two whole straps, the west pads one, and the VDD       11.08 mV on the grid stage estimate.
+                   estimate rose from 10.58 to 11.77 mV where the clock
+                   enters.
+   S2    medium    keep on every flip-flop keeps 55 flip-flops that reach no   Open. Split the flip-flops to single bits and clean before  Synthesis cell count and the rtl check (not yet run).
+                   output or macro pin, 17 of which drive nothing              setting keep, then run the rtl check again.
+                   (u_encoder.sum_row5[0..7] and nine scan_word bits), and
+                   they become scan cells.
+   S3    medium    The crossing entry names out_data, but the chain end moves  Open. Either end every chain on a clk_core flip-flop, or    Sign-off crossings (not yet run).
+                   with placement and could be held_valid or held_last, and    name no register in the entry.
+                   out_data is also a port's name.
+   S4    low       About 5,900 flip-flops take the name of the net that they   Stated in the run record. The stale name u_fifo.held_data   This table.
+                   drive, not always their register's (held_data becomes       stays where it names R11's netlist.
+                   out_data, second synchronizer stages become u_*_sync.q).
+   S5    low       The planned 54.3% counts the taps of the larger derived     Open. The target applies to the routed design, 52.9% in     Routed utilization (not yet run).
+                   core; the frozen core has about 216 um2 of taps, which      R11.
+                   gives 54.1%.
+   S6    low       The frozen outline stands only in the floorplan script and  Open. The limits are the specification's to extend.         This table.
+                   the specification, and the locked limits carry no core or
+                   die figure.
+   S7    low       The record and Q4 gave the new VDD figure without R12's     Both grids stand in a table in the specification,           This table.
+                   on the same outline.                                        section 10.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding

@@ -415,15 +415,24 @@ because a chain balanced at SS leaves clk_out about 35 ps ahead at FF
 Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, M7
 straps, and wide M8 and M9 straps under the chip's VDD/VSS bump array at a
 50 um pitch. The array alternates VDD and VSS in a checkerboard, and each
-bump feeds the M9 straps of its net that cross a 16 um square centred on
-it. These feed points are the sources of the IR analysis. M8 and M9
+bump feeds the M9 straps of its net that lie wholly inside a 16 um square
+centred on it. These feed points are the sources of the IR analysis. M8 and M9
 carry no signals, so their straps are 2.0 um wide, the most that M8
 allows, at a 6.25 um pitch with 1.125 um between the nets. The pitch
-divides the bump pitch, so every pad covers whole straps in the same
-pattern, and only a strap that lies wholly under a pad is fed by it. On
-the grid stage's estimate with 1.25 W/mm2 spread over the core, the worst
-drop is 11.77 mV on VDD and 11.20 mV on VSS, against 12.93 and 12.48 mV
-with 1.6 um straps at 8.0 um.
+divides the bump pitch and a VDD strap is centred on every bump column,
+so every pad covers whole straps in the same pattern (38 VDD and 28 VSS
+feed points). The grid stage's estimate with 1.25 W/mm2 spread over the core
+compares the straps as follows.
+
+.. table:: Grid-only drop estimate of the top straps
+
+   ==========================================  ==========  ==========
+   Top straps                                  VDD (mV)    VSS (mV)
+   ==========================================  ==========  ==========
+   1.6 um at 8.0 um (run R11)                  12.93       12.48
+   2.0 um at 6.4 um (run R12)                  10.58       11.90
+   2.0 um at 6.25 um, VDD on the bump columns  10.28       11.08
+   ==========================================  ==========  ==========
 
 Static drop must stay within 3% per rail at 1.25 times the power-virus
 power, which is 2.4% at the measured power, and within 2% per rail (1.6%

@@ -152,10 +152,11 @@ floorplan had derived its core from the larger netlist (309.312 x
 193.320 um, first bump at (5.7, 22.7) um), which the frozen outline does
 not allow. The floorplan script now sets the frozen core outright, and
 the grid takes a 6.25 um strap pitch, which divides the bump pitch, with
-feed points only on straps wholly under a pad (Quarto-ANS Design Review,
-finding Q4). Its grid stage on the frozen outline::
+a VDD strap centred on every bump column and feed points only on straps
+wholly under a pad (Quarto-ANS Design Review, findings Q4 and S1). Its
+grid stage on the frozen outline::
 
-    VDD           11.77         1.68   19.8720 182.7900
-    VSS           11.20         1.60   290.7360 193.3200
+    VDD           10.28         1.47   19.8720 182.7900
+    VSS           11.08         1.58   290.7360 193.3200
 
 The placement and clock tree of that build are therefore to be run again.

@@ -42,9 +42,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 
 # Top straps under the bumps. M8 and M9 carry no signals, so their straps
 # are as wide as M8 allows (2.0 um). The 6.25 um pitch divides the 50 um
-# bump pitch, so every pad covers whole straps in the same pattern.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
+# bump pitch, and the offset centres a VDD strap on every bump column, so
+# each interior VDD pad covers three whole straps and each VSS pad two.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.095
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.095
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
