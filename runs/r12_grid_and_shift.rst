@@ -159,4 +159,15 @@ grid stage on the frozen outline::
     VDD           10.28         1.47   19.8720 182.7900
     VSS           11.08         1.58   290.7360 193.3200
 
-The placement and clock tree of that build are therefore to be run again.
+Placement of that netlist in the frozen outline, with the final grid
+(commit 9b2df2a, timing-driven), stopped on the stage's own scan_en
+check::
+
+    scan_en worst slew (SS)           338.1 ps
+    scan_en slew violations               2
+    Error: place.tcl, 283 scan_en tree: 6 buffer levels, 2 slew violations
+
+The scan_en tree drives 23,829 loads, 195 more than R12's netlist, and
+two of its nets exceed the 320 ps limit at SS. This is the first item of
+the next run. CI's placement without timing weights passed at the same
+commit.

@@ -33,8 +33,10 @@ these fixes are judged only up to global route. The register comparison
 fails because synthesis merges registers with equal inputs. A synthesis
 that keeps them apart (commit 65cb869) passed that check on its
 floorplan database. Its first floorplan grew the frozen outline, so the
-floorplan now sets the frozen core outright (commit 99aa2b1), and the
-netlist has not yet been placed in it. The figures below are R11's.
+floorplan now sets the frozen core outright (commit 99aa2b1). Placed
+there with timing weights, that netlist stops on the placement stage's
+own scan_en check (two nets at 338.1 ps against 320 ps). The figures
+below are R11's.
 
 ![Routed block](runs/images/r11_routed.png)
 
