@@ -59,7 +59,7 @@ SCAN_INPUTS := flow/tcl/platform.tcl flow/tcl/scan_swap.tcl
 SCAN_HASH   := $(call input_hash,$(PDN_HASH),$(SCAN_INPUTS))
 SCAN_STAMP  := $(BUILD_DIR)/scan/inputs-$(SCAN_HASH).stamp
 
-PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_stitch.tcl \
+PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_en_tree.tcl flow/tcl/scan_stitch.tcl \
                 flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN),$(PLACE_INPUTS))
 PLACE_STAMP  := $(BUILD_DIR)/place/inputs-$(PLACE_HASH).stamp

@@ -113,19 +113,6 @@ scheme = "qualified"
 from   = ["*g_slot*.word*"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
-# The stitch by location can end a chain on a clk_out flip-flop of the
-# output word register (run R11: chain 7 on u_fifo.held_data[45]). Since
-# synthesis keeps the flat RTL names, that register is named out_data,
-# after the port that it drives (chain 7 ends on out_data[18] on the
-# placed database of commit 65cb869). Its scan_out pin is timed on
-# clk_core in func mode only so that no port is unconstrained.
-[[crossing]]
-scheme = "other"
-from   = ["out_data"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "a scan chain's last flip-flop to its scan_out pin, which carries no data in func mode and is not read by the chip there; in shift mode both clock pins carry the one tester clock"
-
 [[crossing]]
 scheme = "static"
 from   = ["scan_mode", "scan_en"]

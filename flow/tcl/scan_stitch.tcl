@@ -108,7 +108,10 @@ foreach inst $flops {
 
 # Flops are grouped by domain, then taken in a serpentine over 10 um
 # columns from west to east, so that one cut of the list into eight runs
-# gives compact chains and at most one domain change.
+# gives compact chains. The few clk_out flops are set into the middle of
+# the first chain, between two lockup latches, so that every chain starts
+# and ends on a clk_core flop: a chain's last flop then times to its
+# scan_out pin within one clock, wherever placement puts the flops.
 proc serpentine_key {inst} {
     global dbu column_width
     lassign [$inst getLocation] x y
@@ -117,7 +120,7 @@ proc serpentine_key {inst} {
     return [list $column $along]
 }
 
-set ordered {}
+set by_clock {}
 foreach clock $clock_ports {
     set keyed {}
     foreach inst $flops {
@@ -125,10 +128,20 @@ foreach clock $clock_ports {
             lappend keyed [list {*}[serpentine_key $inst] $inst]
         }
     }
+    set members {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
+        lappend members [lindex $entry 2]
     }
+    dict set by_clock $clock $members
 }
+set core_flops [dict get $by_clock clk_core]
+set out_flops  [dict get $by_clock clk_out]
+set first_length [expr {([llength $core_flops] + [llength $out_flops] + $chain_count - 1) / $chain_count}]
+set middle [expr {($first_length - [llength $out_flops]) / 2}]
+if {$middle < 1} {
+    error "[llength $out_flops] clk_out flops do not fit inside the first chain of $first_length"
+}
+set ordered [concat [lrange $core_flops 0 [expr {$middle - 1}]] $out_flops [lrange $core_flops $middle end]]
 
 set total [llength $ordered]
 if {$total < $chain_count} {
@@ -161,6 +174,11 @@ foreach members $chains {
         }
         if {[dict exists $first_stage [[lindex $members $last] getName]]} {
             error "chain ends on synchronizer stage $last_name and no flop can take its place"
+        }
+    }
+    foreach end [list [lindex $members 0] [lindex $members end]] {
+        if {[dict get $domain [$end getName]] ne "clk_core"} {
+            error "a chain starts or ends on [$end getName], which is not a clk_core flop"
         }
     }
     lappend checked $members
