@@ -117,8 +117,8 @@ include flow/backend.mk
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place/check_floorplan.log
 
-# The check must fail on a placed database with a macro turned and a pin
-# moved to the wrong edge, and name both
+# The check must fail on a placed database with a macro turned, a pin
+# moved to the wrong edge and a chain ending on clk_out, and name each
 BAD_CASE_DIR := $(BUILD_DIR)/check_bad
 
 check-floorplan-bad: place
@@ -129,6 +129,7 @@ check-floorplan-bad: place
 	    $(OPENROAD) scripts/check_floorplan.tcl >$(BAD_CASE_DIR)/check.log 2>&1
 	grep -q '^macro_u_hist_l0_s0 *FAIL' $(BAD_CASE_DIR)/check.log
 	grep -q '^pin_sides *FAIL' $(BAD_CASE_DIR)/check.log
+	grep -q '^chain_ends *FAIL' $(BAD_CASE_DIR)/check.log
 	grep -E '^[a-z_0-9]+ +FAIL' $(BAD_CASE_DIR)/check.log
 
 ci-flow: place check-floorplan check-floorplan-bad

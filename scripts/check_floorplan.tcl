@@ -492,6 +492,7 @@ set lengths {}
 set crossings 0
 set unlatched 0
 set stray_latches 0
+set foreign_ends 0
 set broken {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm scan_in\[$chain\]]
@@ -502,6 +503,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set net [$bterm getNet]
     set length 0
+    set first_clock ""
     set last_clock ""
     set pending_latch ""
     set end ""
@@ -537,6 +539,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             incr stray_latches
         }
         set pending_latch ""
+        if {$first_clock eq ""} {
+            set first_clock $clock
+        }
         set last_clock $clock
         incr length
         set net [[$target findITerm QN] getNet]
@@ -547,6 +552,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     if {$end ne "scan_out\[$chain\]"} {
         lappend broken "chain $chain ends at '$end'"
+    }
+    if {$first_clock ne "clk_core" || $last_clock ne "clk_core"} {
+        incr foreign_ends
     }
     lappend lengths $length
 }
@@ -563,5 +571,6 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 record chain_lengths [expr {$spread <= 1}] "lengths $lengths"
 record lockup_latches [expr {$unlatched == 0 && $stray_latches == 0}] \
     "$crossings domain crossings, $unlatched without a lockup latch, $stray_latches latches elsewhere"
+record chain_ends [expr {$foreign_ends == 0}] "$foreign_ends chains start or end off clk_core"
 
 finish

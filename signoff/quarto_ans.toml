@@ -128,8 +128,8 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the eight chains are inserted by the flow after synthesis"
 
-# The flow places a lockup latch where a chain crosses between the clock
-# domains (run R11 has one, scan_lockup_7_0)
+# The flow places a lockup latch at each end of the run of clk_out
+# flip-flops inside the last chain
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

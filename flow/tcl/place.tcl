@@ -191,8 +191,10 @@ write_verilog $out_dir/quarto_ans.v
 
 stop_on_unconstrained
 
-if {$enable_depth > 8 || $enable_violations > 0 || [dict size $enable_pins] < $enable_sinks} {
-    error "scan_en tree: $enable_depth buffer levels, $enable_violations slew violations"
+# repair_design adds repeaters on the long nets near the root, so the
+# depth may exceed the tree's own by a few levels
+if {$enable_depth > $enable_levels + 3 || $enable_violations > 0 || [dict size $enable_pins] < $enable_sinks} {
+    error "scan_en tree: $enable_depth buffer levels ($enable_levels built), $enable_violations slew violations"
 }
 
 set floating {}

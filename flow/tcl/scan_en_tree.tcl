@@ -1,14 +1,12 @@
 # ----------------------------------------------------------------------
 # scan_en_tree.tcl  Buffer tree for the scan enable, sourced by place.tcl
 # ----------------------------------------------------------------------
-#
-# Needs $block and $dbu from the caller, and placed loads.
 
-# Left to repair_design, the scan_en net of about 21,000 loads became a
-# chain over 100 buffers deep. It is built here as a tree instead: the
-# loads are split at the median of their longer side until each group
-# fits one buffer, level by level, and one root buffer beside the port
-# drives the top level. repair_design then only resizes.
+# Left to repair_design, the scan_en net became a chain over 100 buffers
+# deep. It is built here as a tree instead, with the loads split at the
+# median of their longer side until each group fits one buffer, and one
+# root buffer beside the port. repair_design then adds repeaters only on
+# the long nets near the root.
 proc split_loads {loads limit} {
     if {[llength $loads] <= $limit} {
         return [list $loads]
@@ -58,18 +56,12 @@ foreach iterm [$enable_net getITerms] {
 }
 set enable_sinks [llength $enable_loads]
 
-# Fan-out and buffer by level, leaves first. The loads are split in
-# halves, so groups hold a power of two: 24 gives leaf groups of 16 to 24
-# loads. Above the first branch level the wires span a large part of the
-# core, and their resistance, not the driver, sets the slew: with 8 loads
-# a buffer there, two inputs of the third level read 338 and 325 ps at
-# SS against the 320 ps limit (place stage, netlist 65cb869), and a BUFx12f
-# in place of the BUFx6f driver left 321 ps. Four loads a buffer there
-# halve those wires.
-set level_fanout {24 8 4}
-set level_master {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set root_fanout   4
-set enable_levels 0
+# Fan-out falls toward the root, because the upper wires span much of the
+# core and their resistance sets the slew there (run R13c)
+set level_fanout   {24 8 4}
+set level_master   {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set root_fanout    4
+set enable_levels  0
 set enable_buffers 0
 while {[llength $enable_loads] > $root_fanout} {
     set limit       [lindex $level_fanout [expr {min($enable_levels, [llength $level_fanout] - 1)}]]

@@ -108,16 +108,38 @@ foreach inst $flops {
 
 # Flops are grouped by domain, then taken in a serpentine over 10 um
 # columns from west to east, so that one cut of the list into eight runs
-# gives compact chains. The few clk_out flops are set into the middle of
-# the first chain, between two lockup latches, so that every chain starts
-# and ends on a clk_core flop: a chain's last flop then times to its
-# scan_out pin within one clock, wherever placement puts the flops.
+# gives compact chains. The few clk_out flops, which lie in the east
+# columns, are set into the middle of the last chain between two lockup
+# latches. Every chain then starts and ends on a clk_core flop, and its
+# last flop times to scan_out within one clock wherever it is placed.
 proc serpentine_key {inst} {
     global dbu column_width
     lassign [$inst getLocation] x y
     set column [expr {int(double($x) / $dbu / $column_width)}]
     set along [expr {$column % 2 == 0 ? $y : -$y}]
     return [list $column $along]
+}
+
+# A synchronizer first stage must not end a chain or drive a lockup
+# latch, where it would feed a second register. It is swapped with the
+# nearest earlier flop of its domain that is not one.
+proc move_first_stage_off_end {members} {
+    global first_stage domain
+    set last [expr {[llength $members] - 1}]
+    set last_name [[lindex $members $last] getName]
+    if {![dict exists $first_stage $last_name]} {
+        return $members
+    }
+    for {set position [expr {$last - 1}]} {$position >= 0} {incr position -1} {
+        set name [[lindex $members $position] getName]
+        if {![dict exists $first_stage $name] && [dict get $domain $name] eq [dict get $domain $last_name]} {
+            set held [lindex $members $position]
+            lset members $position [lindex $members $last]
+            lset members $last $held
+            return $members
+        }
+    }
+    error "synchronizer stage $last_name ends a run and no flop can take its place"
 }
 
 set by_clock {}
@@ -136,54 +158,51 @@ foreach clock $clock_ports {
 }
 set core_flops [dict get $by_clock clk_core]
 set out_flops  [dict get $by_clock clk_out]
-set first_length [expr {([llength $core_flops] + [llength $out_flops] + $chain_count - 1) / $chain_count}]
-set middle [expr {($first_length - [llength $out_flops]) / 2}]
-if {$middle < 1} {
-    error "[llength $out_flops] clk_out flops do not fit inside the first chain of $first_length"
-}
-set ordered [concat [lrange $core_flops 0 [expr {$middle - 1}]] $out_flops [lrange $core_flops $middle end]]
-
-set total [llength $ordered]
+set total      [expr {[llength $core_flops] + [llength $out_flops]}]
 if {$total < $chain_count} {
     error "only $total scan flops for $chain_count chains"
 }
+
+# The last chain is never longer than total / chain_count, so only
+# clk_core flops come before it
+set last_length [expr {$total / $chain_count}]
+set middle      [expr {($last_length - [llength $out_flops]) / 2}]
+if {[llength $out_flops] == 0} {
+    set ordered $core_flops
+} elseif {$middle < 1} {
+    error "[llength $out_flops] clk_out flops do not fit inside the last chain of $last_length"
+} else {
+    set split   [expr {$total - $last_length + $middle}]
+    set ordered [concat \
+        [move_first_stage_off_end [lrange $core_flops 0 [expr {$split - 1}]]] \
+        [move_first_stage_off_end $out_flops] \
+        [lrange $core_flops $split end]]
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
+    lappend chains [move_first_stage_off_end [lrange $ordered $start [expr {$start + $length - 1}]]]
     incr start $length
 }
 
-# Move a synchronizer first stage off the end of its chain by swapping it
-# with the nearest earlier flop of the same domain that is not one
-set checked {}
+# Chain ends and latch boundaries
 foreach members $chains {
-    set last [expr {[llength $members] - 1}]
-    set last_name [[lindex $members $last] getName]
-    if {[dict exists $first_stage $last_name]} {
-        for {set position [expr {$last - 1}]} {$position >= 0} {incr position -1} {
-            set name [[lindex $members $position] getName]
-            if {![dict exists $first_stage $name]
-                && [dict get $domain $name] eq [dict get $domain $last_name]} {
-                set held [lindex $members $position]
-                lset members $position [lindex $members $last]
-                lset members $last $held
-                break
-            }
-        }
-        if {[dict exists $first_stage [[lindex $members $last] getName]]} {
-            error "chain ends on synchronizer stage $last_name and no flop can take its place"
-        }
-    }
     foreach end [list [lindex $members 0] [lindex $members end]] {
         if {[dict get $domain [$end getName]] ne "clk_core"} {
             error "a chain starts or ends on [$end getName], which is not a clk_core flop"
         }
     }
-    lappend checked $members
+    for {set position 0} {$position < [llength $members]} {incr position} {
+        set name [[lindex $members $position] getName]
+        set next [lindex $members [expr {$position + 1}]]
+        if {[dict exists $first_stage $name]
+            && ($next eq "" || [dict get $domain [$next getName]] ne [dict get $domain $name])} {
+            error "synchronizer stage $name ends a chain or drives a lockup latch"
+        }
+    }
 }
-set chains $checked
 
 # ----------------------------------------------------------------------
 # Stitch

@@ -31,4 +31,17 @@ place_pin -pin_name tok_valid -layer M4 \
     -location [list [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu / 2}]] \
     -force_to_die_boundary
 
+# The last flop of chain 0 moved to the clk_out clock net
+set order [open $build_dir/place/scan_chains.txt]
+foreach line [split [read $order] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "0" && [lindex $fields 3] eq "flop"} {
+        set end_name [lindex $fields 2]
+    }
+}
+close $order
+set end_clock [[$block findInst $end_name] findITerm CLK]
+$end_clock disconnect
+$end_clock connect [[$block findBTerm clk_out] getNet]
+
 write_db $::env(BAD_DB)
