@@ -136,9 +136,8 @@ foreach net {VDD VSS} {
     puts "Feed points: $net [llength [dict get $feed_points $net]]"
 }
 
-check_power_grid -net VDD
-check_power_grid -net VSS
-
+# Grid connectivity is checked once, with the cells on it, at the end of
+# placement (about 100 s a net at this size)
 write_db $out_dir/quarto_ans.odb
 
 # ----------------------------------------------------------------------
