@@ -262,9 +262,10 @@ No flow, synthesis or sign-off run was made for the review.
                    output or macro pin, 17 of which drive nothing              setting keep, then run the rtl check again.
                    (u_encoder.sum_row5[0..7] and nine scan_word bits), and
                    they become scan cells.
-   S3    medium    The crossing entry names out_data, but the chain end moves  Open. Either end every chain on a clk_core flip-flop, or    Sign-off crossings (not yet run).
-                   with placement and could be held_valid or held_last, and    name no register in the entry.
-                   out_data is also a port's name.
+   S3    medium    The crossing entry names out_data, but the chain end moves  Every chain starts and ends on a clk_core flip-flop. The    Placement stage (stitch stop), make check-floorplan
+                   with placement and could be held_valid or held_last, and    clk_out flip-flops sit inside one chain between two        (chain_ends), scan shift simulation, sign-off crossings
+                   out_data is also a port's name.                             lockup latches, and the crossing entry is removed          (run R13).
+                                                                               (commit 8745e92).
    S4    low       About 5,900 flip-flops take the name of the net that they   Stated in the run record. The stale name u_fifo.held_data   This table.
                    drive, not always their register's (held_data becomes       stays where it names R11's netlist.
                    out_data, second synchronizer stages become u_*_sync.q).
@@ -276,6 +277,42 @@ No flow, synthesis or sign-off run was made for the review.
                    die figure.
    S7    low       The record and Q4 gave the new VDD figure without R12's     Both grids stand in a table in the specification,           This table.
                    on the same outline.                                        section 10.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.8 Review of the scan enable tree and chain order
+--------------------------------------------------
+
+The scan_en tree of fan-out 24, 8 and 4 and the chain order that keeps
+the clk_out flip-flops inside one chain (commit 8745e92) were reviewed by
+reading the stitch, the placement stage, both SDC files, the sign-off
+configuration, the shift simulation and the floorplan check, and the
+Liberty of DLLx1 and SDFHx1, with the placement of run R13 as it was
+written. No flow or sign-off run was made for the review. The lockup
+latches were found correct in both directions, as were the order with no
+clk_out flip-flop and with too many, the removed crossing entry and the
+scan port constraints.
+
+.. table:: Findings of the review of the scan enable tree and chain order
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   T1    medium    The tree has six levels of its own against a fixed stop at  The stop allows three levels over the tree's own           Placement stage (CI placement, commit 256447a).
+                   eight, and repair_design added up to two on CI's            (commit 256447a).
+                   placement.
+   T2    medium    A synchronizer first stage could stand ahead of a lockup    One swap procedure keeps first stages off chain ends and   Placement stage (stitch stop); sign-off crossings.
+                   latch and feed it as well as its second stage.              off latch inputs, and the stitch stops if one remains
+                                                                               (commit 256447a).
+   T3    low       The clk_out flip-flops lie in the east columns but went     They go into the middle of the last chain (commit           Placement of the next run.
+                   into chain 0 on the west side, which gave two latch nets    256447a). Run R13 keeps the order of 8745e92.
+                   of about 275 and 330 um with six repeaters.
+   T4    low       scan_out[7] in func mode loses the slack that the removed   No change. The path is read in sign-off timing.            Sign-off timing and clocks (run R13).
+                   exception gave it, estimated at about 110 ps left.
+   T5    low       Section 11 of the specification, the tree's comments, the   Text corrected, and the trial recorded as run R13c.        This table and the documents.
+                   sign-off configuration's latch comment and this table were
+                   stale, and the trial that chose the fan-out had no record.
+   T6    low       The floorplan check did not hold chains to the new end      make check-floorplan records chain_ends, and its bad       make check-floorplan-bad (commit 256447a).
+                   rule.                                                       database moves the last flop of chain 0 onto clk_out.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding

@@ -446,15 +446,16 @@ estimates, so every IR figure that rests on them is one too.
 
 Full scan uses SDFHx1 flip-flops, swapped in by an odb script after the
 floorplan and stitched by location after global placement into 8 chains of
-near-equal length. The flip-flops of each chain are grouped by clock
-domain before they are ordered by location, and a lockup latch (DLLx1) is
-placed at every point where a chain crosses between clk_core and clk_out
-flip-flops, in either direction, so that the chains shift correctly
-at any skew between the two clock pins below half the tester period. The functional paths
+near-equal length. The flip-flops are ordered by location within each
+clock domain. The 94 clk_out flip-flops are placed in the middle of the
+last chain, with a lockup latch (DLLx1) on the launching clock at each end
+of that run, so every chain starts and ends on a clk_core flip-flop and
+the chains shift correctly at any skew between the two clock pins below
+half the tester period. The functional paths
 between the domains are repaired for hold in shift mode (section 9), and
 hold there only within the skew between the clock pins that the
-Quarto-ANS Integration Notes allow. No chain ends on the first stage of a
-synchronizer. SDFHx1 has only an inverting output, so every chain
+Quarto-ANS Integration Notes allow. The first stage of a synchronizer
+never ends a chain or drives a lockup latch. SDFHx1 has only an inverting output, so every chain
 inverts at each flip-flop.
 
 12. Flow
