@@ -36,4 +36,9 @@ that the stage does not produce.
    R12a  d2e41c5  clock tree      -1.3      -1        +20.0 (shift FF)   -                 -                  -                   r12_grid_and_shift
    R12   d2e41c5  global route    +3.1      -         +13.0 (FF)         0                 -                  -                   r12_grid_and_shift (route stopped)
    R13a  65cb869  clock tree      -0.0      0         +9.7 (FF)          -                 -                  -                   r12_grid_and_shift (next run)
+   R13b  65cb869  placement       -45.1     -359      -                  -                 -                  -                   r12_grid_and_shift (scan_en stop)
+   R13c  65cb869  placement       -         -         -                  -                 -                  -                   r13_kept_registers (scan_en tree trial)
+   R13   65cb869  placement       -45.0     -358      -                  -                 -                  -                   r13_kept_registers
+   R13   65cb869  clock tree      +1.0      0         +9.5 (FF)          -                 -                  -                   r13_kept_registers
+   R13   65cb869  global route    +10.6     -         +12.1 (FF)         0                 -                  -                   r13_kept_registers
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
