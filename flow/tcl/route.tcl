@@ -51,8 +51,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # that took 27 ps off the insertion delay. The router applies the clock
 # range to clock nets that drive no register, so leaf nets stay on the
 # signal layers.
+# With 0.25 on every layer, M2 took a third of the global routes and 68%
+# of the detailed router's first-pass violations, and the router ran out
+# of the machine's 48 GB in its second pass (run R13). Less capacity on
+# M2 and M3 moves the longer routes to M4 and M5 (run R13d).
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2    0.65
+set_global_routing_layer_adjustment M3    0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 
 pin_access
 if {[catch {global_route -congestion_iterations 30 \
