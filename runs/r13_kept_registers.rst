@@ -64,6 +64,11 @@ so the two latch nets run about 275 and 330 um and took six large
 repeaters. Commit 256447a moves the run into the last chain for the next
 build (Quarto-ANS Design Review, finding T3).
 
+.. figure:: images/r13_placement.png
+
+   Placed block of run R13, cell outlines (scripts/layout_image.py --cells
+   on build/place/quarto_ans.def)
+
 .. table:: Stage figures of run R13
 
    ============================  ==========================================================
@@ -82,3 +87,70 @@ build (Quarto-ANS Design Review, finding T3).
                                  (about 75 minutes), then setup +10.6 ps, hold
                                  +12.1 ps (FF)
    ============================  ==========================================================
+
+Detailed route stopped by memory
+================================
+
+The detailed router ran on 6 threads from 05:50. Its first pass took
+63 minutes and ended with 32,177 violations, and its memory grew with the
+pass from 5.9 GB to 44.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 32177.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    281      0     37      0     17      0     58      0
+    EOL                  0      0   1706      0    261      0     89      0      3      0      3      0      0
+    Metal Spacing      369      0    825      0   1666      0     39      0      8      0     17      0      2
+    Recheck             46      0   6580      0   4089      0    678      0     78      0     55      0      9
+    Short                0      2   3403    151    741     33     88      5     38      5     67      6     29
+    eolKeepOut           0      0   9306      0    933      0    433      0     12      0      9      0      0
+    [INFO DRT-0267] cpu time = 05:57:28, elapsed time = 01:03:01, memory = 44761.12 (MB), peak = 45779.59 (MB)
+
+At 70% of the second pass (16,427 violations, 46,983 MB) the kernel
+stopped the router for want of memory::
+
+    Out of memory: Killed process 22379 (openroad.bin) total-vm:49916892kB, anon-rss:49005100kB
+
+so R13 has no routed database, and finish, views, sign-off and the own
+checks on the final database did not run. The global-route database
+(build/route/quarto_ans_grt.odb) was kept.
+
+M2 held 21,820 of the first pass's violations (68%), most of them
+end-of-line keep-out and recheck markers, while global route had put
+36.7% of M2's capacity and only 5.3% of M5's to use, with the same 0.25
+adjustment on every layer. A global route of the clock-tree database
+with 0.65 on M2, 0.5 on M3 and 0.15 on M4 to M7 (run R13d, before
+repair) moved the longer routes up, with no overflow:
+
+.. table:: Global route demand by layer, clock-tree database of R13, before repair
+
+   =====================  ==================  ==================
+   Figure                 0.25 on M2 to M7    0.65, 0.5, 0.15
+   =====================  ==================  ==================
+   M2 demand              422,121             237,071
+   M3 demand              503,087             410,661
+   M4 demand              203,111             370,687
+   M5 demand              70,852              164,172
+   Overflow               0                   0
+   Wire length (um)       959,038             961,658
+   Setup WNS (SS)         -27.5 ps            -20.8 ps
+   Hold WNS (FF)          -1.8 ps             -4.5 ps
+   =====================  ==================  ==================
+
+Commit b19e7f7 takes these adjustments into the route stage. Whether
+they bring the router's memory under the machine's 48 GB is not known
+until the next run routes in full, which was not started because the
+route stage, finish and sign-off take longer than the time left in this
+session.
+
+Next run
+========
+
+The next run rebuilds from the power grid stage, whose check moved to
+placement (commit e5e1233), with the stitch of commit 256447a, which
+moves the clk_out flip-flops into the last chain, and the route
+adjustments of b19e7f7. Its global route, and the violations and memory
+of the detailed router's first pass, decide whether it goes on to
+sign-off. Global route and its
+repair added 6,317 hold buffers to the 7,506 of the tree stage and took
+about 75 minutes. This was not diagnosed. Finding S2 (55 flip-flops kept
+that reach no output) is still open.

@@ -28,15 +28,19 @@ these: wider M8 and M9 straps for the clock-cell drop, slew and load
 margins at global route, and a shift-mode hold repair that now times the
 registers behind the clock gates that launch the outputs, which it had
 left untimed, the cause of R11's output hold miss. R12 was stopped in
-detailed routing, whose first pass took over an hour on this machine, so
-these fixes are judged only up to global route. The register comparison
-fails because synthesis merges registers with equal inputs. A synthesis
-that keeps them apart (commit 65cb869) passed that check on its
-floorplan database. Its first floorplan grew the frozen outline, so the
-floorplan now sets the frozen core outright (commit 99aa2b1). Placed
-there with timing weights, that netlist stops on the placement stage's
-own scan_en check (two nets at 338.1 ps against 320 ps). The figures
-below are R11's.
+detailed routing. The register comparison fails because synthesis
+merges registers with equal inputs, so the synthesis now keeps them
+apart (commit 65cb869), and the floorplan sets the frozen core outright.
+
+Run R13 built that netlist with `make signoff` at commit 8745e92, with a
+scan_en tree that meets the slew limit and every scan chain starting and
+ending on a clk_core flip-flop. It reached global route with no overflow,
+setup +10.6 ps and hold +12.1 ps (FF), and then the detailed router ran
+out of the machine's 48 GB in its second pass, with two thirds of its
+violations on M2. The route stage now gives M2 and M3 less capacity at
+global route, which cut M2's demand by 44% on R13's tree database with no
+overflow (commit b19e7f7), and the next run rebuilds from the power grid
+stage with it. The figures below are R11's.
 
 ![Routed block](runs/images/r11_routed.png)
 
@@ -132,4 +136,5 @@ slack between the two clock domains and judges nothing. scripts/ir_map.py
 
 Each stage reruns when the content of its inputs changes. The detailed
 router runs on at most 6 threads, because at 8 it took up to 45 GB of
-memory (run R10).
+memory (run R10), and at 6 it still ran out of 48 GB in run R13. Nothing
+else should run beside it.
