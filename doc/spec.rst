@@ -465,8 +465,8 @@ Synthesis runs in OpenROAD-flow-scripts at the slow corner, with the
 flip-flops that have no scan twin excluded. The team's own Tcl stages then
 run in openroad, each reading the previous stage's database and writing
 its own: floorplan (outline, macros, pins, taps, bump offset), power grid,
-scan swap, placement with scan stitching, clock tree, routing, ECO and
-finish. Constraints are kept by mode, in ``constraints/func.sdc`` and
+scan swap, placement with scan stitching, clock tree, global route with
+repair, detailed route, ECO and finish. Constraints are kept by mode, in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``.
 
 13. Verification

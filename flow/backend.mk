@@ -13,8 +13,12 @@ CTS_INPUTS := flow/tcl/platform.tcl flow/tcl/cts.tcl flow/tcl/cts_shift.tcl $(FU
 CTS_HASH   := $(call input_hash,$(PLACE_HASH),$(CTS_INPUTS))
 CTS_STAMP  := $(BUILD_DIR)/cts/inputs-$(CTS_HASH).stamp
 
+GRT_INPUTS := flow/tcl/platform.tcl flow/tcl/grt.tcl $(FUNC_SDC)
+GRT_HASH   := $(call input_hash,$(CTS_HASH),$(GRT_INPUTS))
+GRT_STAMP  := $(BUILD_DIR)/grt/inputs-$(GRT_HASH).stamp
+
 ROUTE_INPUTS := flow/tcl/platform.tcl flow/tcl/route.tcl $(FUNC_SDC)
-ROUTE_HASH   := $(call input_hash,$(CTS_HASH),$(ROUTE_INPUTS))
+ROUTE_HASH   := $(call input_hash,$(GRT_HASH),$(ROUTE_INPUTS))
 ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
 ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl $(FUNC_SDC)
@@ -36,9 +40,10 @@ VIEWS_STAMP  := $(BUILD_DIR)/final/views-$(VIEWS_HASH).stamp
 # Stages
 # ======================================================================
 
-.PHONY: cts route eco finish views
+.PHONY: cts grt route eco finish views
 
 cts:    $(CTS_STAMP)
+grt:    $(GRT_STAMP)
 route:  $(ROUTE_STAMP)
 eco:    $(ECO_STAMP)
 finish: $(FINISH_STAMP)
@@ -54,7 +59,17 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	$(OPENROAD) flow/tcl/cts_shift.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts_shift.log
 	echo $(CTS_HASH) >$@
 
-$(ROUTE_STAMP): | $(CTS_STAMP)
+# Global route and its repair take over an hour at this size, so their
+# database is a stage of its own and detailed routing can start again
+# from it
+$(GRT_STAMP): | $(CTS_STAMP)
+	sha256sum $(GRT_INPUTS) >/dev/null
+	rm -f $(BUILD_DIR)/grt/inputs-*.stamp
+	mkdir -p $(BUILD_DIR)/grt
+	$(OPENROAD) flow/tcl/grt.tcl 2>&1 | tee $(BUILD_DIR)/grt/grt.log
+	echo $(GRT_HASH) >$@
+
+$(ROUTE_STAMP): | $(GRT_STAMP)
 	sha256sum $(ROUTE_INPUTS) >/dev/null
 	rm -f $(BUILD_DIR)/route/inputs-*.stamp
 	mkdir -p $(BUILD_DIR)/route

@@ -129,7 +129,7 @@ slack between the two clock domains and judges nothing. scripts/ir_map.py
     .ci/run            # continuous integration: model tests, bench, coverage, mutants, flow to placement, own checks
     make synth         # ORFS synthesis at the slow corner
     make place         # floorplan, power grid, scan and placement
-    make route         # clock tree and routing
+    make route         # clock tree, global route (make grt) and detailed routing
     make views         # ECO, finish, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
     make signoff       # all of the above, then the whole sign-off run, the own checks and the IR maps
     make ci-flow       # the flow through placement with its stops, and the floorplan check
