@@ -63,7 +63,7 @@ RTL of d2e41c5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit 0c781ec |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit bc71733 |
 | Setup, func, every corner, sign-off | 0 ps | +9.9 ps (SS), +164.9 ps (TT), +249.2 ps (FF) | run R11 |
 | Hold, func, every corner, sign-off | 0 ps | +25.3 ps (SS), +16.7 ps (TT), +3.9 ps (FF) | run R11 |
 | Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,480.9 ps (SS); hold -0.3 ps (SS), -24.5 ps (TT), -40.3 ps (FF) at out_data | run R11 |
@@ -75,8 +75,8 @@ RTL of d2e41c5.
 | Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.80% (miss), VSS 1.50% | run R11 (make check-clock-drop) |
 | Routed design with no router violation | 0 | 0 (ECO skipped: its route kept 23) | run R11 |
 | Cells | about 50,000 (estimate) | 96,232 after synthesis, 111,932 routed | run R11 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit 0c781ec |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit 0c781ec |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed, 6 open | run R11 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
