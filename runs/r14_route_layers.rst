@@ -1,0 +1,33 @@
+.. ----------------------------------------------------------------------
+.. r14_route_layers.rst  Rebuild with M2 and M3 relieved at global route
+.. ----------------------------------------------------------------------
+
+===================================================
+R14 Rebuild with M2 and M3 Relieved at Global Route
+===================================================
+
+Run R14 rebuilds the netlist of commit 65cb869 from the power grid stage
+with ``make grt NUM_THREADS=8`` at commit bc71733, in R13's build folder,
+whose synthesis and floorplan stages were current. It brings three
+changes over R13: the clk_out flip-flops sit in the last scan chain, the
+grid stage no longer repeats the connectivity check of placement, and
+global route gives M2 and M3 less capacity in a stage of its own
+(build/grt), so that detailed routing can start again from its database.
+
+Placement
+=========
+
+::
+
+    Scan chains: 8 chains of 2979 2979 2979 2979 2979 2978 2978 2978 flops, 2 lockup latches, 15 synchronizer first stages kept off chain ends
+    scan_en tree: 23829 loads, 1195 buffers in 6 levels
+    Setup WNS (func, SS)              -45.0 ps
+    Cells                             95032
+    Utilization                        50.3 %
+    scan_en buffer levels                 7
+    scan_en worst slew (SS)           220.2 ps
+
+The lockup latches are now scan_lockup_7_0 and scan_lockup_7_1 in chain
+7, and their output nets span 53.7 and 90.9 um between the latch and the
+next flip-flop (Manhattan distance of the placed cells), against about
+275 and 330 um in R13's chain 0.
