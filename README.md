@@ -39,8 +39,9 @@ setup +10.6 ps and hold +12.1 ps (FF), and then the detailed router ran
 out of the machine's 48 GB in its second pass, with two thirds of its
 violations on M2. The route stage now gives M2 and M3 less capacity at
 global route, which cut M2's demand by 44% on R13's tree database with no
-overflow (commit b19e7f7), and the next run rebuilds from the power grid
-stage with it. The figures below are R11's.
+overflow (commit b19e7f7). Run R14 rebuilds from the power grid stage
+with it, and its placement is recorded in runs/. The figures below are
+R11's.
 
 ![Routed block](runs/images/r11_routed.png)
 
