@@ -31,3 +31,24 @@ The lockup latches are now scan_lockup_7_0 and scan_lockup_7_1 in chain
 7, and their output nets span 53.7 and 90.9 um between the latch and the
 next flip-flop (Manhattan distance of the placed cells), against about
 275 and 330 um in R13's chain 0.
+
+Clock tree and global route
+===========================
+
+The tree stage repeated R13's figures exactly (setup +1.0 ps, hold
++9.5 ps at FF, 7,506 hold cells, insertion clk_core 379.0 ps on the M5
+estimate), and the shift repair added 1,778 cells for shift hold of
++43.7 ps (SS) and +20.0 ps (FF). Global route with 0.65 on M2, 0.5 on M3
+and 0.15 on M4 to M7 ended with no overflow::
+
+    M2              495506        237179           47.87%             0 /  0 /  0
+    M3             1072458        409537           38.19%             0 /  0 /  0
+    M4             1380967        369584           26.76%             0 /  0 /  0
+    M5             1512554        165927           10.97%             0 /  0 /  0
+    Total          6717792       1294211           19.27%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 961375 um
+    Global route: setup WNS -18.4 ps, hold WNS -4.3 ps (FF)
+
+Its repair then found 10 slew misses and 6,415 hold endpoints. The
+repair had not ended when this record was written, so the repaired
+global-route database, detailed routing and sign-off are the next work.

@@ -44,4 +44,6 @@ that the stage does not produce.
    R13   65cb869  detailed route  -         -         -                  -                 stopped, memory    -                   r13_kept_registers
    R13d  65cb869  global route    -20.8     -         -4.5 (FF)          0                 -                  -                   r13_kept_registers (layer adjustment trial, before repair)
    R14   65cb869  placement       -45.0     -358      -                  -                 -                  -                   r14_route_layers
+   R14   65cb869  clock tree      +1.0      0         +9.5 (FF)          -                 -                  -                   r14_route_layers
+   R14   65cb869  global route    -18.4     -         -4.3 (FF)          0                 -                  -                   r14_route_layers (before repair)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
