@@ -49,6 +49,10 @@ and 0.15 on M4 to M7 ended with no overflow::
     [INFO GRT-0018] Total wirelength: 961375 um
     Global route: setup WNS -18.4 ps, hold WNS -4.3 ps (FF)
 
-Its repair then found 10 slew misses and 6,415 hold endpoints. The
-repair had not ended when this record was written, so the repaired
-global-route database, detailed routing and sign-off are the next work.
+Its repair then found 10 slew misses and 6,415 hold endpoints, and the
+stage ended at 10:53 with its database written::
+
+    After repair: setup WNS 10.8 ps, hold WNS 14.4 ps (FF)
+
+Detailed routing (make route, which starts from build/grt) and sign-off
+did not run in this session and are the next work.

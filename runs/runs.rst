@@ -46,4 +46,5 @@ that the stage does not produce.
    R14   65cb869  placement       -45.0     -358      -                  -                 -                  -                   r14_route_layers
    R14   65cb869  clock tree      +1.0      0         +9.5 (FF)          -                 -                  -                   r14_route_layers
    R14   65cb869  global route    -18.4     -         -4.3 (FF)          0                 -                  -                   r14_route_layers (before repair)
+   R14   65cb869  global route    +10.8     -         +14.4 (FF)         0                 -                  -                   r14_route_layers (after repair)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
