@@ -129,8 +129,8 @@ sign-off run (run R09).
    F4    high      One tie cell drives 68 pins, 12 of them flip-flop inputs,   repair_tie_fanout after placement gives each load its own   Sign-off electrical (run R11).
                    at 4.1 ns of slew, and repair leaves constant nets alone    tie cell.
                    (run R09).
-   F5    high      In shift mode both clock pins carry the tester clock, and   A shift-mode hold repair at SS and FF with 20 ps in hand    Shift slack, all corners (R11: out_data hold open).
-                   clk_out arrives about 140 ps before clk_core. Hold from     ends the clock stage. A delay chain at the clk_out pin was
+   F5    high      In shift mode both clock pins carry the tester clock, and   A shift-mode hold repair at SS and FF with 20 ps in hand    Shift slack, all corners (R11: out_data hold open; R14: met,
+                   clk_out arrives about 140 ps before clk_core. Hold from     ends the clock stage. A delay chain at the clk_out pin was  +2.5 ps at FF).
                    clk_out registers into the clk_core synchronizers misses    tried first and dropped (finding P1).
                    by up to 133 ps, and the stream outputs by 31 to 53 ps
                    (run R09).
@@ -154,8 +154,8 @@ the tie cells.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   P1    high      The clk_out delay chain, balanced at SS, is mostly cell     The chain is dropped. Shift-mode hold is repaired at SS     Shift slack (R11: out_data hold open).
-                   delay, which shrinks more at FF than the wire-heavy         and FF on the synchronizer inputs and stream outputs (F5).
+   P1    high      The clk_out delay chain, balanced at SS, is mostly cell     The chain is dropped. Shift-mode hold is repaired at SS     Shift slack (R11: out_data hold open; R14: met, +2.5 ps at
+                   delay, which shrinks more at FF than the wire-heavy         and FF on the synchronizer inputs and stream outputs (F5).  FF).
                    clk_core tree: means of 345.1 and 344.2 ps at SS become
                    244.8 and 209.6 ps at FF, and hold from clk_out registers
                    into clk_core synchronizers misses by up to 27.1 ps at FF.
@@ -253,23 +253,23 @@ No flow, synthesis or sign-off run was made for the review.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   S1    high      At a 6.25 um pitch from a 2.0 um offset, the VDD straps     Offset 1.095 um, which centres a VDD strap on every bump    Grid stage estimate; make check-clock-drop (not yet run).
-                   sat 0.905 um off the bump columns, so each VDD pad covered  column: 38 VDD and 28 VSS feed points, 10.28 and
+   S1    high      At a 6.25 um pitch from a 2.0 um offset, the VDD straps     Offset 1.095 um, which centres a VDD strap on every bump    Grid stage estimate; make check-clock-drop (R14: VDD 1.37%,
+                   sat 0.905 um off the bump columns, so each VDD pad covered  column: 38 VDD and 28 VSS feed points, 10.28 and            VSS 1.42%).
                    only two whole straps, the west pads one, and the VDD       11.08 mV on the grid stage estimate.
                    estimate rose from 10.58 to 11.77 mV where the clock
                    enters.
-   S2    medium    keep on every flip-flop keeps 55 flip-flops that reach no   Open. Split the flip-flops to single bits and clean before  Synthesis cell count and the rtl check (not yet run).
-                   output or macro pin, 17 of which drive nothing              setting keep, then run the rtl check again.
+   S2    medium    keep on every flip-flop keeps 55 flip-flops that reach no   Open. Split the flip-flops to single bits and clean before  Synthesis cell count and the rtl check (R14: open, most of
+                   output or macro pin, 17 of which drive nothing              setting keep, then run the rtl check again.                 the 50 with no partner).
                    (u_encoder.sum_row5[0..7] and nine scan_word bits), and
                    they become scan cells.
    S3    medium    The crossing entry names out_data, but the chain end moves  Every chain starts and ends on a clk_core flip-flop. The    Placement stage (stitch stop), make check-floorplan
-                   with placement and could be held_valid or held_last, and    clk_out flip-flops sit inside one chain between two        (chain_ends), scan shift simulation, sign-off crossings
-                   out_data is also a port's name.                             lockup latches, and the crossing entry is removed          (run R13).
+                   with placement and could be held_valid or held_last, and    clk_out flip-flops sit inside one chain between two         (chain_ends), scan shift simulation, sign-off crossings
+                   out_data is also a port's name.                             lockup latches, and the crossing entry is removed           (run R13).
                                                                                (commit 8745e92).
    S4    low       About 5,900 flip-flops take the name of the net that they   Stated in the run record. The stale name u_fifo.held_data   This table.
                    drive, not always their register's (held_data becomes       stays where it names R11's netlist.
                    out_data, second synchronizer stages become u_*_sync.q).
-   S5    low       The planned 54.3% counts the taps of the larger derived     Open. The target applies to the routed design, 52.9% in     Routed utilization (not yet run).
+   S5    low       The planned 54.3% counts the taps of the larger derived     Open. The target applies to the routed design, 52.9% in     Routed utilization (R14: 53.1%).
                    core; the frozen core has about 216 um2 of taps, which      R11.
                    gives 54.1%.
    S6    low       The frozen outline stands only in the floorplan script and  Open. The limits are the specification's to extend.         This table.
@@ -297,21 +297,21 @@ scan port constraints.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   T1    medium    The tree has six levels of its own against a fixed stop at  The stop allows three levels over the tree's own           Placement stage (CI placement, commit 256447a).
+   T1    medium    The tree has six levels of its own against a fixed stop at  The stop allows three levels over the tree's own            Placement stage (CI placement, commit 256447a).
                    eight, and repair_design added up to two on CI's            (commit 256447a).
                    placement.
-   T2    medium    A synchronizer first stage could stand ahead of a lockup    One swap procedure keeps first stages off chain ends and   Placement stage (stitch stop); sign-off crossings.
+   T2    medium    A synchronizer first stage could stand ahead of a lockup    One swap procedure keeps first stages off chain ends and    Placement stage (stitch stop); sign-off crossings.
                    latch and feed it as well as its second stage.              off latch inputs, and the stitch stops if one remains
                                                                                (commit 256447a).
-   T3    low       The clk_out flip-flops lie in the east columns but went     They go into the middle of the last chain (commit           Placement of the next run.
+   T3    low       The clk_out flip-flops lie in the east columns but went     They go into the middle of the last chain (commit           Placement of run R14: latch nets of 53.7 and 90.9 um.
                    into chain 0 on the west side, which gave two latch nets    256447a). Run R13 keeps the order of 8745e92.
                    of about 275 and 330 um with six repeaters.
-   T4    low       scan_out[7] in func mode loses the slack that the removed   No change. The path is read in sign-off timing.            Sign-off timing and clocks (run R13).
-                   exception gave it, estimated at about 110 ps left.
-   T5    low       Section 11 of the specification, the tree's comments, the   Text corrected, and the trial recorded as run R13c.        This table and the documents.
+   T4    low       scan_out[7] in func mode loses the slack that the removed   No change. The path is read in sign-off timing.             Sign-off timing (run R14: func output setup met, worst
+                   exception gave it, estimated at about 110 ps left.                                                                      +70.9 ps at tok_ready, SS).
+   T5    low       Section 11 of the specification, the tree's comments, the   Text corrected, and the trial recorded as run R13c.         This table and the documents.
                    sign-off configuration's latch comment and this table were
                    stale, and the trial that chose the fan-out had no record.
-   T6    low       The floorplan check did not hold chains to the new end      make check-floorplan records chain_ends, and its bad       make check-floorplan-bad (commit 256447a).
+   T6    low       The floorplan check did not hold chains to the new end      make check-floorplan records chain_ends, and its bad        make check-floorplan-bad (commit 256447a).
                    rule.                                                       database moves the last flop of chain 0 onto clk_out.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 

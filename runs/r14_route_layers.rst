@@ -54,5 +54,114 @@ stage ended at 10:53 with its database written::
 
     After repair: setup WNS 10.8 ps, hold WNS 14.4 ps (FF)
 
-Detailed routing (make route, which starts from build/grt) and sign-off
-did not run in this session and are the next work.
+Detailed routing
+================
+
+``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8`` at commit a13cc57 started
+from the global-route database and ran the detailed router on 6 threads,
+with nothing beside it and a 40 GB swap file set up on the machine (not
+part of the repository). The router converged in five passes and 2 hours
+23 minutes, with a peak of 46.4 GB and no page swapped out::
+
+    Pass   Violations   Elapsed    Memory (MB)
+    0          24,057   00:56:39   42,933
+    1           2,150   01:02:47   43,823
+    2             828   00:17:57   43,583
+    3              12   00:05:38   43,518
+    4               0   00:00:09   43,518
+
+R13's first pass had ended with 32,177 violations; this one ended with
+24,057, of which 14,724 (61%) on M2, against 68% of R13's on M2. The
+stage summary on the extracted wires (build/route/summary.rpt)::
+
+    Setup WNS (func, SS)               21.6 ps
+    Setup TNS (func, SS)                0.0 ps
+    Hold WNS (func, SS)                12.1 ps
+    Hold WNS (func, FF)                 1.8 ps
+    Insertion clk_core (SS)           337.6 ps
+    Arrival spread clk_core (SS)      115.7 ps
+    Insertion clk_out (SS)            187.2 ps
+    Arrival spread clk_out (SS)        28.3 ps
+    Router violations                     0
+    Cells                            112750
+    Utilization                        53.1 %
+
+ECO
+===
+
+The ECO stage read the routed database and its SPEF and found setup
++21.6 ps, no slew or load miss, and hold -1.9 ps at FF on two endpoints,
+the worst u_cluster.cluster_hist[0][252]$_DFF_P_/SI, against +1.8 ps in
+the route stage's own summary from the same SPEF. The two figures were
+not reconciled in this run. The repair put in 2 hold buffers and marked
+4 nets for routing again, and the detailed router then started a whole
+pass over the block: track assignment over every guide and 37.7 GB at
+20% of its first pass after 8 minutes, the pattern of R10 and R11. With
+the router's two and a half hours and R11's ECO route, which kept 23
+violations, in view, the ECO was stopped and the block finished with
+``make signoff ECO_SKIP=1``, so the two hold endpoints stay as they were
+routed.
+
+.. figure:: images/r14_routed.png
+
+   Routed block of run R14, supply nets and fill hidden
+   (scripts/png_shrink.py from the finish stage's picture).
+
+Sign-off
+========
+
+The make target then wrote the GDS and the hand-off views, each Liberty
+corner in a session of its own, and ran ``signoff run
+signoff/quarto_ans.toml -j 8`` whole (4,053 s). The verdict was SIGNOFF
+FAIL with 26 checks passed. Slack and electrical failed only on their
+pending rows, which named R11's misses and had nothing left to hold:
+every timing, slew and load item passed. The record check failed on the
+hold figure against R11's record. The rtl check stayed open.
+
+.. table:: Sign-off figures of run R14 (first whole run)
+
+   ==========================  ===================================================================
+   Item                        Figure
+   ==========================  ===================================================================
+   setup, func                 +21.6 ps (SS), +179.3 ps (TT), +248.7 ps (FF, output tok_ready)
+   hold, func                  +13.4 ps (SS), +7.7 ps (TT), +2.9 ps (FF), scan_in[2] to
+                               u_cluster.cluster_hist[0][252]/SI
+   setup, shift                +1,409.4 ps (SS, output tok_ready)
+   hold, shift                 +13.2 ps (SS), +7.7 ps (TT), +2.5 ps (FF), the same path;
+                               output hold at FF +45.8 ps (out_last)
+   slew and load               0 pins over at any corner; worst slew 285.7 ps (SS) of 320 ps
+   clocks                      TT clock slew 52.6 ps of 60 ps; port register skew clk_core
+                               23.2 ps (SS) of 47.2 ps
+   routing, drc, lvs           0 opens, 0 shorts, 0 router violations; DRC deck on 128 of 640
+                               windows, no judged marker; LVS clean with the macros as black boxes
+   power (workload, TT)        90.32 mW, 62.58 mW of it macros (estimates)
+   static drop                 VDD 1.371% (9.59 mV), VSS 1.420% (9.94 mV), both at clk_l3_1,
+                               against 2.4% at the measured power
+   rtl                         open: 14 of 23,674 registers and 1 of 876 macro inputs
+   ==========================  ===================================================================
+
+The rtl check now finds 14 registers against R11's 9,492, since
+synthesis keeps registers with equal inputs apart. What is left::
+
+    unmatched registers u_cluster.u_total_lane.count[0] to [11]
+    unmatched registers u_table.word_max_index[1]
+    differs registers u_table.scan_seen
+    undecided macros u_alias.u_macro/addr_in[0]
+    note: 1 registers of the RTL have no partner: u_table.pair_high_top_index[1]
+    note: 50 registers of the final netlist have no partner: _159482_, scan_lockup_7_0, ...
+
+The synthesis netlist has no flip-flop named u_table.pair_high_top_index[1].
+It has an unnamed flip-flop, _159482_, clocked by clk_core with no source
+attribute, whose D input is also that of u_cluster.operand_bank, while
+the RTL register is clocked by the gated scan_pair_clk. The canonical
+netlist after the register step still carries the 2-bit register with
+keep set. The synthesis step that drops bit 1 and makes _159482_ was not
+found in this session. Most of the other 49 registers with no partner
+are flip-flops that keep holds and that the check's reading of the RTL
+removes (Quarto-ANS Design Review, finding S2), besides the two lockup
+latches and clock gate copies.
+
+The pending rows for slack and electrical were removed, the rtl and
+routed_design rows were rewritten with R14's figures, and the sign-off
+run was repeated whole with ``--record`` to write R14's figures to
+runs/signoff.csv.

@@ -47,4 +47,6 @@ that the stage does not produce.
    R14   65cb869  clock tree      +1.0      0         +9.5 (FF)          -                 -                  -                   r14_route_layers
    R14   65cb869  global route    -18.4     -         -4.3 (FF)          0                 -                  -                   r14_route_layers (before repair)
    R14   65cb869  global route    +10.8     -         +14.4 (FF)         0                 -                  -                   r14_route_layers (after repair)
+   R14   65cb869  detailed route  +21.6     0         +1.8 (FF)          0                 0 (router)         -                   r14_route_layers (ECO stopped)
+   R14   65cb869  sign-off        +21.6     0         +2.5 (shift FF)    0                 PASS (drc, lvs)    17,568 (final)      r14_route_layers
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================

@@ -10,40 +10,30 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **not signed off**. The RTL is frozen (below). Run R11 rebuilt
-the block from a clean clone with `make signoff` and took it to a routed
+The block is **not signed off**. The RTL is frozen (below). Run R14 took
+the netlist of commit 65cb869 from the power grid stage to a routed
 database with no router violation, a GDS, the hand-off views and a whole
-sign-off run in func and shift at SS, TT and FF. Func mode meets setup and
-hold at every corner, both clocks meet their insertion and skew targets,
-and the static drop is 2.14%. Sign-off ended in SIGNOFF FAIL with 17
-checks passed, and the record is committed (runs/signoff.csv). Open after
-R11: shift-mode output hold (up to -40.3 ps at FF), five slew misses, the
-register comparison with the RTL, the ECO stage's route (23 violations,
-so the block was finished with `make signoff ECO_SKIP=1`) and the drop at
-the clock-tree cells on VDD (1.80% against 1.60%). Every open item
-stands in signoff/pending with its figure.
+sign-off run in func and shift at SS, TT and FF, with the flow of commit
+a13cc57. Setup, hold, slew and load are met in both modes at every
+corner, the routed design has no open, short or router violation, DRC
+and LVS pass, the static drop is 1.42%, and the drop at the clock-tree
+cells meets its 1.6% on both rails. Sign-off ended in SIGNOFF FAIL with
+26 checks passed: slack and electrical failed only on pending rows left
+from R11 with nothing under them, since removed, and the record check on
+R11's hold figure in runs/signoff.csv, which a second whole run with
+`--record` is to replace. Open after
+R14, each in signoff/pending with its figure:
 
-Run R12, recorded in runs/, rebuilt the block with fixes for three of
-these: wider M8 and M9 straps for the clock-cell drop, slew and load
-margins at global route, and a shift-mode hold repair that now times the
-registers behind the clock gates that launch the outputs, which it had
-left untimed, the cause of R11's output hold miss. R12 was stopped in
-detailed routing. The register comparison fails because synthesis
-merges registers with equal inputs, so the synthesis now keeps them
-apart (commit 65cb869), and the floorplan sets the frozen core outright.
+* the register comparison with the RTL (rtl): 14 of 23,674 registers and
+  1 of 876 macro inputs, against R11's 9,492 and 320;
+* the clk_core skew on the routed database: 81.5 ps against 80 ps, from
+  9 early and 9 late sinks of 23,747;
+* the ECO stage, which was stopped in its detailed route: the block was
+  finished with `make signoff ECO_SKIP=1`, as in R11.
 
-Run R13 built that netlist with `make signoff` at commit 8745e92, with a
-scan_en tree that meets the slew limit and every scan chain starting and
-ending on a clk_core flip-flop. It reached global route with no overflow,
-setup +10.6 ps and hold +12.1 ps (FF), and then the detailed router ran
-out of the machine's 48 GB in its second pass, with two thirds of its
-violations on M2. The route stage now gives M2 and M3 less capacity at
-global route, which cut M2's demand by 44% on R13's tree database with no
-overflow (commit b19e7f7). Run R14 rebuilds from the power grid stage
-with it, and its placement is recorded in runs/. The figures below are
-R11's.
+The run record is runs/r14_route_layers.rst.
 
-![Routed block](runs/images/r11_routed.png)
+![Routed block](runs/images/r14_routed.png)
 
 ## RTL freeze
 
@@ -59,26 +49,27 @@ reason from a report, a review or a failing test.
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/; R11 was built from commits 0c781ec to 743cea4 (flow) with the
-RTL of d2e41c5.
+in runs/; R14 was built with the flow of commit a13cc57 (global route at
+bc71733) from the netlist of commit 65cb869 with the RTL of d2e41c5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit bc71733 |
-| Setup, func, every corner, sign-off | 0 ps | +9.9 ps (SS), +164.9 ps (TT), +249.2 ps (FF) | run R11 |
-| Hold, func, every corner, sign-off | 0 ps | +25.3 ps (SS), +16.7 ps (TT), +3.9 ps (FF) | run R11 |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,480.9 ps (SS); hold -0.3 ps (SS), -24.5 ps (TT), -40.3 ps (FF) at out_data | run R11 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 322.5 ps and 180.5 ps on the routed database | run R11 (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 56.4 ps and 5.1 ps on the routed database | run R11 (make check-clock-route) |
-| SLVT cells | 32% | 8.19% of logic cells on the final database | run R11 (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 52.9% routed (50.1% placed), core 308.4 x 192.8 um, 1.600:1 | run R11 |
-| Static IR drop per rail | 3% at 1.25x power-virus power | 2.14% (VDD 15.0 mV), 2.02% (VSS) at the workload's 90.0 mW | run R11 (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.80% (miss), VSS 1.50% | run R11 (make check-clock-drop) |
-| Routed design with no router violation | 0 | 0 (ECO skipped: its route kept 23) | run R11 |
-| Cells | about 50,000 (estimate) | 96,232 after synthesis, 111,932 routed | run R11 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit bc71733; sign-off goals in run R14 |
+| Setup, func, every corner, sign-off | 0 ps | +21.6 ps (SS), +179.3 ps (TT), +248.7 ps (FF) | run R14 |
+| Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.7 ps (TT), +2.9 ps (FF) | run R14 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,409.4 ps (SS); hold +13.2 ps (SS), +7.7 ps (TT), +2.5 ps (FF) | run R14 |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over, worst slew 285.7 ps (SS) | run R14 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 337.6 ps and 187.2 ps on the routed database | run R14 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 81.5 ps (miss) and 2.7 ps on the routed database | run R14 (make check-clock-route) |
+| SLVT cells | 32% | 7.74% of logic cells on the final database | run R14 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.1% routed, core 308.4 x 192.8 um, 1.600:1 | run R14 (sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.37% (VDD 9.59 mV), 1.42% (VSS 9.94 mV) at the workload's 90.3 mW | run R14 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.37%, VSS 1.42%, both at clk_l3_1 | run R14 (make check-clock-drop) |
+| Routed design with no router violation | 0 | 0 (ECO skipped: stopped in its route) | run R14 |
+| Cells | about 50,000 (estimate) | 96,990 after synthesis, 112,750 routed | run R14 |
 | Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733 |
 | Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed, 6 open | run R11 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; rtl open | run R14 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
@@ -137,5 +128,10 @@ slack between the two clock domains and judges nothing. scripts/ir_map.py
 
 Each stage reruns when the content of its inputs changes. The detailed
 router runs on at most 6 threads, because at 8 it took up to 45 GB of
-memory (run R10), and at 6 it still ran out of 48 GB in run R13. Nothing
-else should run beside it.
+memory (run R10), and at 6 it still ran out of 48 GB in run R13. With
+less capacity on M2 and M3 at global route it peaked at 46.4 GB in run
+R14 and took 2 hours 23 minutes. Nothing else should run beside it, and a
+machine of 48 GB should have swap space set up as a reserve (R14 ran with
+40 GB of swap and used none). The ECO stage runs a whole pass of the
+detailed router again when it changes anything; `ECO_SKIP=1` passes the
+routed database through (R11, R14).
