@@ -161,6 +161,43 @@ are flip-flops that keep holds and that the check's reading of the RTL
 removes (Quarto-ANS Design Review, finding S2), besides the two lockup
 latches and clock gate copies.
 
+Own checks
+==========
+
+The make target then ran ``make -k checks`` and ``make ir-maps`` on the
+final database and the sign-off run's IR results::
+
+    slvt_share PASS 7.74 % of 112750 logic cells (limit 32.0 %)
+    insertion_clk_core       PASS 337.6 ps at u_encoder.g_piece[5].g_entry[4].bound[3]$_DFF_P_/CLK (limit 350 ps)
+    skew_clk_core            FAIL 81.5 ps (limit 80 ps)
+    insertion_clk_out        PASS 187.2 ps at out_data[58]$_DFF_P_/CLK (limit 350 ps)
+    skew_clk_out             PASS 2.7 ps (limit 80 ps)
+    clock_cell_drop_VDD PASS 1.371 % (9.59 mV) at clk_l3_1 (148.338, 93.69), 1.713 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
+    clock_cell_drop_VSS PASS 1.420 % (9.94 mV) at clk_l3_1 (148.338, 93.96), 1.775 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
+    xprop_rtl PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    xprop_netlist PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    scan_shift PASS 8 chains of 2979 2979 2979 2979 2979 2978 2978 2978 flops, delay equal to length, compared: 523 scan_out bits, 381296 flop and latch states over the last 16 edges
+
+The clk_core skew of 81.5 ps (SS, late arrivals, 5% derate) misses the
+80 ps target by 1.5 ps. The late arrivals run from 256.1 ps at
+u_table.div_divisor[0] and [4] to 337.6 ps in u_encoder.g_piece[5]; 9 of
+23,747 sinks lie below 257.6 ps and 9 above 336.1 ps, so moving either
+end by a few picoseconds closes it. R11's tree gave 56.4 ps. The cause
+was not read in this session: it needs the tree stage and the route of
+the early and late branches compared. The shift-mode skew report
+(scripts/shift_skew.tcl, which judges nothing) gives hold WNS from
+clk_core to clk_out of 151.0 ps (SS) and 105.5 ps (FF), and from clk_out
+to clk_core of 218.2 ps (SS) and 57.1 ps (FF).
+
+.. figure:: images/r14_ir_VDD.png
+
+   Static drop on VDD under the workload, 0 to 9.59 mV (scripts/ir_map.py,
+   feed points marked).
+
+.. figure:: images/r14_ir_VSS.png
+
+   Static drop on VSS under the workload, 0 to 9.94 mV.
+
 The pending rows for slack and electrical were removed, the rtl and
 routed_design rows were rewritten with R14's figures, and the sign-off
 run was repeated whole with ``--record`` to write R14's figures to
