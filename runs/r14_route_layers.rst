@@ -150,16 +150,37 @@ synthesis keeps registers with equal inputs apart. What is left::
     note: 1 registers of the RTL have no partner: u_table.pair_high_top_index[1]
     note: 50 registers of the final netlist have no partner: _159482_, scan_lockup_7_0, ...
 
-The synthesis netlist has no flip-flop named u_table.pair_high_top_index[1].
-It has an unnamed flip-flop, _159482_, clocked by clk_core with no source
-attribute, whose D input is also that of u_cluster.operand_bank, while
-the RTL register is clocked by the gated scan_pair_clk. The canonical
-netlist after the register step still carries the 2-bit register with
-keep set. The synthesis step that drops bit 1 and makes _159482_ was not
-found in this session. Most of the other 49 registers with no partner
-are flip-flops that keep holds and that the check's reading of the RTL
-removes (Quarto-ANS Design Review, finding S2), besides the two lockup
-latches and clock gate copies.
+A probe of the synthesis after the run (yosys 0.69, the passes of the
+ORFS synthesis run one at a time on the canonical netlist of the synth
+stage, with the driver of each register printed after every pass) found
+three causes, none of them in the RTL:
+
+* wreduce reduces ``pair_high_index = pick ? 2'd3 : 2'd2`` to one bit, and
+  the opt_dff that follows share replaces bit 1 of pair_high_top_index
+  (and of pair_low_top_index) by the constant its D input always has,
+  despite keep (``Setting constant 1-bit at position 1 on
+  $flatten\u_table.$procdff$33011``). The registers have no reset, so in
+  an arbitrary state the RTL and the netlist differ at word_max_index[1].
+* memory_dff merges the address register of the read bank_total[operand_bank]
+  into the read port, and memory_map extracts it again as a new flip-flop
+  with an internal name and no keep: _159482_, a second copy of
+  u_cluster.operand_bank. u_total_lane.count[0] to [11] read it, and the
+  comparison has no partner for it.
+* fsm re-encodes u_table.state from 3 bits to 5 one-hot bits, so the
+  netlist's state[0] to [2] share the RTL's names but not their meaning,
+  and scan_seen, which reads them, differs. tile_state, locked_word,
+  lock_pick and u_fifo.write_state are re-encoded the same way.
+
+The probe traced count[0], word_max_index[1] and scan_seen[0] only, and
+did not run the comparison again. The macro input u_alias.u_macro/addr_in[0]
+was not traced. The fixes lie in the synthesis script (no fsm
+re-encoding, no address register merged into a read port, and no
+constant bit taken out of a kept register) and need a new netlist and a
+full rebuild, which did not fit this session. The 50 registers of the
+final netlist with no partner are mostly flip-flops that keep holds and
+that the check's reading of the RTL removes (Quarto-ANS Design Review,
+finding S2), besides _159482_, the two lockup latches and clock gate
+copies.
 
 Own checks
 ==========

@@ -25,7 +25,10 @@ R11's hold figure in runs/signoff.csv, which a second whole run with
 R14, each in signoff/pending with its figure:
 
 * the register comparison with the RTL (rtl): 14 of 23,674 registers and
-  1 of 876 macro inputs, against R11's 9,492 and 320;
+  1 of 876 macro inputs, against R11's 9,492 and 320. A probe of the
+  synthesis traced them to three of its passes (a constant bit taken out
+  of a kept register, a read port's address register made anew, and FSM
+  re-encoding), which the synthesis script is to prevent in the next build;
 * the clk_core skew on the routed database: 81.5 ps against 80 ps, from
   9 early and 9 late sinks of 23,747;
 * the ECO stage, which was stopped in its detailed route: the block was
