@@ -53,7 +53,19 @@ export SYNTH_HIERARCHICAL = 0
 # early ABC pass, the Kogge-Stone carry structure survives to the final
 # delay mapping.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -nofsm -nordff
+
+# -nofsm: the fsm pass re-encoded u_table.state (3 bits to 5 one-hot
+# bits), tile_state, locked_word, lock_pick and u_fifo.write_state, so the
+# register names no longer carried their RTL meaning, and the sign-off
+# comparison with the RTL failed at u_table.scan_seen (the R14 run record).
+# -nordff: memory_dff merged the address register of the read
+# bank_total[operand_bank] into the read port, and memory_map made it
+# anew as a flip-flop with a generated name and no keep, a second copy of
+# u_cluster.operand_bank that the comparison could not pair (the R14 run
+# record). With -nordff each read port keeps its RTL register and
+# memory_map still gives the words their names, u_cluster.bank_total[0]
+# and so on.
 
 # Flat register names and no merged registers, for the RTL comparison
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/tcl/synth_registers.tcl
