@@ -176,7 +176,13 @@ did not run the comparison again. The macro input u_alias.u_macro/addr_in[0]
 was not traced. The fixes lie in the synthesis script (no fsm
 re-encoding, no address register merged into a read port, and no
 constant bit taken out of a kept register) and need a new netlist and a
-full rebuild, which did not fit this session. The 50 registers of the
+full rebuild, which did not fit this session. Commit 815016a adds
+-nofsm and -nordff to the synthesis arguments; its own synthesis run
+gave 3 flip-flops for u_table.state as in the RTL, no flip-flop with a
+generated name, and 23,818 flip-flops against 23,829, and the
+four-state check of the synthesized netlist passed. No option of the
+ORFS synthesis reaches the opt_dff that takes out the constant bit
+(opt_dff -keepdc keeps it in a small case), so that cause stays open. The 50 registers of the
 final netlist with no partner are mostly flip-flops that keep holds and
 that the check's reading of the RTL removes (Quarto-ANS Design Review,
 finding S2), besides _159482_, the two lockup latches and clock gate

@@ -28,7 +28,10 @@ R14, each in signoff/pending with its figure:
   1 of 876 macro inputs, against R11's 9,492 and 320. A probe of the
   synthesis traced them to three of its passes (a constant bit taken out
   of a kept register, a read port's address register made anew, and FSM
-  re-encoding), which the synthesis script is to prevent in the next build;
+  re-encoding). Commit 815016a synthesizes without FSM re-encoding and
+  without merging registers into read ports, which removes two of them
+  in a synthesis run of its own (not yet built further); the constant bit
+  stays open;
 * the clk_core skew on the routed database: 81.5 ps against 80 ps, from
   9 early and 9 late sinks of 23,747;
 * the ECO stage, which was stopped in its detailed route: the block was
