@@ -225,7 +225,17 @@ to clk_core of 218.2 ps (SS) and 57.1 ps (FF).
 
    Static drop on VSS under the workload, 0 to 9.94 mV.
 
+Record
+======
+
 The pending rows for slack and electrical were removed, the rtl and
-routed_design rows were rewritten with R14's figures, and the sign-off
-run was repeated whole with ``--record`` to write R14's figures to
-runs/signoff.csv.
+routed_design rows were rewritten with R14's figures, the clock-cell drop
+row was removed and a clock_skew row added. The sign-off run was then
+repeated whole with ``signoff run signoff/quarto_ans.toml -j 8 --record
+--out build/signoff_rec`` (about 70 minutes, beside the own checks and
+CI), which wrote R14's figures to runs/signoff.csv::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN quarto_ans (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+Every check but rtl passed on its own figures in both runs.

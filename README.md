@@ -17,11 +17,12 @@ sign-off run in func and shift at SS, TT and FF, with the flow of commit
 a13cc57. Setup, hold, slew and load are met in both modes at every
 corner, the routed design has no open, short or router violation, DRC
 and LVS pass, the static drop is 1.42%, and the drop at the clock-tree
-cells meets its 1.6% on both rails. Sign-off ended in SIGNOFF FAIL with
-26 checks passed: slack and electrical failed only on pending rows left
-from R11 with nothing under them, since removed, and the record check on
-R11's hold figure in runs/signoff.csv, which a second whole run with
-`--record` is to replace. Open after
+cells meets its 1.6% on both rails. The first whole sign-off run ended
+in SIGNOFF FAIL with 26 checks passed: slack and electrical failed only
+on pending rows left from R11 with nothing under them, since removed,
+and the record check on R11's hold figure. A second whole run with
+`--record` wrote R14's figures to runs/signoff.csv and ended in
+**SIGNOFF OPEN with 28 checks passed and rtl open**. Open after
 R14, each in signoff/pending with its figure:
 
 * the register comparison with the RTL (rtl): 14 of 23,674 registers and
@@ -60,7 +61,7 @@ bc71733) from the netlist of commit 65cb869 with the RTL of d2e41c5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit bc71733; sign-off goals in run R14 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit 815016a; sign-off goals in run R14 |
 | Setup, func, every corner, sign-off | 0 ps | +21.6 ps (SS), +179.3 ps (TT), +248.7 ps (FF) | run R14 |
 | Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.7 ps (TT), +2.9 ps (FF) | run R14 |
 | Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,409.4 ps (SS); hold +13.2 ps (SS), +7.7 ps (TT), +2.5 ps (FF) | run R14 |
@@ -73,9 +74,9 @@ bc71733) from the netlist of commit 65cb869 with the RTL of d2e41c5.
 | Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.37%, VSS 1.42%, both at clk_l3_1 | run R14 (make check-clock-drop) |
 | Routed design with no router violation | 0 | 0 (ECO skipped: stopped in its route) | run R14 |
 | Cells | about 50,000 (estimate) | 96,990 after synthesis, 112,750 routed | run R14 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733 |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; rtl open | run R14 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733; sign-off coverage passed in run R14 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733; sign-off mutants passed in run R14 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, rtl open (second whole run, with `--record`) | run R14 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
