@@ -238,4 +238,5 @@ CI), which wrote R14's figures to runs/signoff.csv::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN quarto_ans (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
 
-Every check but rtl passed on its own figures in both runs.
+In both runs every item of every check but rtl and record passed; the
+first run's record check compared against R11's figures.
