@@ -238,5 +238,5 @@ CI), which wrote R14's figures to runs/signoff.csv::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN quarto_ans (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
 
-In both runs every item of every check but rtl and record passed; the
-first run's record check compared against R11's figures.
+Apart from rtl, the only items that failed in the first run were the two
+stale pending rows and the record check against R11's figures.
