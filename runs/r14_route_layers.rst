@@ -209,9 +209,22 @@ The clk_core skew of 81.5 ps (SS, late arrivals, 5% derate) misses the
 80 ps target by 1.5 ps. The late arrivals run from 256.1 ps at
 u_table.div_divisor[0] and [4] to 337.6 ps in u_encoder.g_piece[5]; 9 of
 23,747 sinks lie below 257.6 ps and 9 above 336.1 ps, so moving either
-end by a few picoseconds closes it. R11's tree gave 56.4 ps. The cause
-was not read in this session: it needs the tree stage and the route of
-the early and late branches compared. The shift-mode skew report
+end by a few picoseconds closes it. R11's tree gave 56.4 ps. The clock
+paths of the earliest and latest sinks were read after the run
+(report_checks with full_clock_expanded on the final database and its
+SPEF at SS)::
+
+    earliest, u_table.div_divisor[4]:  trunk 0-2, clk_l3_1 (5 loads, 42.8 fF), clk_l2_6 (5 loads, 15.4 fF, 31.3 ps),
+                                       clk_l1_61 (8 loads, 12.8 fF, 28.1 ps), clk_leaf_121 (2 loads, 1.4 fF, 17.0 ps)
+    latest, u_encoder.g_piece[5]:      trunk 0-2, clk_l3_2 (5 loads, 52.5 fF), clk_l2_10 (10 loads, 45.6 ps),
+                                       clk_l1_82 (16 loads, 52.0 ps), u_icg_copy14 ICGx4 (20 loads, 57.7 ps slew, 49.4 ps)
+
+The spread comes from both ends of the tree: a lightly loaded branch
+under clk_l3_1, whose buffers drive a few femtofarads each, and clock
+gate copies that drive 20 flip-flops each at 57.7 ps of slew at the end
+of the most loaded branch. Fewer loads per gate copy, or a load floor on
+the light branches, are the fixes to weigh in the tree stage of the next
+build. The shift-mode skew report
 (scripts/shift_skew.tcl, which judges nothing) gives hold WNS from
 clk_core to clk_out of 151.0 ps (SS) and 105.5 ps (FF), and from clk_out
 to clk_core of 218.2 ps (SS) and 57.1 ps (FF).
