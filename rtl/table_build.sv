@@ -286,8 +286,14 @@ module table_build (
     reg  [12:0] pair_high_field;
     reg  [12:0] pair_low_top;
     reg  [12:0] pair_high_top;
-    reg  [1:0]  pair_low_top_index;
-    reg  [1:0]  pair_high_top_index;
+    // Bit 1 of a pair's index is a constant (0 in the low pair, 1 in the
+    // high pair), so only bit 0 is registered and word_max_index takes
+    // bit 1 from the pick. Registered as two bits, the constant bit was
+    // removed by synthesis from a register with no reset, and the netlist
+    // could no longer be compared with the RTL register by register
+    // (run R14).
+    reg         pair_low_top_index;
+    reg         pair_high_top_index;
 
     always @(posedge scan_pair_clk) begin
         scan_pair <= scan_raw;
@@ -298,8 +304,8 @@ module table_build (
         pair_high_field <= read_field[2];
         pair_low_top <= pair_low_max;
         pair_high_top <= pair_high_max;
-        pair_low_top_index <= pair_low_index;
-        pair_high_top_index <= pair_high_index;
+        pair_low_top_index <= pair_low_index[0];
+        pair_high_top_index <= pair_high_index[0];
     end
 
     wire        word_high_pick = pair_high_top > pair_low_top;
@@ -319,7 +325,7 @@ module table_build (
         scan_prefix3 <= pair_low_sum + pair_high_field;
         word_sum <= pair_low_sum + pair_high_sum;
         word_max <= word_high_pick ? pair_high_top : pair_low_top;
-        word_max_index <= word_high_pick ? pair_high_top_index : pair_low_top_index;
+        word_max_index <= {word_high_pick, word_high_pick ? pair_high_top_index : pair_low_top_index};
     end
 
     wire [12:0] scan_field [0:3];
