@@ -182,7 +182,9 @@ gave 3 flip-flops for u_table.state as in the RTL, no flip-flop with a
 generated name, and 23,818 flip-flops against 23,829, and the
 four-state check of the synthesized netlist passed. No option of the
 ORFS synthesis reaches the opt_dff that takes out the constant bit
-(opt_dff -keepdc keeps it in a small case), so that cause stays open. The 50 registers of the
+(opt_dff -keepdc keeps it in a small case), so commit c72db48 registers
+only bit 0 of the two pair index registers in the RTL and takes bit 1 of
+word_max_index from the pick, which the constant bits made equal. The 50 registers of the
 final netlist with no partner are mostly flip-flops that keep holds and
 that the check's reading of the RTL removes (Quarto-ANS Design Review,
 finding S2), besides _159482_, the two lockup latches and clock gate

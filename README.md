@@ -31,8 +31,8 @@ R14, each in signoff/pending with its figure:
   of a kept register, a read port's address register made anew, and FSM
   re-encoding). Commit 815016a synthesizes without FSM re-encoding and
   without merging registers into read ports, which removes two of them
-  in a synthesis run of its own (not yet built further); the constant bit
-  stays open;
+  in a synthesis run of its own, and commit c72db48 takes the constant
+  bit out of the RTL (below); neither is built to a final netlist yet;
 * the clk_core skew on the routed database: 81.5 ps against 80 ps, from
   9 early and 9 late sinks of 23,747;
 * the ECO stage, which was stopped in its detailed route: the block was
@@ -44,13 +44,21 @@ The run record is runs/r14_route_layers.rst.
 
 ## RTL freeze
 
-The RTL is frozen at commit d2e41c5, the last commit that changed rtl/.
-The results of runs R06 to R10 called for no further RTL change: every
-fault they found lay in the flow, the constraints or the floorplan. The
-outline, the placed cell area and the bump offset of the frozen RTL stand
-in the Quarto-ANS Specification, section 8.1 (table "Outline at RTL
-freeze"); from here on the outline is a limit. A later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit d2e41c5. The results of runs R06 to R10
+called for no further RTL change: every fault they found lay in the flow,
+the constraints or the floorplan. The outline, the placed cell area and
+the bump offset of the frozen RTL stand in the Quarto-ANS Specification,
+section 8.1 (table "Outline at RTL freeze"); from there on the outline is
+a limit. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+One such change followed: commit c72db48 registers only bit 0 of the two
+pair index registers of the table build, since bit 1 is a constant that
+synthesis took out of the unreset registers, and the sign-off rtl check
+of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
+The outline is unchanged, and CI at c72db48 passed the sign-off design,
+bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
+is frozen at c72db48; no routed build of it exists yet.
 
 ## Targets
 
@@ -61,7 +69,7 @@ bc71733) from the netlist of commit 65cb869 with the RTL of d2e41c5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI run at commit 815016a; sign-off goals in run R14 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI runs at commits 815016a and c72db48; sign-off goals in run R14 |
 | Setup, func, every corner, sign-off | 0 ps | +21.6 ps (SS), +179.3 ps (TT), +248.7 ps (FF) | run R14 |
 | Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.7 ps (TT), +2.9 ps (FF) | run R14 |
 | Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,409.4 ps (SS); hold +13.2 ps (SS), +7.7 ps (TT), +2.5 ps (FF) | run R14 |
