@@ -49,4 +49,13 @@ that the stage does not produce.
    R14   65cb869  global route    +10.8     -         +14.4 (FF)         0                 -                  -                   r14_route_layers (after repair)
    R14   65cb869  detailed route  +21.6     0         +1.8 (FF)          0                 0 (router)         -                   r14_route_layers (ECO stopped)
    R14   65cb869  sign-off        +21.6     0         +2.5 (shift FF)    0                 PASS (drc, lvs)    17,568 (final)      r14_route_layers
+   R15   c72db48  placement       -16.0     -16       +17.4 (shift, SS)  -                 -                  -                   runs.rst only (make place at 638a5e8)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
+
+Run R15 began with ``make place NUM_THREADS=8`` at commit 638a5e8, the
+RTL of c72db48 synthesized with -nofsm and -nordff. Its placement
+summary: setup WNS -16.0 ps and TNS -16.0 ps (func, SS, ideal clocks),
+94,235 cells, utilization 50.1%, SLVT share 6.9%, 8 chains of 2,977 or
+2,978 flip-flops with 2 lockup latches, scan_en worst slew 197.1 ps in 7
+levels with no slew violation, shift setup +1,331.6 ps and hold +17.4 ps
+(SS). It stopped there; the clock tree and later stages did not run.
