@@ -440,6 +440,187 @@ foreach clock {clk_core clk_out} {
     puts [format "Tree %-8s sinks %6d  latest %6.1f ps  spread %5.1f ps" $clock [llength $arrivals] \
         [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
 }
+
+# ----------------------------------------------------------------------
+# Skew balance
+# ----------------------------------------------------------------------
+
+# R14's routed tree missed the 80 ps skew target by 1.5 ps. On the
+# placement estimate of this tree the late arrivals spread over about
+# 110 ps: the leaf cells' inputs are reached between 280 and 356 ps,
+# because the distribution levels group their loads by place and not by
+# delay. The late end also sets the insertion delay, 12 ps below its limit
+# in R14, so the early end is brought up. Each round walks the tree from
+# the pin; a cell whose subtree has a sink earlier than clock_window
+# before the latest sink gets a pad buffer ahead of its input if the
+# subtree's latest sink stays clear of the latest by pad_guess, and its
+# children are looked at otherwise. A leaf cell is padded in any case.
+# The placement estimate read 73.7 ps where R11's routed tree read
+# 56.4 ps, so the window is taken at 70 ps. On R15's placement the first
+# round padded two third-level buffers and one second-level buffer, each
+# pad adding about 35 ps at 24 ps of slew, and the spread fell from
+# 108.8 to 63.4 ps with the latest sink 10 ps earlier.
+#
+# A leaf buffer whose sink arrives after 99.9% of the sinks first gets a
+# BUFx12f, so that one SRAM clock pin does not set the window.
+set clock_window 70.0
+set pad_guess    25.0
+set pad_master   BUFx2_ASAP7_75t_R
+
+# Late arrival of every clk_core sink, keyed by pin name without escapes
+proc sink_arrival_dict {} {
+    set arrivals {}
+    foreach entry [sink_arrivals clk_core] {
+        dict set arrivals [string map {\\ {}} [lindex $entry 1]] [lindex $entry 0]
+    }
+    return $arrivals
+}
+
+proc iterm_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc tree_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Earliest and latest sink below a net, and the tree cells on it: a list
+# of {min max {{inst input_iterm} ...}}. Sub-results are kept in the
+# array subtree, keyed by net name.
+proc net_subtree {net arrivals} {
+    upvar #0 subtree memo
+    set key [$net getName]
+    if {[info exists memo($key)]} {
+        return $memo($key)
+    }
+    set low  1e9
+    set high -1e9
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set name [iterm_name $iterm]
+        if {[dict exists $arrivals $name]} {
+            set arrival [dict get $arrivals $name]
+            set low  [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $master] || [[$iterm getMTerm] getName] ni {A CLK}} {
+            continue
+        }
+        set output [tree_output $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [net_subtree $output $arrivals] child_low child_high
+        set low  [expr {min($low, $child_low)}]
+        set high [expr {max($high, $child_high)}]
+        lappend cells [list $inst $iterm]
+    }
+    set memo($key) [list $low $high $cells]
+    return $memo($key)
+}
+
+# Cells to pad below a net: {inst iterm} entries
+proc cells_to_pad {net arrivals floor ceiling} {
+    set found {}
+    foreach cell [lindex [net_subtree $net $arrivals] 2] {
+        lassign $cell inst iterm
+        lassign [net_subtree [tree_output $inst] $arrivals] low high children
+        if {$low >= $floor} {
+            continue
+        }
+        if {$high <= $ceiling || [llength $children] == 0} {
+            lappend found $cell
+        } else {
+            set found [concat $found [cells_to_pad [tree_output $inst] $arrivals $floor $ceiling]]
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+set arrivals [sink_arrival_dict]
+set sorted [lsort -real [dict values $arrivals]]
+set outlier [lindex $sorted [expr {int(0.999 * [llength $sorted])}]]
+set strong_master [kit_master BUFx12f $clock_flavour]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match clk_leaf_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[tree_output $inst] getITerms] {
+        set name [iterm_name $iterm]
+        if {[dict exists $arrivals $name] && [dict get $arrivals $name] > $outlier} {
+            $inst swapMaster $strong_master
+            incr upsized
+            break
+        }
+    }
+}
+puts [format "Skew balance: %d leaf buffers after %.1f ps set to BUFx12f" $upsized $outlier]
+
+set pads 0
+set core_root [[$block findBTerm clk_core] getNet]
+for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrival_dict]
+    array unset subtree
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set floor [expr {$latest - $clock_window}]
+    set cells [cells_to_pad $core_root $arrivals $floor [expr {$latest - $pad_guess}]]
+    puts [format "Skew balance round %d: latest %.1f ps, earliest %.1f ps, %d cells padded" \
+        $round $latest [tcl::mathfunc::min {*}[dict values $arrivals]] [llength $cells]]
+    if {[llength $cells] == 0} {
+        break
+    }
+    foreach cell $cells {
+        lassign $cell inst iterm
+        set pin [sta::find_pin [iterm_name $iterm]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no pin [iterm_name $iterm]"
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $pad_master -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clk_pad_$pads -net_name clk_pad_net_$pads
+        incr pads
+    }
+}
+puts "Skew balance: $pads pad buffers $pad_master"
+# insert_buffer appends a number to each name given
+foreach inst [$block getInsts] {
+    if {![string match clk_pad_* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[tree_output $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[iterm_name $iterm] ([[[$iterm getInst] getMaster] getName])"
+        }
+    }
+    puts [format "  %s: slew %.1f ps (SS), drives %s" [$inst getName] \
+        [get_property [sta::find_pin [$inst getName]/Y] slew_max] [join $loads ", "]]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+foreach clock {clk_core clk_out} {
+    set arrivals [sink_arrivals $clock]
+    puts [format "Balanced %-8s sinks %6d  latest %6.1f ps  spread %5.1f ps" $clock [llength $arrivals] \
+        [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+}
 puts "Tree built in [expr {[clock seconds] - $start_time}] s"
 
 # ----------------------------------------------------------------------
