@@ -161,9 +161,14 @@ proc fan_out {net levels prefix sig_type flavour} {
 # Every gate is copied once for each leaf group of its registers and the
 # copy sits at the centre of its group, so a gate is a leaf cell of the
 # tree and drives its registers with no buffer below it. All copies share
-# the gate's enable and test enable. A gate of up to 20 registers stays as
-# it is, with ICGx4 for the drive.
-set leaf_limit 20
+# the gate's enable and test enable. A gate of up to 10 registers stays as
+# it is, with ICGx4 for the drive. Groups of up to 20, as in R14, left a
+# clock gate copy 45 ps at SS on the placement estimate and a late-arrival
+# spread of 108.8 ps on R15's placement; groups of 14, 12 and 10 gave
+# 58.1, 63.4 and 59.8 ps, and with 10 the latest sink came 17 ps earlier
+# than with 20 once the balance below had run (379.8 against 396.5 ps),
+# for 755 more gate copies and 122 more leaf buffers.
+set leaf_limit 10
 set leaf_span  [expr {30 * $dbu}]
 set gate_master [kit_master ICGx4 $clock_flavour]
 
@@ -445,21 +450,22 @@ foreach clock {clk_core clk_out} {
 # Skew balance
 # ----------------------------------------------------------------------
 
-# R14's routed tree missed the 80 ps skew target by 1.5 ps. On the
-# placement estimate of this tree the late arrivals spread over about
-# 110 ps: the leaf cells' inputs are reached between 280 and 356 ps,
-# because the distribution levels group their loads by place and not by
-# delay. The late end also sets the insertion delay, 12 ps below its limit
-# in R14, so the early end is brought up. Each round walks the tree from
+# R14's routed tree missed the 80 ps skew target by 1.5 ps. With groups
+# of 20 on R15's placement, the leaf cells' inputs were reached between
+# 280 and 356 ps on the placement estimate, because the distribution
+# levels group their loads by place and not by delay. The late end also
+# sets the insertion delay, 12 ps below its limit in R14, so the early
+# end is brought up. Each round walks the tree from
 # the pin; a cell whose subtree has a sink earlier than clock_window
 # before the latest sink gets a pad buffer ahead of its input if the
 # subtree's latest sink stays clear of the latest by pad_guess, and its
 # children are looked at otherwise. A leaf cell is padded in any case.
 # The placement estimate read 73.7 ps where R11's routed tree read
-# 56.4 ps, so the window is taken at 70 ps. On R15's placement the first
-# round padded two third-level buffers and one second-level buffer, each
-# pad adding about 35 ps at 24 ps of slew, and the spread fell from
-# 108.8 to 63.4 ps with the latest sink 10 ps earlier.
+# 56.4 ps, so the window is taken at 70 ps. On R15's placement with
+# groups of 20 the first round padded two third-level buffers and one
+# second-level buffer, each pad adding about 35 ps at 24 ps of slew, and
+# the spread fell from 108.8 to 63.4 ps; with groups of 10 no cell was
+# early and the spread was 42.5 ps after the leaf buffers below.
 #
 # A leaf buffer whose sink arrives after 99.9% of the sinks first gets a
 # BUFx12f, so that one SRAM clock pin does not set the window.
