@@ -622,6 +622,53 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------
+# clk_out delay
+# ----------------------------------------------------------------------
+
+# In shift mode one tester clock drives both clock pins, and the stream
+# outputs are judged against the mean register arrival, which is
+# clk_core's. On R15's first tree the clk_out registers were reached
+# 220 ps before that mean on the placement estimate; the shift hold repair
+# then put 13 BUFx2 on each out_data path to meet hold at FF, and those
+# made func setup at the outputs miss by 64.8 ps at SS after global route,
+# where the output budget is 625 ps. clk_out is asynchronous to clk_core
+# in func mode and its outputs count from its own mean arrival, so a delay
+# ahead of its whole tree changes no func path. Pad buffers go behind the
+# port until the mean clk_out arrival is no more than out_gap before
+# clk_core's; R14, which met both, had about 130 ps between them. On
+# R15's placement 4 BUFx2 took the clk_out mean from 141.7 to 243.3 ps.
+set out_gap 120.0
+set out_pads 0
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach clock {clk_core clk_out} {
+        set sum 0.0
+        set arrivals [sink_arrivals $clock]
+        foreach entry $arrivals {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        lappend means [expr {$sum / [llength $arrivals]}]
+    }
+    lassign $means core_mean out_mean
+    puts [format "clk_out delay round %d: mean arrival clk_core %.1f ps, clk_out %.1f ps" \
+        $round $core_mean $out_mean]
+    if {$core_mean - $out_mean <= $out_gap} {
+        break
+    }
+    set out_box [[lindex [[$block findBTerm clk_out] getBPins] 0] getBBox]
+    insert_buffer -net clk_out -buffer_cell $pad_master \
+        -location [list [expr {double([$out_box xMin]) / $dbu + 2.0}] [expr {double([$out_box yMin]) / $dbu}]] \
+        -buffer_name clk_out_pad_$out_pads -net_name clk_out_pad_net_$out_pads
+    incr out_pads
+}
+puts "clk_out delay: $out_pads pad buffers $pad_master"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
 foreach clock {clk_core clk_out} {
     set arrivals [sink_arrivals $clock]
     puts [format "Balanced %-8s sinks %6d  latest %6.1f ps  spread %5.1f ps" $clock [llength $arrivals] \
