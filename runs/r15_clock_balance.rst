@@ -187,8 +187,9 @@ and put 4 BUFx2 behind the clk_out port::
 
 Shift hold before its repair was -94.0 ps (SS) and -118.0 ps (FF),
 against R15a's -181.6 and -162.0 ps, the worst endpoint now
-u_fifo.u_out_pending_sync.stage1 (a crossing from clk_core into clk_out,
-which the later clk_out makes harder in shift mode). Func timing of the
+u_fifo.u_out_pending_sync.stage1, the first stage of a synchronizer on
+clk_core fed from a clk_out register, which the later clk_out eases by
+about 44 ps at FF but does not close. Func timing of the
 stage's database after both sessions, read in a scratch session on the
 placement estimate: setup WNS -0.6 ps (u_intake.index[6]), and the
 worst output out_data[29] at +192.8 ps.
