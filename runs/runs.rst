@@ -49,13 +49,15 @@ that the stage does not produce.
    R14   65cb869  global route    +10.8     -         +14.4 (FF)         0                 -                  -                   r14_route_layers (after repair)
    R14   65cb869  detailed route  +21.6     0         +1.8 (FF)          0                 0 (router)         -                   r14_route_layers (ECO stopped)
    R14   65cb869  sign-off        +21.6     0         +2.5 (shift FF)    0                 PASS (drc, lvs)    17,568 (final)      r14_route_layers
-   R15   c72db48  placement       -16.0     -16       +17.4 (shift, SS)  -                 -                  -                   runs.rst only (make place at 638a5e8)
+   R15   c72db48  placement       -16.0     -16       +17.4 (shift, SS)  -                 -                  -                   r15_clock_balance
+   R15a  c72db48  clock tree      +0.4      0         +10.0 (FF)         -                 -                  -                   r15_clock_balance (leaf groups of 10, skew balance)
+   R15a  c72db48  global route    -64.8     -147      +14.3 (FF)         0                 -                  -                   r15_clock_balance (after repair; stopped)
+   R15b  c72db48  clock tree      +0.4      0         +10.0 (FF)         -                 -                  -                   r15_clock_balance (clk_out delay)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
-Run R15 began with ``make place NUM_THREADS=8`` at commit 638a5e8, the
-RTL of c72db48 synthesized with -nofsm and -nordff. Its placement
-summary: setup WNS -16.0 ps and TNS -16.0 ps (func, SS, ideal clocks),
-94,235 cells, utilization 50.1%, SLVT share 6.9%, 8 chains of 2,977 or
-2,978 flip-flops with 2 lockup latches, scan_en worst slew 197.1 ps in 7
-levels with no slew violation, shift setup +1,331.6 ps and hold +17.4 ps
-(SS). It stopped there; the clock tree and later stages did not run.
+Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
+-nordff, from an empty build folder. Its tree stage groups at most 10
+loads under a leaf cell and balances the early branches (R15a), and its
+second build also delays the clk_out tree (R15b), after R15a's shift
+hold repair had broken func setup at the outputs. The record is
+r15_clock_balance.
