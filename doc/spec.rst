@@ -350,17 +350,24 @@ padded every branch to the deepest of 174 gated subtrees and reached
 built by script in the form that the design review (R11) gives as the
 fallback:
 
-1. Each clock gate is cloned per group of at most 20 flip-flops within
+1. Each clock gate is cloned per group of at most 10 flip-flops within
    30 um, placed at the centre of its group and sized to ICGx4, so that
    every gate is the last stage before its flip-flops. Ungated flip-flops
    and each SRAM clock pin get leaf buffers of the same kind, and the SRAM
-   clock pins hang on the register tree.
+   clock pins hang on the register tree. Groups of 20 left a gate copy
+   about 45 ps at SS and twice the spread (run R15).
 2. A trunk of BUFx16f buffers runs from the pin down the west side and
    east to the centre of the leaves, with one buffer at the pin and one at
    least every 170 um.
 3. Three levels of buffers distribute the trunk to the leaves.
 4. The gates' test enables, which hang on scan_mode, are grouped under
    buffer chains, because repair leaves a net held by case analysis alone.
+5. A leaf buffer later than 99.9% of the sinks is sized to BUFx12f, and a
+   BUFx2 pad goes ahead of any branch whose earliest sink is more than
+   70 ps before the latest, on the placement estimate.
+6. BUFx2 pads behind the clk_out pin bring the mean clk_out arrival to
+   within 120 ps of the mean clk_core arrival at SS, for shift mode (see
+   below).
 
 Every clock cell is SLVT, while the flip-flops keep the Vt that synthesis
 gave them. This is about 2% of the cells, and it took the insertion at the
@@ -388,6 +395,8 @@ reference only.
    scripted, SLVT, placed      R10        374.4 ps     73.7 ps
    scripted, SLVT, routed      R10        322.5 ps     not measured
    scripted, SLVT, routed      R11        322.5 ps     56.4 ps
+   scripted, SLVT, routed      R14        337.6 ps     81.5 ps
+   groups of 10, placed        R15        379.8 ps     42.5 ps
    ==========================  =========  ===========  ===========
 
 On the routed database of run R11 both clocks meet their targets:
@@ -405,9 +414,17 @@ sets the SE pins of the gates that clock an output port's register to 0,
 so that those registers are timed (the stream outputs are launched by the
 gated u_fifo.held_data). They
 are asynchronous in func mode, or have hundreds of picoseconds of setup
-slack there. A delay chain at the clk_out pin was tried first and dropped,
-because a chain balanced at SS leaves clk_out about 35 ps ahead at FF
-(Quarto-ANS Design Review, finding P1).
+slack there. A delay chain at the clk_out pin that balanced the two
+means at SS was tried first and dropped, because it leaves clk_out about
+35 ps ahead at FF (Quarto-ANS Design Review, finding P1). Once groups of
+10 and the balance of item 5 had moved the mean clk_core arrival later,
+the repair alone put up to 12 BUFx2 on a stream output to meet hold at FF,
+and func setup at those outputs then missed by 64.8 ps after global route
+(run R15). The pads of item 6 take about half of the gap out at the
+pin, and the repair still closes the rest at both corners. clk_out is
+asynchronous to clk_core in func mode and its ports count from its own
+mean arrival, so the pads change no func path and add to the clk_out
+insertion only.
 
 10. Power grid and IR
 =====================
