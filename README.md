@@ -40,6 +40,16 @@ R14, each in signoff/pending with its figure:
 
 The run record is runs/r14_route_layers.rst.
 
+Run R15 is building the frozen RTL of commit c72db48 from an empty build
+folder, with a tree stage changed for the skew miss (commits bb6b778 and
+e42daca): at most 10 loads under a leaf cell, a balance of the early
+branches, and pads behind the clk_out pin so that shift-mode hold at the
+stream outputs no longer costs func setup there. On the placement
+estimate its clk_core tree reads 379.8 ps of insertion and 42.5 ps of
+skew, where R14's tree read 379.0 ps of insertion before routing took it
+to 337.6 ps. R15 has not reached sign-off, so the table below still gives
+R14's figures. Its record is runs/r15_clock_balance.rst.
+
 ![Routed block](runs/images/r14_routed.png)
 
 ## RTL freeze
