@@ -315,6 +315,138 @@ scan port constraints.
                    rule.                                                       database moves the last flop of chain 0 onto clk_out.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
+1.9 Review of the clock tree changes of run R15
+-----------------------------------------------
+
+The three changes to the tree stage of run R15 (commit 80030a5, the skew
+balance after the tree, commit bb6b778, leaf groups of at most 10 loads,
+and commit e42daca, the pad buffers behind the clk_out pin) were reviewed
+by reading the tree stage script and its shift repair session in full,
+the global route stage, both SDC files, the Liberty step of the finish
+stage, section 9 of the Quarto-ANS Block Specification, the Quarto-ANS
+Integration Notes and the records of runs R14 and R15. Static timing was
+run in OpenROAD on the tree stage's database of run R15b, with
+placement-estimate parasitics: func mode at SS and FF, shift mode at SS
+and FF once as the repair session times it (the six gates of output
+registers timed through) and once with every clock gate timed through,
+and the scan_mode chain at SS with its case analysis removed. No flow
+stage, routed database, TT corner, power analysis or sign-off was run,
+because R15b was then in global route.
+
+Findings P1 and P2 do not return. The mean clk_out arrival stays
+106.3 ps (SS) and 115.9 ps (FF) before clk_core's, and the repair closes
+both corners. In shift mode rst_out_n keeps a hold slack of +116.5 ps
+(SS) and +105.0 ps (FF) to its synchronizer, and no clk_core to clk_out
+path has less than +123.6 ps. In func mode no path inside the block
+moves with the clk_out delay, because the port budgets count from the
+mean clk_out arrival and the crossings ignore clock latency (setup at SS
+of +192.8 ps at the outputs and of +183.1 ps on the crossings). The
+balance's tree walk follows the trunk, the clock gates by their CLK pins
+and the SRAM leaf buffers correctly, and its pin look-up finds the
+bracketed names of gate copies. The findings below give the figures of
+those sessions.
+
+.. table:: Findings of the review of the clock tree changes of run R15
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   U1    medium    The clk_out pads are sized on late arrivals at SS, SRAM     Open. End the loop on the gap at FF as mean_clock_arrival   Not covered. The tree stage log prints the SS late-arrival
+                   pins included, while the SDC's mean takes the midpoint of   measures it, since the repair works against that figure,    means only.
+                   early and late arrivals without macros, and the repair      and correct section 9 of the specification.
+                   that the pads relieve is set at FF. The four BUFx2 add
+                   114.6 ps at SS and 49.3 ps at FF. By the SDC's mean the
+                   gap left is 106.3 ps at SS and 115.9 ps at FF, so at FF
+                   the pads remove less than a third of it, not the larger
+                   part that the specification states.
+   U2    low       The gap of 120 ps is not derived. The tree stage's comment  Open. Derive the gap in the specification from the output   Not covered.
+                   takes it from about 130 ps in R14, which R14's record does  budget, the hold buffer's SS to FF ratio and the repair
+                   not give (the integration notes give R11's routed means,    margin, and give it once.
+                   124.5 ps apart at SS). The bound is the FF hold deficit at  The comment is corrected with the next
+                   the outputs that the 625 ps output budget can absorb. In    change of the tree stage, since any edit of
+                   R15a, 516.5 ps of hold buffers at SS closed about 182 ps    its script reruns the stage.
+                   at FF, and 441.7 ps would have met the 10 ps global-route
+                   margin, which puts the bound near 135 ps at FF. R15b's
+                   worst output needed about 67 ps before its repair
+                   (out_data[40] holds 89.8 ps of buffers at FF for +23.0
+                   ps).
+   U3    medium    The integration notes let the tester clock reach clk_out    Open. Repair the clk_out to clk_core paths in shift mode    Shift skew report (make shift-skew) on R15b's routed
+                   up to 56 ps before clk_core in shift mode (R11). In R15b    with the allowed skew added to the margin, or give the      database, not yet run.
+                   the shift repair leaves clk_out to clk_core hold at +23.8   smaller allowance in the integration notes, section 4,
+                   ps at FF (u_fifo.u_out_pending_sync.stage1), its own 20 ps  from R15b's routed database.
+                   margin, so the block tolerates about 20 ps on the
+                   estimate. The other direction reads +123.6 ps at FF
+                   against the 96 ps allowed.
+   U4    medium    The pads add 114.6 ps (SS) and 49.3 ps (FF) to every        Open. Give the arrivals of R15b's routed database at each   Not covered.
+                   clk_out arrival. No path inside the block moves, because    corner in the integration notes, section 3, and state
+                   the port budgets count from the mean clk_out arrival and    there that clk_out carries a fixed delay for shift mode.
+                   both crossings ignore clock latency. The chip counts from
+                   the clk_out pin, however. The integration notes still give
+                   R11's clk_out mean of 177.9 ps for the chip's clock
+                   balancing, where R15b's estimate reads 229.8 ps at SS, and
+                   the hand-off Liberty, written with propagated clocks,
+                   moves every out_* arc by the pad delay of its corner.
+   U5    medium    The shift repair times only the six gates of output         Open. Time every gate in the shift repair session once the  Sign-off slack in shift mode on R15b (not yet run).
+                   registers. With every gate timed, as sign-off times them,   17,294 misses of finding Q1 are explained, or at least the
+                   shift hold at FF reads +7.5 ps at tok_data[6] to            gates whose registers take input ports or feed a lockup
+                   st_entry[6], +13.5 ps at scan_in[0] to                      latch.
+                   u_lane1.write_addr[6]/SI and +16.3 ps into the lockup
+                   latch scan_lockup_7_0, which hangs on a gated copy. All
+                   are under the 20 ps margin and never repaired, and R14
+                   signed off shift hold at +2.5 ps (FF) on a path of this
+                   kind (scan_in[2] to u_cluster.cluster_hist[0][252]/SI).
+                   The paths that a later clk_out makes harder are covered
+                   (at FF, +123.6 ps from clk_core to clk_out and +105.0 ps
+                   from the inputs to clk_out registers).
+   U6    medium    The tree stage still reports func timing before the shift   Open. After the shift repair, time func mode in a session   Not covered.
+                   repair, and nothing reports func again until global route.  of its own (setup at SS, hold at FF, the out_* endpoints)
+                   On R15b's tree database after both sessions, func hold at   into the stage summary, and stop if the outputs fall below
+                   FF reads +8.8 ps where the stage summary gives +10.0 ps.    the global-route setup margin.
+                   Setup reads +0.6 ps at u_intake.index[6] with SS and FF
+                   loaded, which the record gives as -0.6 ps.
+   U7    medium    The balance pads a branch whose latest sink lies at least   Open. Take pad_guess above the delay of a pad (40 ps), or   Not covered. The tree stage log prints the latest sink of
+                   25 ps (pad_guess) before the latest, but a pad adds about   undo a round after which the latest sink is later.          each round.
+                   35 ps at SS, and the clk_out pads measure 26 to 35 ps. A
+                   padded branch can then end up to 10 ps after the old
+                   latest sink, which raises the insertion delay and moves
+                   the next round's floor up by as much. No round checks the
+                   latest sink. R15b padded nothing, so the fault is latent.
+                   Padding a leaf cell in any case is harmless with groups of
+                   10, because no leaf cell's sinks spread over more than 2.8
+                   ps.
+   U8    low       With groups of 10 the clock gates have 2,345 SE pins under  Open. State in the integration notes, section 4, how long   Not covered.
+                   108 group buffers and 2 link buffers in one serial chain.   scan_mode must be held before the first shift edge, or
+                   scan_mode reaches the last gate 7.29 ns after the pin at    start the rows from the pin in parallel.
+                   SS on the estimate, three quarters of the 10 ns tester
+                   period, and the chain grows with every gate copy.
+                   scan_mode is constant in both modes, so no check times the
+                   chain, and the integration notes give no time for it to
+                   settle before shifting.
+   U9    low       Groups of 10 add 755 gate copies and 122 leaf buffers,      Open. Read them on R15b's routed database.                  Routed utilization, make check-clock-drop and sign-off
+                   about 245 um2 of cells or 0.4 points of the 59,463 um2                                                                  power on R15b (not yet run).
+                   core, against a routed target of 54% that R14 met at
+                   53.1%. Each copy toggles every clk_core cycle and loads
+                   its gate's enable net
+                   (u_cluster.u_snap_gate.u_icg_copy32/ENA is among the worst
+                   func setup endpoints at +0.7 ps). Clock power and the drop
+                   at clock cells were not measured.
+   U10   low       The record expects the 379.8 ps insertion of the estimate   Open. Record R15b's estimate and routed figures side by     make check-clock-route on R15b (not yet run).
+                   to route under 350 ps, from R14 (379.0 to 337.6 ps) and     side for both clocks.
+                   R10 (374.4 to 322.5 ps), which forecasts 328 to 338 ps.
+                   Most of the drop comes from the levels above the leaves,
+                   routed on M6 and M7, which every sink shares, so the
+                   reasoning holds. The latest sink is now
+                   u_alias.u_macro/clk behind a one-load BUFx12f leaf, not a
+                   gate copy with 20 loads, and two pairs from other trees
+                   leave about 12 ps. The 70 ps window rests on R10's
+                   estimate against R11's routed tree, and R14's record gives
+                   no spread on the estimate.
+   U11   low       The pads are BUFx2_ASAP7_75t_R, and the clk_out gate stays  Open. Take the pad master from the clock flavour as for     This table.
+                   ICGx1_ASAP7_75t_R, where the specification makes every      the other clock cells, or state the exception, and correct
+                   clock cell SLVT. The specification and the shift repair's   the text.
+                   comment still give clk_out about 130 ps before clk_core.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
 2. Checked and holding
 ======================
 

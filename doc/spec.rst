@@ -369,7 +369,8 @@ fallback:
    within 120 ps of the mean clk_core arrival at SS, for shift mode (see
    below).
 
-Every clock cell is SLVT, while the flip-flops keep the Vt that synthesis
+Every clock cell but the pads of items 5 and 6 and the clk_out gate
+(RVT) is SLVT, while the flip-flops keep the Vt that synthesis
 gave them. This is about 2% of the cells, and it took the insertion at the
 tree stage from 442.7 ps to 379.2 ps. The router puts the clock nets that
 drive no register, the trunk and the three distribution levels, on M6 and
@@ -404,7 +405,8 @@ clk_core has 322.5 ps of insertion and 56.4 ps of skew over 23,553 sinks,
 and clk_out 180.5 ps and 5.1 ps over 93 sinks (make check-clock-route).
 
 In shift mode both clock pins carry the tester clock, and the clk_out tree
-arrives about 130 ps before clk_core's. Paths from clk_out registers into
+arrives before clk_core's: 124.5 ps between the mean arrivals at SS in run
+R11, and 220 ps on R15's placement estimate before the pads of item 6. Paths from clk_out registers into
 the clk_core synchronizers, and the stream outputs, are then timed as
 paths of one clock. The clock stage ends with a shift-mode hold repair at
 SS and FF with 20 ps in hand, which puts the delay on those paths. The
@@ -420,8 +422,9 @@ means at SS was tried first and dropped, because it leaves clk_out about
 10 and the balance of item 5 had moved the mean clk_core arrival later,
 the repair alone put up to 12 BUFx2 on a stream output to meet hold at FF,
 and func setup at those outputs then missed by 64.8 ps after global route
-(run R15). The pads of item 6 take about half of the gap out at the
-pin, and the repair still closes the rest at both corners. clk_out is
+(run R15). The pads of item 6 add 114.6 ps at SS but only 49.3 ps at
+FF, and the repair closes the rest of the gap at both corners (Quarto-ANS
+Design Review, findings U1 and U2). clk_out is
 asynchronous to clk_core in func mode and its ports count from its own
 mean arrival, so the pads change no func path and add to the clk_out
 insertion only.
