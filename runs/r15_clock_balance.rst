@@ -193,3 +193,25 @@ about 44 ps at FF but does not close. Func timing of the
 stage's database after both sessions, read in a scratch session on the
 placement estimate: setup WNS -0.6 ps (u_intake.index[6]), and the
 worst output out_data[29] at +192.8 ps.
+
+Global route of R15b
+====================
+
+Global route ended with no overflow and 966,946 um of wire::
+
+    M2              495037        240590           48.60%             0 /  0 /  0
+    M3             1072458        410025           38.23%             0 /  0 /  0
+    M4             1380967        370046           26.80%             0 /  0 /  0
+    Total          6717323       1302605           19.39%             0 /  0 /  0
+    Global route: setup WNS -40.1 ps, hold WNS 1.6 ps (FF)
+
+Its repair fixed 16 slew misses, took setup from -40.1 to +10.7 ps (475
+Vt swaps and 18 upsized cells on 330 failing endpoints), and then
+inserted 7,484 hold buffers for 7,466 endpoints under the 15 ps margin,
+in about 55 minutes. The stage ended at 00:49 UTC with::
+
+    After repair: setup WNS 10.7 ps, hold WNS 11.7 ps (FF)
+
+R14's stage had ended at +10.8 and +14.4 ps with 6,415 hold endpoints.
+Detailed routing started from this database at once, on 6 threads with
+nothing beside it.

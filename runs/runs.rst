@@ -53,6 +53,8 @@ that the stage does not produce.
    R15a  c72db48  clock tree      +0.4      0         +10.0 (FF)         -                 -                  -                   r15_clock_balance (leaf groups of 10, skew balance)
    R15a  c72db48  global route    -64.8     -147      +14.3 (FF)         0                 -                  -                   r15_clock_balance (after repair; stopped)
    R15b  c72db48  clock tree      +0.4      0         +10.0 (FF)         -                 -                  -                   r15_clock_balance (clk_out delay)
+   R15b  c72db48  global route    -40.1     -         +1.6 (FF)          0                 -                  -                   r15_clock_balance (before repair)
+   R15b  c72db48  global route    +10.7     -         +11.7 (FF)         0                 -                  -                   r15_clock_balance (after repair)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
