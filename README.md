@@ -47,8 +47,12 @@ branches, and pads behind the clk_out pin so that shift-mode hold at the
 stream outputs no longer costs func setup there. On the placement
 estimate its clk_core tree reads 379.8 ps of insertion and 42.5 ps of
 skew, where R14's tree read 379.0 ps of insertion before routing took it
-to 337.6 ps. R15 has not reached sign-off, so the table below still gives
-R14's figures. Its record is runs/r15_clock_balance.rst.
+to 337.6 ps. Global route of R15 ended with no overflow and, after its
+repair, setup +10.7 ps and hold +11.7 ps at FF, and detailed routing was
+started from it. R15 has not reached sign-off, so the table below still
+gives R14's figures. Its record is runs/r15_clock_balance.rst, and the
+review of the tree changes is section 1.9 of the Quarto-ANS Design
+Review.
 
 ![Routed block](runs/images/r14_routed.png)
 
