@@ -215,3 +215,38 @@ in about 55 minutes. The stage ended at 00:49 UTC with::
 R14's stage had ended at +10.8 and +14.4 ps with 6,415 hold endpoints.
 Detailed routing started from this database at once, on 6 threads with
 nothing beside it.
+
+Detailed routing of R15b
+========================
+
+The router converged in 61 minutes on 6 threads, with a peak of 45.8 GB
+and no page swapped out, against 2 hours 23 minutes in R14 on the same
+kind of machine::
+
+    Pass   Violations   Elapsed
+    0          23,938   00:23:00
+    1           2,065   00:26:09
+    2             943   00:08:15
+    3              15   00:03:07
+    4, 5            2   under 1 minute
+    6               0   under 1 minute
+
+The stage summary on the extracted wires (build/route/summary.rpt)::
+
+    Setup WNS (func, SS)               12.8 ps
+    Setup TNS (func, SS)                0.0 ps
+    Hold WNS (func, SS)                26.8 ps
+    Hold WNS (func, FF)                 3.2 ps
+    Insertion clk_core (SS)           333.0 ps
+    Arrival spread clk_core (SS)       81.7 ps
+    Insertion clk_out (SS)            249.1 ps
+    Arrival spread clk_out (SS)        46.8 ps
+    Router violations                     0
+    Cells                            113502
+    Utilization                        53.5 %
+
+The arrival spread of this summary is taken between early and late
+arrivals (R14's read 115.7 ps where its skew check read 81.5 ps). The
+insertion delay at the routed tree came 46.8 ps below the placement
+estimate (379.8 ps), inside the range the tree stage was sized for. The
+ECO stage was passed through with ECO_SKIP=1, as in R14.
