@@ -250,3 +250,36 @@ arrivals (R14's read 115.7 ps where its skew check read 81.5 ps). The
 insertion delay at the routed tree came 46.8 ps below the placement
 estimate (379.8 ps), inside the range the tree stage was sized for. The
 ECO stage was passed through with ECO_SKIP=1, as in R14.
+
+Own checks of R15b
+==================
+
+Run by hand beside the sign-off run, on the final database (clock and
+SLVT) and on the synthesis netlist and placement (xprop and scan)::
+
+    insertion_clk_core       PASS 333.0 ps at u_chist.u_macro/clk (limit 350 ps)
+    skew_clk_core            PASS 42.2 ps (limit 80 ps)
+    insertion_clk_out        PASS 249.1 ps at out_data[34]$_DFF_P_/CLK (limit 350 ps)
+    skew_clk_out             PASS 16.5 ps (limit 80 ps)
+    xprop_netlist PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    scan_shift PASS 8 chains of 2978 2978 2977 2977 2977 2977 2977 2977 flops, delay equal to length, compared: 526 scan_out bits, 381120 flop and latch states over the last 16 edges
+
+The clk_core sinks run from 290.8 ps (u_cluster.map_reg[12]) to 333.0 ps
+(u_chist.u_macro/clk), against R14's 256.1 to 337.6 ps.
+
+.. table:: clk_core on the routed database at SS, before and after the tree changes
+
+   ==================  ===========  ===========
+   Figure              R14          R15b
+   ==================  ===========  ===========
+   Insertion delay     337.6 ps     333.0 ps
+   Skew                81.5 ps      42.2 ps
+   Earliest sink       256.1 ps     290.8 ps
+   clk_out insertion   187.2 ps     249.1 ps
+   clk_out skew        2.7 ps       16.5 ps
+   ==================  ===========  ===========
+
+.. figure:: images/r15_routed.png
+
+   Routed block of run R15b, supply nets and fill hidden
+   (scripts/png_shrink.py from the finish stage's picture).

@@ -49,8 +49,12 @@ estimate its clk_core tree reads 379.8 ps of insertion and 42.5 ps of
 skew, where R14's tree read 379.0 ps of insertion before routing took it
 to 337.6 ps. Global route of R15 ended with no overflow and, after its
 repair, setup +10.7 ps and hold +11.7 ps at FF, and detailed routing was
-started from it. R15 has not reached sign-off, so the table below still
-gives R14's figures. Its record is runs/r15_clock_balance.rst, and the
+started from it. Detailed routing ended with no violation, and on the
+routed database both clocks meet their limits: clk_core 333.0 ps of
+insertion and 42.2 ps of skew, clk_out 249.1 ps and 16.5 ps (make
+check-clock-route). Its whole sign-off run was started from the final
+database of R15b; until it is recorded, the table below gives R14's
+sign-off figures. The record is runs/r15_clock_balance.rst, and the
 review of the tree changes is section 1.9 of the Quarto-ANS Design
 Review.
 
@@ -88,8 +92,8 @@ bc71733) from the netlist of commit 65cb869 with the RTL of d2e41c5.
 | Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.7 ps (TT), +2.9 ps (FF) | run R14 |
 | Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,409.4 ps (SS); hold +13.2 ps (SS), +7.7 ps (TT), +2.5 ps (FF) | run R14 |
 | Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over, worst slew 285.7 ps (SS) | run R14 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 337.6 ps and 187.2 ps on the routed database | run R14 (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 81.5 ps (miss) and 2.7 ps on the routed database | run R14 (make check-clock-route) |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 333.0 ps and 249.1 ps on the routed database | run R15b, flow of commit e42daca (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 42.2 ps and 16.5 ps on the routed database (R14: 81.5 ps, a miss) | run R15b, flow of commit e42daca (make check-clock-route) |
 | SLVT cells | 32% | 7.74% of logic cells on the final database | run R14 (make check-slvt) |
 | Utilization | 54%, 1.6:1, long side east-west | 53.1% routed, core 308.4 x 192.8 um, 1.600:1 | run R14 (sign-off placement) |
 | Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.37% (VDD 9.59 mV), 1.42% (VSS 9.94 mV) at the workload's 90.3 mW | run R14 (sign-off ir) |
