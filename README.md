@@ -54,7 +54,7 @@ routed database both clocks meet their limits: clk_core 333.0 ps of
 insertion and 42.2 ps of skew, clk_out 249.1 ps and 16.5 ps (make
 check-clock-route). Its whole sign-off run was started from the final
 database of R15b; until it is recorded, the table below gives R14's
-sign-off figures. The record is runs/r15_clock_balance.rst, and the
+sign-off figures, and R15b's for the clocks. The record is runs/r15_clock_balance.rst, and the
 review of the tree changes is section 1.9 of the Quarto-ANS Design
 Review.
 
