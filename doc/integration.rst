@@ -58,16 +58,19 @@ include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
-The clock arrivals of the routed block at SS (run R11, make
-check-clock-route) are given below for the chip's clock balancing.
+The clock arrivals of the routed block at SS (run R15b, make
+check-clock-route) are given below for the chip's clock balancing. Four
+BUFx2 pads behind the clk_out pin, which the block needs in shift mode,
+are part of the clk_out figures (Quarto-ANS Block Specification,
+section 9).
 
 .. table:: Clock arrivals at SS
 
    =========  ============  ============  ============
    Clock      Earliest      Mean          Latest
    =========  ============  ============  ============
-   clk_core   266.1 ps      302.4 ps      322.5 ps
-   clk_out    175.4 ps      177.9 ps      180.5 ps
+   clk_core   290.8 ps      313.5 ps      333.0 ps
+   clk_out    232.6 ps      242.7 ps      249.1 ps
    =========  ============  ============  ============
 
 4. Test
@@ -76,11 +79,12 @@ check-clock-route) are given below for the chip's clock balancing.
 The block has eight scan chains, from scan_in[i] to scan_out[i] on the
 south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
 carry the same 100 MHz tester clock. The tester clock may reach clk_out
-at most 96 ps later and at most 56 ps earlier than clk_core, measured
+at most 86 ps later and at most 61 ps earlier than clk_core, measured
 at the block's pins. That is the worst hold slack left in shift mode on
 the functional paths between the two domains, at FF, on the routed
-database of run R11 with extracted parasitics (make shift-skew; at SS the
-figures are 139 ps and 207 ps). The
+database of run R15b with extracted parasitics (make shift-skew; at SS
+the figures are 104 ps and 236 ps). R11's block allowed 96 ps and 56 ps.
+The
 scan chains themselves cross between the domains through lockup latches
 and hold at any skew below half the tester period. Each chain inverts
 the shifted data at every flip-flop, because SDFHx1 has only an inverting output. The chain
