@@ -447,6 +447,15 @@ those sessions.
                    comment still give clk_out about 130 ps before clk_core.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
+R15b's routed database later settled three of these. For U3, make
+shift-skew gave 61.1 ps (clk_out earlier) and 86.1 ps (clk_out later) at
+FF, and the Quarto-ANS Integration Notes, section 4, now give those
+allowances in place of R11's 56 and 96 ps, so the later direction
+shrank by 10 ps. For U4, section 3 of the notes gives R15b's routed
+arrivals, pads included. For U10, the routed tree read 333.0 ps of
+insertion and 42.2 ps of skew (make check-clock-route). The other
+findings stay open.
+
 2. Checked and holding
 ======================
 
