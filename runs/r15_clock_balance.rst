@@ -283,3 +283,52 @@ The clk_core sinks run from 290.8 ps (u_cluster.map_reg[12]) to 333.0 ps
 
    Routed block of run R15b, supply nets and fill hidden
    (scripts/png_shrink.py from the finish stage's picture).
+
+Sign-off
+========
+
+The finish stage and the views took 11 minutes, and ``make signoff``
+then ran ``signoff run signoff/quarto_ans.toml -j 8`` on the final
+database (46 minutes). It read signoff/pending as it stood at its start,
+with R14's rows::
+
+    FAIL  routing      5 of 6 items passed, 2735 s
+          fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: clk_l1_net_123 and scan_en_tree_0_707_net at 244.503 44.480 um
+    OPEN  rtl          5 of 6 items passed, 1500 s
+          fail registers: 1 of 23678 registers' next states differ from the RTL: u_table.scan_seen
+    FAIL  record       17 of 18 items passed, 0 s
+          fail power_mw: 93.06, recorded as 90.319 (within 1.81)
+    SIGNOFF FAIL quarto_ans (not signed off): 27 passed; failed: routing, record; open: rtl; not applicable: frozen, antenna, levels, faults
+
+.. table:: Sign-off slack of R15b (ps, worst of each report)
+
+   =====  ======  ==============  ============
+   Mode   Corner  Setup           Hold
+   =====  ======  ==============  ============
+   func   SS      +12.8           +24.2
+   func   TT      +172.6          +16.1
+   func   FF      +242.7          +3.2
+   shift  SS      +1,405.2        +23.9
+   shift  TT      +1,552.3        +16.0
+   shift  FF      +1,637.9        +3.2
+   =====  ======  ==============  ============
+
+Setup, hold, slew, load, LVS, DRC, grid, IR and the clocks check passed,
+and the static drop was 1.33% on VDD (9.30 mV) and 1.38% on VSS
+(9.63 mV). The rtl check went from R14's 14 registers and 1 macro input
+to one register, u_table.scan_seen, whose cause was not traced; its
+points list also gives 5 registers as undecided. The routing check found
+one M3 corner spacing fault between a clock net and a scan_en tree net
+that the router's own count missed. The record check failed on power
+alone: 93.06 mW against R14's 90.319 mW. R15b's tree has 755 more clock
+gate copies and 122 more leaf buffers than R14's, and their share of the
+rise was not measured. A second whole run with ``--record`` did not fit
+the session, so runs/signoff.csv still holds R14's figures. The pending
+rows for rtl, routing and record were written with R15b's figures after
+the run, and the clock_skew row was removed.
+
+The own checks that ``make signoff`` runs after the sign-off run::
+
+    slvt_share PASS 8.78 % of 113502 logic cells (limit 32.0 %)
+    clock_cell_drop_VDD PASS 1.061 % (7.43 mV) at clk_l1_154 (253.26, 105.57), 1.326 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
+    clock_cell_drop_VSS PASS 1.126 % (7.88 mV) at clk_trunk_26707 (160.596, 96.66), 1.407 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)

@@ -10,55 +10,32 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **not signed off**. The RTL is frozen (below). Run R14 took
-the netlist of commit 65cb869 from the power grid stage to a routed
-database with no router violation, a GDS, the hand-off views and a whole
-sign-off run in func and shift at SS, TT and FF, with the flow of commit
-a13cc57. Setup, hold, slew and load are met in both modes at every
-corner, the routed design has no open, short or router violation, DRC
-and LVS pass, the static drop is 1.42%, and the drop at the clock-tree
-cells meets its 1.6% on both rails. The first whole sign-off run ended
-in SIGNOFF FAIL with 26 checks passed: slack and electrical failed only
-on pending rows left from R11 with nothing under them, since removed,
-and the record check on R11's hold figure. A second whole run with
-`--record` wrote R14's figures to runs/signoff.csv and ended in
-**SIGNOFF OPEN with 28 checks passed and rtl open**. Open after
-R14, each in signoff/pending with its figure:
+The block is **not signed off**. The RTL is frozen (below). Run R15b
+took the RTL of commit c72db48 from an empty build folder to a routed
+database, a GDS, the hand-off views and a whole sign-off run in func and
+shift at SS, TT and FF, with the flow of commit e42daca. Its clock tree
+groups at most 10 loads under a leaf cell, balances the early branches
+and delays the clk_out tree for shift mode, which took the routed
+clk_core skew from R14's 81.5 ps to 42.2 ps. Setup, hold, slew and load
+are met in both modes at every corner, DRC and LVS pass, the static drop
+is 1.38%, and every own check passes. The sign-off run ended in
+**SIGNOFF FAIL with 27 checks passed**. Open, each in signoff/pending
+with its figure:
 
-* the register comparison with the RTL (rtl): 14 of 23,674 registers and
-  1 of 876 macro inputs, against R11's 9,492 and 320. A probe of the
-  synthesis traced them to three of its passes (a constant bit taken out
-  of a kept register, a read port's address register made anew, and FSM
-  re-encoding). Commit 815016a synthesizes without FSM re-encoding and
-  without merging registers into read ports, which removes two of them
-  in a synthesis run of its own, and commit c72db48 takes the constant
-  bit out of the RTL (below); neither is built to a final netlist yet;
-* the clk_core skew on the routed database: 81.5 ps against 80 ps, from
-  9 early and 9 late sinks of 23,747;
-* the ECO stage, which was stopped in its detailed route: the block was
-  finished with `make signoff ECO_SKIP=1`, as in R11.
+* routing: one M3 corner spacing fault between a clock net and a scan_en
+  tree net, which the detailed router's own count missed;
+* record: power 93.06 mW against R14's recorded 90.3 mW (+3.0%), the
+  only recorded figure outside its tolerance; R15b's figures were not yet
+  recorded with a second whole run;
+* rtl: 1 of 23,678 registers (u_table.scan_seen) differs from the RTL,
+  against 14 registers and 1 macro input in R14, with the cause not yet
+  traced;
+* the ECO stage, passed through with `ECO_SKIP=1` as in R11 and R14.
 
-The run record is runs/r14_route_layers.rst.
+The review of the tree changes is section 1.9 of the Quarto-ANS Design
+Review, and the run record is runs/r15_clock_balance.rst.
 
-Run R15 is building the frozen RTL of commit c72db48 from an empty build
-folder, with a tree stage changed for the skew miss (commits bb6b778 and
-e42daca): at most 10 loads under a leaf cell, a balance of the early
-branches, and pads behind the clk_out pin so that shift-mode hold at the
-stream outputs no longer costs func setup there. On the placement
-estimate its clk_core tree reads 379.8 ps of insertion and 42.5 ps of
-skew, where R14's tree read 379.0 ps of insertion before routing took it
-to 337.6 ps. Global route of R15 ended with no overflow and, after its
-repair, setup +10.7 ps and hold +11.7 ps at FF, and detailed routing was
-started from it. Detailed routing ended with no violation, and on the
-routed database both clocks meet their limits: clk_core 333.0 ps of
-insertion and 42.2 ps of skew, clk_out 249.1 ps and 16.5 ps (make
-check-clock-route). Its whole sign-off run was started from the final
-database of R15b; until it is recorded, the table below gives R14's
-sign-off figures, and R15b's for the clocks. The record is runs/r15_clock_balance.rst, and the
-review of the tree changes is section 1.9 of the Quarto-ANS Design
-Review.
-
-![Routed block](runs/images/r14_routed.png)
+![Routed block](runs/images/r15_routed.png)
 
 ## RTL freeze
 
@@ -76,33 +53,33 @@ synthesis took out of the unreset registers, and the sign-off rtl check
 of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
 The outline is unchanged, and CI at c72db48 passed the sign-off design,
 bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
-is frozen at c72db48; no routed build of it exists yet.
+is frozen at c72db48, which run R15b built to a routed database and sign-off.
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/; R14 was built with the flow of commit a13cc57 (global route at
-bc71733) from the netlist of commit 65cb869 with the RTL of d2e41c5.
+in runs/; R15b was built with the flow of commit e42daca from the RTL of
+commit c72db48, synthesized with -nofsm and -nordff.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI runs at commits 815016a and c72db48; sign-off goals in run R14 |
-| Setup, func, every corner, sign-off | 0 ps | +21.6 ps (SS), +179.3 ps (TT), +248.7 ps (FF) | run R14 |
-| Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.7 ps (TT), +2.9 ps (FF) | run R14 |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,409.4 ps (SS); hold +13.2 ps (SS), +7.7 ps (TT), +2.5 ps (FF) | run R14 |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over, worst slew 285.7 ps (SS) | run R14 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 333.0 ps and 249.1 ps on the routed database | run R15b, flow of commit e42daca (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 42.2 ps and 16.5 ps on the routed database (R14: 81.5 ps, a miss) | run R15b, flow of commit e42daca (make check-clock-route) |
-| SLVT cells | 32% | 7.74% of logic cells on the final database | run R14 (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.1% routed, core 308.4 x 192.8 um, 1.600:1 | run R14 (sign-off placement) |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.37% (VDD 9.59 mV), 1.42% (VSS 9.94 mV) at the workload's 90.3 mW | run R14 (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.37%, VSS 1.42%, both at clk_l3_1 | run R14 (make check-clock-drop) |
-| Routed design with no router violation | 0 | 0 (ECO skipped: stopped in its route) | run R14 |
-| Cells | about 50,000 (estimate) | 96,990 after synthesis, 112,750 routed | run R14 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733; sign-off coverage passed in run R14 |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733; sign-off mutants passed in run R14 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, rtl open (second whole run, with `--record`) | run R14 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI runs at commits 815016a and c72db48; sign-off goals in run R15b |
+| Setup, func, every corner, sign-off | 0 ps | +12.8 ps (SS), +172.6 ps (TT), +242.7 ps (FF) | run R15b |
+| Hold, func, every corner, sign-off | 0 ps | +24.2 ps (SS), +16.1 ps (TT), +3.2 ps (FF) | run R15b |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,405.2 ps (SS); hold +23.9 ps (SS), +16.0 ps (TT), +3.2 ps (FF) | run R15b |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R15b |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 333.0 ps and 249.1 ps on the routed database | run R15b (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 42.2 ps and 16.5 ps on the routed database (R14: 81.5 ps, a miss) | run R15b (make check-clock-route) |
+| SLVT cells | 32% | 8.78% of logic cells on the final database | run R15b (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R15b (route stage, sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.30 mV), 1.38% (VSS 9.63 mV) at the workload's 93.06 mW | run R15b (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.061% at clk_l1_154, VSS 1.126% at clk_trunk_26707 | run R15b (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations, but 1 M3 corner spacing fault in sign-off routing (miss); ECO skipped | run R15b |
+| Cells | about 50,000 (estimate) | 95,969 after synthesis, 113,502 routed | run R15b |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733; sign-off coverage passed in run R15b |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733; sign-off mutants passed in run R15b |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, routing and record failed, rtl open | run R15b |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
