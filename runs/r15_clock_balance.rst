@@ -332,3 +332,25 @@ The own checks that ``make signoff`` runs after the sign-off run::
     slvt_share PASS 8.78 % of 113502 logic cells (limit 32.0 %)
     clock_cell_drop_VDD PASS 1.061 % (7.43 mV) at clk_l1_154 (253.26, 105.57), 1.326 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
     clock_cell_drop_VSS PASS 1.126 % (7.88 mV) at clk_trunk_26707 (160.596, 96.66), 1.407 % at 1.25 x power (limit 1.60 %, 2.00 % at 1.25 x)
+    insertion_clk_core       PASS 333.0 ps at u_chist.u_macro/clk (limit 350 ps)
+    skew_clk_core            PASS 42.2 ps (limit 80 ps)
+    insertion_clk_out        PASS 249.1 ps at out_data[34]$_DFF_P_/CLK (limit 350 ps)
+    skew_clk_out             PASS 16.5 ps (limit 80 ps)
+    xprop_rtl PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    xprop_netlist PASS samples: 333 clk_core (tok_ready), 250 clk_out (out_valid, out_last), from cycle 4
+    scan_shift PASS 8 chains of 2978 2978 2977 2977 2977 2977 2977 2977 flops, delay equal to length, compared: 526 scan_out bits, 381120 flop and latch states over the last 16 edges
+
+make signoff ended with an error because the sign-off run failed. The
+shift-mode skew report (scripts/shift_skew.tcl, which judges nothing)
+gives hold WNS from clk_core to clk_out of 104.6 ps (SS) and 86.1 ps
+(FF), and from clk_out to clk_core of 236.5 ps (SS) and 61.1 ps (FF);
+section 4 of the Quarto-ANS Integration Notes now gives the FF figures.
+
+.. figure:: images/r15_ir_VDD.png
+
+   Static drop on VDD under the workload, 0 to 9.30 mV (scripts/ir_map.py,
+   feed points marked).
+
+.. figure:: images/r15_ir_VSS.png
+
+   Static drop on VSS under the workload, 0 to 9.63 mV.
