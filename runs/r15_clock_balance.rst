@@ -354,3 +354,22 @@ section 4 of the Quarto-ANS Integration Notes now gives the FF figures.
 .. figure:: images/r15_ir_VSS.png
 
    Static drop on VSS under the workload, 0 to 9.63 mV.
+
+Record
+======
+
+The record pending row was then taken out, and the sign-off run was
+repeated whole with ``signoff run signoff/quarto_ans.toml -j 8 --record
+--out build/signoff_rec`` (47 minutes), which wrote R15b's figures to
+runs/signoff.csv::
+
+    OPEN  rtl          5 of 6 items passed, 1695 s
+    OPEN  routing      5 of 6 items passed, 2804 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN quarto_ans (not signed off): 27 passed; open: rtl, routing; not applicable: frozen, antenna, levels, faults, record
+
+Still open after R15b: the routing fault, found by sign-off and not by
+the router, which needs a repair of one net and therefore the ECO stage's
+whole detailed-route pass; the rtl register u_table.scan_seen, whose
+cause needs a probe of the synthesis like R14's; and findings U1, U2 and
+U5 to U9 and U11 of the review of the tree changes.

@@ -56,7 +56,7 @@ that the stage does not produce.
    R15b  c72db48  global route    -40.1     -         +1.6 (FF)          0                 -                  -                   r15_clock_balance (before repair)
    R15b  c72db48  global route    +10.7     -         +11.7 (FF)         0                 -                  -                   r15_clock_balance (after repair)
    R15b  c72db48  detailed route  +12.8     0         +3.2 (FF)          0                 0 (router)         -                   r15_clock_balance (ECO skipped)
-   R15b  c72db48  sign-off        +12.8     0         +3.2 (FF, both)    0                 PASS drc, 1 M3     17,797 (final)      r15_clock_balance
+   R15b  c72db48  sign-off        +12.8     0         +3.2 (FF, both)    0                 PASS drc, 1 M3     17,797 (final)      r15_clock_balance (SIGNOFF OPEN, recorded)
                                                                                            spacing (routing)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
