@@ -453,8 +453,10 @@ FF, and the Quarto-ANS Integration Notes, section 4, now give those
 allowances in place of R11's 56 and 96 ps, so the later direction
 shrank by 10 ps. For U4, section 3 of the notes gives R15b's routed
 arrivals, pads included. For U10, the routed tree read 333.0 ps of
-insertion and 42.2 ps of skew (make check-clock-route). The other
-findings stay open.
+insertion and 42.2 ps of skew (make check-clock-route). For U5, R15b's
+sign-off passed shift hold at every corner, at +3.2 ps at FF, with the
+20 ps repair margin not restored on those paths. The other findings
+stay open.
 
 2. Checked and holding
 ======================

@@ -322,10 +322,9 @@ one M3 corner spacing fault between a clock net and a scan_en tree net
 that the router's own count missed. The record check failed on power
 alone: 93.06 mW against R14's 90.319 mW. R15b's tree has 755 more clock
 gate copies and 122 more leaf buffers than R14's, and their share of the
-rise was not measured. A second whole run with ``--record`` did not fit
-the session, so runs/signoff.csv still holds R14's figures. The pending
-rows for rtl, routing and record were written with R15b's figures after
-the run, and the clock_skew row was removed.
+rise was not measured. The pending rows for rtl, routing and record were written
+with R15b's figures after the run, and the clock_skew row was removed. A
+second whole run with ``--record`` followed (below).
 
 The own checks that ``make signoff`` runs after the sign-off run::
 
