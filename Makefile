@@ -146,12 +146,14 @@ early: place
 # even when another fails (make -k, since run R11 stopped the list at the
 # first failed check), and the target fails if any did.
 SIGNOFF_JOBS ?= 4
+# --record after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
 signoff: views
 	status=0; \
-	signoff run signoff/quarto_ans.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	signoff run signoff/quarto_ans.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
 	$(MAKE) -k checks SLVT_DB=$(BUILD_DIR)/final/quarto_ans.odb \
 	    SCAN_DB=$(BUILD_DIR)/final/quarto_ans.odb SCAN_ORDER=$(BUILD_DIR)/place/scan_chains.txt \
 	    || status=1; \

@@ -23,6 +23,7 @@ SYNTH_RTL    ?= $(shell cd $(SYNTH_ROOT) && python3 -c \
     'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_RTL    := $(SYNTH_RTL)
 SYNTH_INPUTS := design.json flow/config.mk flow/synth.mk flow/tcl/synth_registers.tcl \
+                flow/tcl/synth_prune.tcl \
                 constraints/func.sdc $(SYNTH_RTL)
 SYNTH_HASH   := $(shell cd $(SYNTH_ROOT) && (sha256sum $(SYNTH_INPUTS); \
     echo $(FLOW_HOME); yosys -V) | sha256sum | cut -c1-16)
@@ -48,7 +49,9 @@ $(SYNTH_STAMP):
 	    VERILOG_FILES='$(addprefix $(SYNTH_ROOT)/,$(SYNTH_RTL))' \
 	    DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
 	    clean_synth synth
-	cp $(SYNTH_RESULTS)/1_2_yosys.v $(SYNTH_DIR)/quarto_ans.v
+	cd $(SYNTH_ROOT) && TMPDIR=/tmp PRUNE_IN=$(SYNTH_RESULTS)/1_2_yosys.v \
+	    PRUNE_OUT=$(SYNTH_DIR)/quarto_ans.v PRUNE_REPORT=$(SYNTH_DIR)/prune_stat.txt \
+	    yosys -q -l $(SYNTH_DIR)/prune.log -c flow/tcl/synth_prune.tcl >/dev/null
 	cp $(SYNTH_ROOT)/constraints/func.sdc $(SYNTH_DIR)/quarto_ans.sdc
 	cp $(SYNTH_REPORTS)/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt
 	echo $(SYNTH_HASH) >$@

@@ -460,6 +460,8 @@ foreach clock {clk_core clk_out} {
 # before the latest sink gets a pad buffer ahead of its input if the
 # subtree's latest sink stays clear of the latest by pad_guess, and its
 # children are looked at otherwise. A leaf cell is padded in any case.
+# pad_guess lies above the 35 ps that a pad adds, so that a padded
+# branch cannot end after the latest sink.
 # The placement estimate read 73.7 ps where R11's routed tree read
 # 56.4 ps, so the window is taken at 70 ps. On R15's placement with
 # groups of 20 the first round padded two third-level buffers and one
@@ -470,7 +472,7 @@ foreach clock {clk_core clk_out} {
 # A leaf buffer whose sink arrives after 99.9% of the sinks first gets a
 # BUFx12f, so that one SRAM clock pin does not set the window.
 set clock_window 70.0
-set pad_guess    25.0
+set pad_guess    40.0
 set pad_master   BUFx2_ASAP7_75t_R
 
 # Late arrival of every clk_core sink, keyed by pin name without escapes
@@ -636,7 +638,9 @@ estimate_parasitics -placement
 # in func mode and its outputs count from its own mean arrival, so a delay
 # ahead of its whole tree changes no func path. Pad buffers go behind the
 # port until the mean clk_out arrival is no more than out_gap before
-# clk_core's; R14, which met both, had about 130 ps between them. On
+# clk_core's. The bound is the FF hold deficit at the outputs that the
+# 625 ps output budget can still absorb in buffers, near 135 ps at FF in
+# R15a (516.5 ps of hold buffers at SS closed about 182 ps at FF). On
 # R15's placement 4 BUFx2 took the clk_out mean from 141.7 to 243.3 ps.
 set out_gap 120.0
 set out_pads 0
