@@ -21,7 +21,7 @@ ROUTE_INPUTS := flow/tcl/platform.tcl flow/tcl/route.tcl $(FUNC_SDC)
 ROUTE_HASH   := $(call input_hash,$(GRT_HASH),$(ROUTE_INPUTS))
 ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
-ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl $(FUNC_SDC)
+ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl flow/routing_faults.txt $(FUNC_SDC)
 # ECO_SKIP=1 passes the routed database through without repair
 ECO_SKIP   ?= 0
 export ECO_SKIP

@@ -76,18 +76,49 @@ puts [format "Routed: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d slew or 
     $setup_before $hold_before $slew_before]
 
 # ----------------------------------------------------------------------
+# Routing faults
+# ----------------------------------------------------------------------
+
+# Sign-off's rule check can find a spacing fault that the router did not
+# count (R15b: one M3 corner spacing between a clock leaf net and a scan
+# enable net). Its lines are copied into flow/routing_faults.txt, and the
+# signal net of each pair is routed again with a small blockage on the
+# fault's layer at the fault, so that the router cannot lay the same
+# corner there. A clock net is routed again only when both nets are clock
+# nets.
+set fault_file [expr {[info exists ::env(ROUTING_FAULTS)] ? $::env(ROUTING_FAULTS) : "flow/routing_faults.txt"}]
+set faults {}
+if {[file exists $fault_file]} {
+    set file [open $fault_file]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(.+)/(\S+): (\S+) and (\S+) at (-?[0-9.]+) (-?[0-9.]+) um$} $line \
+                -> rule layer first second x y]} {
+            error "$fault_file: unread line: $line"
+        }
+        lappend faults [list $rule $layer $first $second $x $y]
+    }
+    close $file
+}
+puts "ECO: [llength $faults] routing faults listed in $fault_file"
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
-# A clean routed database passes through unchanged, and so does any
-# routed database when ECO_SKIP is 1 (run R11: the ECO's detailed route
-# kept 23 violations through all its iterations)
+# A clean routed database with no listed fault passes through unchanged.
+# ECO_SKIP=1 leaves out the timing repair (run R11: the ECO's detailed
+# route kept 23 violations through all its iterations).
 set changed_nets {}
 set eco_skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 if {$eco_skip} {
-    puts "ECO: skipped (ECO_SKIP=1); the routed database passes through unchanged"
+    puts "ECO: timing repair skipped (ECO_SKIP=1)"
 }
-if {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)} {
+set timing_repair [expr {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)}]
+set blockages {}
+if {$timing_repair || [llength $faults] > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -97,53 +128,82 @@ if {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)} {
     set_routing_layers -signal M2-M7 -clock M6-M7
     global_route -start_incremental
 
-    # Pin swaps, clones and buffer removal would change the wiring of
-    # cells that stay in place, so repair only sizes cells and adds
-    # buffers. A few picoseconds in hand cover the difference between the
-    # placement estimate on the new wires and their extraction.
-    set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-    repair_design
-    repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$repair_options -verbose
-    repair_timing -hold -hold_margin 5 -setup_margin 0 {*}$repair_options -verbose
+    if {$timing_repair} {
+        # Pin swaps, clones and buffer removal would change the wiring of
+        # cells that stay in place, so repair only sizes cells and adds
+        # buffers. A few picoseconds in hand cover the difference between the
+        # placement estimate on the new wires and their extraction.
+        set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+        repair_design
+        repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$repair_options -verbose
+        repair_timing -hold -hold_margin 5 -setup_margin 0 {*}$repair_options -verbose
 
-    # Only new and resized cells move in legalization
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        # Only new and resized cells move in legalization
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
-    }
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement
-    set_placement_padding -global -left 0 -right 0
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+        set_placement_padding -global -left 1 -right 1
+        detailed_placement
+        set_placement_padding -global -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
 
-    # Every net on a new, resized or moved cell, and every net whose pins
-    # changed, is routed again
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set changed_nets $name [$block findNet $name]
+        # Every net on a new, resized or moved cell, and every net whose pins
+        # changed, is routed again
+        dict for {name pins} [net_pins] {
+            if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+                dict set changed_nets $name [$block findNet $name]
+            }
         }
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set changed_nets [$net getName] $net
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set changed_nets [$net getName] $net
+                }
             }
         }
     }
+
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.03 * $dbu)}]
+    foreach fault $faults {
+        lassign $fault rule layer_name first second x y
+        set nets {}
+        foreach name [list $first $second] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "routing fault $rule at $x $y: no net $name"
+            }
+            lappend nets $net
+        }
+        set net [lindex $nets 1]
+        if {[[lindex $nets 0] getSigType] ne "CLOCK" && [$net getSigType] eq "CLOCK"} {
+            set net [lindex $nets 0]
+        }
+        dict set changed_nets [$net getName] $net
+        set layer [$tech findLayer $layer_name]
+        set cx [expr {round($x * $dbu)}]
+        set cy [expr {round($y * $dbu)}]
+        lappend blockages [odb::dbObstruction_create $block $layer \
+            [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
+        puts "ECO: $rule on $layer_name at $x $y um: [$net getName] routed again"
+    }
+
     foreach net [dict values $changed_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -198,6 +258,10 @@ if {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)} {
         }
         puts "ECO: DRT-1231 on $inst_name, attempt $attempt; wires of its $count nets destroyed"
     }
+
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
 } else {
     set drc_file ""
 }
@@ -249,9 +313,10 @@ puts $summary [format "%-32s %10.1f ps" "Setup TNS (func, SS)" [sta::total_negat
 puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, SS)" [sta::worst_slack -min -scene SS]]
 puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack -min -scene FF]]
 puts $summary [format "%-32s %10d" "Slew or load violations" [slew_violations]]
+puts $summary [format "%-32s %10d" "Routing faults listed" [llength $faults]]
 puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
 puts $summary [format "%-32s %10d" "Router violations" $markers]
-puts $summary [format "%-32s %10s" "ECO skipped (ECO_SKIP)" [expr {$eco_skip ? "yes" : "no"}]]
+puts $summary [format "%-32s %10s" "Timing repair skipped (ECO_SKIP)" [expr {$eco_skip ? "yes" : "no"}]]
 close $summary
 puts [read [set file [open $out_dir/summary.rpt]]][close $file]
 
