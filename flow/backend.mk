@@ -22,7 +22,8 @@ ROUTE_HASH   := $(call input_hash,$(GRT_HASH),$(ROUTE_INPUTS))
 ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
 ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl flow/routing_faults.txt $(FUNC_SDC)
-# ECO_SKIP=1 passes the routed database through without repair
+# ECO_SKIP=1 leaves out the timing repair. Faults listed in
+# flow/routing_faults.txt are repaired in any case.
 ECO_SKIP   ?= 0
 export ECO_SKIP
 ECO_HASH   := $(call input_hash,$(ROUTE_HASH) eco_skip=$(ECO_SKIP),$(ECO_INPUTS))

@@ -62,6 +62,26 @@ proc net_pins {} {
     return $pins
 }
 
+# Signal and clock nets with the length of their wire data and of their
+# wires, to find every net that the router changed
+proc wire_signatures {} {
+    global block
+    set signatures {}
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set signatures [$net getName] [list $type]
+        } else {
+            dict set signatures [$net getName] [list $type [$wire length] [$wire getLength]]
+        }
+    }
+    return $signatures
+}
+
 proc slew_violations {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -76,32 +96,169 @@ puts [format "Routed: setup WNS %.1f ps (SS), hold WNS %.1f ps (FF), %d slew or 
     $setup_before $hold_before $slew_before]
 
 # ----------------------------------------------------------------------
+# Hold by threshold voltage
+# ----------------------------------------------------------------------
+
+# A hold miss that is left after routing (R16: -6.4 ps at FF) is closed
+# by moving cells of its path to a slower threshold voltage, SLVT to LVT
+# to RVT. The flavours of a cell share one layout, so no wire changes and
+# no detailed route is needed. A swap stays only where it raises the
+# endpoint's hold slack and setup through the cell keeps hold_setup_keep
+# at SS. Clock tree cells and clock gates are never swapped.
+set hold_target     5.0
+set hold_setup_keep 15.0
+set db [ord::get_db]
+
+proc slower_master {master} {
+    global db
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavour]} {
+        return NULL
+    }
+    set next [dict get {SL L L R} $flavour]
+    return [$db findMaster ${base}_ASAP7_75t_$next]
+}
+
+proc pin_setup_slack {pin} {
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}]
+}
+
+set vt_swaps {}
+for {set round 1} {$round <= 20} {incr round} {
+
+    # Path objects go stale at the first swap, so each path is read into
+    # names first
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -scene FF -slack_max $hold_target \
+            -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend misses [list $endpoint [get_property $path slack] $pins]
+    }
+    if {[llength $misses] == 0} {
+        break
+    }
+
+    set swapped_in_round 0
+    foreach miss $misses {
+        lassign $miss endpoint slack pins
+        if {[llength [get_pins -quiet $endpoint]] == 0} {
+            continue
+        }
+        set slack [get_property [get_pins $endpoint] slack_min]
+        if {$slack >= $hold_target} {
+            continue
+        }
+
+        # Cells of the data path with the most setup slack first, and the
+        # endpoint's own flip-flop, whose hold time changes with its
+        # flavour
+        set candidates {}
+        lappend pins [get_full_name [lindex [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == output"] 0]]
+        foreach pin_name $pins {
+            set pin [get_pins $pin_name]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [$inst isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set clock_cell 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set clock_cell 1
+                }
+            }
+            if {$clock_cell || [slower_master [$inst getMaster]] eq "NULL"} {
+                continue
+            }
+            set setup_slack 1e6
+            foreach inst_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+                set setup_slack [expr {min($setup_slack, [pin_setup_slack $inst_pin])}]
+            }
+            lappend candidates [list $setup_slack $inst $pin_name]
+        }
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate setup_slack inst pin_name
+            if {$setup_slack < $hold_setup_keep} {
+                break
+            }
+            set master [$inst getMaster]
+            $inst swapMaster [slower_master $master]
+            set new_slack [get_property [get_pins $endpoint] slack_min]
+            set setup_slack 1e6
+            foreach inst_pin [get_pins -of_objects [get_cells -of_objects [get_pins $pin_name]]] {
+                set setup_slack [expr {min($setup_slack, [pin_setup_slack $inst_pin])}]
+            }
+            if {$setup_slack < $hold_setup_keep || $new_slack <= $slack} {
+                $inst swapMaster $master
+                continue
+            }
+            lappend vt_swaps [list [$inst getName] [$master getName] [[$inst getMaster] getName]]
+            incr swapped_in_round
+            set slack $new_slack
+            if {$slack >= $hold_target} {
+                break
+            }
+        }
+    }
+    puts [format "Hold Vt swap round %d: %d endpoints under %.1f ps, %d cells swapped, hold WNS %.1f ps (FF), setup WNS %.1f ps (SS)" \
+        $round [llength $misses] $hold_target $swapped_in_round \
+        [sta::worst_slack -min -scene FF] [sta::worst_slack -max -scene SS]]
+    if {$swapped_in_round == 0} {
+        break
+    }
+}
+set file [open $out_dir/vt_swaps.txt w]
+foreach swap $vt_swaps {
+    puts $file [join $swap "  "]
+}
+close $file
+
+# ----------------------------------------------------------------------
 # Routing faults
 # ----------------------------------------------------------------------
 
 # Sign-off's rule check can find a spacing fault that the router did not
 # count (R15b: one M3 corner spacing between a clock leaf net and a scan
-# enable net). Its lines are copied into flow/routing_faults.txt, and the
-# signal net of each pair is routed again with a small blockage on the
-# fault's layer at the fault, so that the router cannot lay the same
-# corner there. A clock net is routed again only when both nets are clock
-# nets.
-set fault_file [expr {[info exists ::env(ROUTING_FAULTS)] ? $::env(ROUTING_FAULTS) : "flow/routing_faults.txt"}]
-set faults {}
-if {[file exists $fault_file]} {
-    set file [open $fault_file]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*(#|$)} $line]} {
-            continue
-        }
-        if {![regexp {^(.+)/(\S+): (\S+) and (\S+) at (-?[0-9.]+) (-?[0-9.]+) um$} $line \
-                -> rule layer first second x y]} {
-            error "$fault_file: unread line: $line"
-        }
-        lappend faults [list $rule $layer $first $second $x $y]
-    }
-    close $file
+# enable net). Its lines are copied into flow/routing_faults.txt under a
+# line that gives the route stage's input hash, and a signal net of each
+# entry is routed again with a small blockage on the fault's layer at the
+# fault, so that the router cannot lay the same corner there. A clock net
+# is routed again only when the entry names no signal net. Net names are
+# generated and recur from build to build, so an entry of another routed
+# database stops the stage.
+set fault_file flow/routing_faults.txt
+set route_stamps [glob -nocomplain -directory $in_dir inputs-*.stamp]
+if {[llength $route_stamps] != 1} {
+    error "$in_dir holds [llength $route_stamps] input stamps, not one"
 }
+regexp {inputs-(\S+)\.stamp$} [lindex $route_stamps 0] -> route_hash
+set faults {}
+set fault_route ""
+set file [open $fault_file]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[regexp {^route (\S+)$} $line -> fault_route]} {
+        continue
+    }
+    if {![regexp {^(.+)/(\S+): (.+) at (-?[0-9.]+) (-?[0-9.]+) um$} $line -> rule layer names x y]} {
+        error "$fault_file: unread line: $line"
+    }
+    if {$fault_route ne $route_hash} {
+        error "$fault_file: entry of route '$fault_route', but the routed database has $route_hash: $line"
+    }
+    set names [split [string map {" and " "\n"} $names] "\n"]
+    lappend faults [list $rule $layer $names $x $y]
+}
+close $file
 puts "ECO: [llength $faults] routing faults listed in $fault_file"
 
 # ----------------------------------------------------------------------
@@ -118,7 +275,10 @@ if {$eco_skip} {
 }
 set timing_repair [expr {!$eco_skip && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)}]
 set blockages {}
+set rewired {}
+set rewired_clock {}
 if {$timing_repair || [llength $faults] > 0} {
+    set wires_before [wire_signatures]
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -178,30 +338,47 @@ if {$timing_repair || [llength $faults] > 0} {
         }
     }
 
+    # The database writes a bracket in a net name as \[, the sign-off
+    # lines without the backslash
+    set nets_by_name {}
+    if {[llength $faults] > 0} {
+        foreach net [$block getNets] {
+            dict set nets_by_name [string map {\\ {}} [$net getName]] $net
+        }
+    }
     set tech  [ord::get_db_tech]
     set dbu   [$block getDbUnitsPerMicron]
     set reach [expr {round(0.03 * $dbu)}]
     foreach fault $faults {
-        lassign $fault rule layer_name first second x y
-        set nets {}
-        foreach name [list $first $second] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "routing fault $rule at $x $y: no net $name"
+        lassign $fault rule layer_name names x y
+        set chosen ""
+        foreach type {SIGNAL CLOCK} {
+            foreach name $names {
+                if {[string match inst:* $name]} {
+                    continue
+                }
+                if {![dict exists $nets_by_name $name]} {
+                    error "routing fault $rule at $x $y: no net $name"
+                }
+                set net [dict get $nets_by_name $name]
+                if {$chosen eq "" && [$net getSigType] eq $type} {
+                    set chosen $net
+                }
             }
-            lappend nets $net
         }
-        set net [lindex $nets 1]
-        if {[[lindex $nets 0] getSigType] ne "CLOCK" && [$net getSigType] eq "CLOCK"} {
-            set net [lindex $nets 0]
+        if {$chosen eq ""} {
+            error "routing fault $rule at $x $y: no signal or clock net among $names"
         }
-        dict set changed_nets [$net getName] $net
+        dict set changed_nets [$chosen getName] $chosen
         set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "routing fault $rule at $x $y: no layer $layer_name"
+        }
         set cx [expr {round($x * $dbu)}]
         set cy [expr {round($y * $dbu)}]
         lappend blockages [odb::dbObstruction_create $block $layer \
             [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
-        puts "ECO: $rule on $layer_name at $x $y um: [$net getName] routed again"
+        puts "ECO: $rule on $layer_name at $x $y um: [$chosen getName] routed again"
     }
 
     foreach net [dict values $changed_nets] {
@@ -262,6 +439,20 @@ if {$timing_repair || [llength $faults] > 0} {
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
+
+    # The router also moves wires of nets that it was not asked to route
+    # (R15c: 18 nets for one, 13 of them clock nets), so every change is
+    # listed
+    dict for {name signature} [wire_signatures] {
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
+            lappend rewired $name
+            if {[lindex $signature 0] eq "CLOCK"} {
+                lappend rewired_clock $name
+            }
+        }
+    }
+    puts "ECO: wiring changed on [llength $rewired] nets, [llength $rewired_clock] of them clock nets"
+    puts "ECO: clock nets with changed wiring: $rewired_clock"
 } else {
     set drc_file ""
 }
@@ -315,6 +506,8 @@ puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack 
 puts $summary [format "%-32s %10d" "Slew or load violations" [slew_violations]]
 puts $summary [format "%-32s %10d" "Routing faults listed" [llength $faults]]
 puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
+puts $summary [format "%-32s %10d" "Nets with changed wiring" [llength $rewired]]
+puts $summary [format "%-32s %10d" "Clock nets with changed wiring" [llength $rewired_clock]]
 puts $summary [format "%-32s %10d" "Router violations" $markers]
 puts $summary [format "%-32s %10s" "Timing repair skipped (ECO_SKIP)" [expr {$eco_skip ? "yes" : "no"}]]
 close $summary

@@ -142,6 +142,10 @@ memory (run R10), and at 6 it still ran out of 48 GB in run R13. With
 less capacity on M2 and M3 at global route it peaked at 46.4 GB in run
 R14 and took 2 hours 23 minutes. Nothing else should run beside it, and a
 machine of 48 GB should have swap space set up as a reserve (R14 ran with
-40 GB of swap and used none). The ECO stage runs a whole pass of the
-detailed router again when it changes anything; `ECO_SKIP=1` passes the
-routed database through (R11, R14).
+40 GB of swap and used none). The ECO stage first closes hold misses
+left after routing by moving cells of their paths to a slower threshold
+voltage, which changes no wire. Timing repair with new buffers and the
+sign-off routing faults listed in flow/routing_faults.txt then run a
+whole pass of the detailed router again (1 hour 7 minutes and 47 GB for
+one net in run R15c). `ECO_SKIP=1` leaves out the repair with buffers
+(R11, R14), not the threshold voltage swaps or the listed faults.
