@@ -258,8 +258,8 @@ No flow, synthesis or sign-off run was made for the review.
                    only two whole straps, the west pads one, and the VDD       11.08 mV on the grid stage estimate.
                    estimate rose from 10.58 to 11.77 mV where the clock
                    enters.
-   S2    medium    keep on every flip-flop keeps 55 flip-flops that reach no   Open. Split the flip-flops to single bits and clean before  Synthesis cell count and the rtl check (R14: open, most of
-                   output or macro pin, 17 of which drive nothing              setting keep, then run the rtl check again.                 the 50 with no partner).
+   S2    medium    keep on every flip-flop keeps 55 flip-flops that reach no   Commit fe82cf6 removes them after mapping (section 1.10).   Synthesis cell count and the rtl check (R14: open, most of
+                   output or macro pin, 17 of which drive nothing                                                                          the 50 with no partner; R16: passed).
                    (u_encoder.sum_row5[0..7] and nine scan_word bits), and
                    they become scan cells.
    S3    medium    The crossing entry names out_data, but the chain end moves  Every chain starts and ends on a clk_core flip-flop. The    Placement stage (stitch stop), make check-floorplan
@@ -457,6 +457,81 @@ insertion and 42.2 ps of skew (make check-clock-route). For U5, R15b's
 sign-off passed shift hold at every corner, at +3.2 ps at FF, with the
 20 ps repair margin not restored on those paths. The other findings
 stay open.
+
+1.10 Review of the synthesis prune and the routing fault ECO
+------------------------------------------------------------
+
+The prune after synthesis (commit fe82cf6) and the routing fault repair
+of the ECO stage (commit d699b5e) were worked through on R16's synthesis
+and on R15b's routed database. Both netlists of R16's synthesis were
+traced in Python, the modules ans_encoder, table_build and token_store
+were read in Yosys alone, the line pattern of eco.tcl was run in tclsh on
+sign-off lines, and the DEF of R15b's route was compared net by net with
+the DEF that the ECO wrote from it (run R15c, R16 record). The tile
+reports of R15b's sign-off routing check and the ASAP7 technology LEF
+were read. No OpenROAD session, flow stage or sign-off check was run for
+the review.
+
+.. table:: Findings of the review of the synthesis prune and the routing fault ECO
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   V1    low       synth.mk still copies the ORFS synth_stat.txt, which        Open. Write the statistics of the pruned netlist with its   Not covered. prune_stat.txt gives the cell counts before
+                   counts the netlist before the prune (95,980 cells, 23,818   Liberty area. Any change of the prune script reruns         and after the prune.
+                   DFFHQNx1, 27,650.72 um2), beside a quarto_ans.v of 95,821   synthesis and every later stage, so it waits for the next
+                   cells and 23,763 DFFHQNx1. No report gives the area of the  change of the synthesis.
+                   netlist that the flow uses.
+   V2    low       Finding S2 still stood open with a fix that the flow did    S2 is closed by commit fe82cf6 (below).                     This table.
+                   not take, and still gave the 55 flip-flops as kept.
+   V3    medium    Only a line with exactly two names was read. The tile       The stage splits the names at " and ", passes over an       tclsh run of the stage's parser on such lines.
+                   reports of R15b's routing check also hold markers with one  inst: name, and stops on an entry with no signal or clock
+                   net and markers with an instance                            net.
+                   (inst:u_encoder.recip4[1]$_DFF_P_). Such a line stopped
+                   the stage as an unread line or at findNet.
+   V4    medium    Sign-off lines give net names without the backslash that    The stage looks each name up among the database's net       Not run on a database.
+                   the database keeps before a bracket                         names with the backslashes taken out.
+                   (``u_cluster.g_select_chunk\[10\].value\[22\]``).
+                   12,351 of R15b's 114,300 nets, 1,511 of them clock nets,
+                   have such names, and findNet stopped the stage on them.
+   V5    low       VDD sorts ahead of a lower-case name in a sign-off line,    The stage takes a signal net first, then a clock net, and   Not run on a database.
+                   and the first net was taken whenever the second was a       stops on an entry with neither.
+                   clock net. A supply net would have been chosen, no wire
+                   destroyed, and the log would name VDD as routed again.
+                   Latent, since R15b's check named no supply net.
+   V6    medium    The 60 x 60 nm blockage covers the ends of both nets at a   The stage now compares every signal and clock net's wiring  R15c's figures in the R16 record. make signoff runs the
+                   fault (a spacing marker between minimum-width wires is at   before and after the route and gives the changed nets,      clock and shift checks on the final database after any
+                   most 32 nm across), and the router tears up what it must.   clock nets apart, in its log and summary. The clock checks  ECO.
+                   Between R15b's route DEF and R15c's, 18 nets changed, 13    of make signoff run on every final database.
+                   of them clock nets: clk_l1_net_123 and 12 nets of the
+                   clk_out tree more than 70 um away. The summary gave 1 net
+                   routed again, and no clock check ran on the result.
+   V7    medium    Nothing tied an entry to its routed database. Net names     Each group of entries follows a line with the route         tclsh run of the stage's parser on a list of another
+                   are generated and recur: R16 also has clk_l1_net_123 and    stage's input hash, and the stage stops on an entry whose   route hash and on one with none (both stop).
+                   scan_en_tree_0_707_net, elsewhere, so a leftover R15b       hash is not the one of build/route.
+                   entry would have routed an unrelated net again.
+   V8    low       eco.tcl read the file named by ROUTING_FAULTS, which        The variable is removed.                                    This table.
+                   ECO_HASH does not cover.
+   V9    low       flow/backend.mk and the README still said that ECO_SKIP=1   Both now say that ECO_SKIP=1 leaves out the timing repair   This table.
+                   passes the routed database through.                         and that listed faults are repaired.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+The prune itself showed no fault. Traced back from the 75 output bits
+and the 11 macros, the netlist before it holds exactly 159 cells that
+reach no output, macro pin or live register, and these are the 159 that
+opt_clean removed (55 DFFHQNx1 and 104 gates). No remaining cell changed
+its name or a connection, and the 191 ICGx1, the TIELOx1, the 11 macros
+and the ports are all kept. Nothing in the scripts, tests, CI or
+Makefiles counts the flip-flops or names the removed ones.
+
+Finding S2 of section 1.7 is closed by commit fe82cf6, which removes the
+55 flip-flops after mapping instead of splitting them before keep is
+set, since opt_clean and wreduce on the word-level netlist left
+u_table.scan_seen[3] in place. R16's sign-off rtl check then passed,
+with one compare point resting on random cycles (R16 record). Findings U2 and U7 of
+section 1.9 are closed by the same commit: the tree stage's comment now
+derives the clk_out gap from R15a's hold buffers at the outputs, and
+pad_guess is 40 ps, above the 35 ps of a pad.
 
 2. Checked and holding
 ======================

@@ -58,8 +58,8 @@ include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
-The clock arrivals of the routed block at SS (run R15b, make
-check-clock-route) are given below for the chip's clock balancing. Four
+The clock arrivals of the routed block at SS (run R16, make
+check-clock-route) are given below for the chip's clock balancing. Five
 BUFx2 pads behind the clk_out pin, which the block needs in shift mode,
 are part of the clk_out figures (Quarto-ANS Block Specification,
 section 9).
@@ -69,9 +69,15 @@ section 9).
    =========  ============  ============  ============
    Clock      Earliest      Mean          Latest
    =========  ============  ============  ============
-   clk_core   290.8 ps      313.5 ps      333.0 ps
-   clk_out    232.6 ps      242.7 ps      249.1 ps
+   clk_core   289.6 ps      320.1 ps      347.0 ps
+   clk_out    269.2 ps      280.8 ps      287.6 ps
    =========  ============  ============  ============
+
+The block's worst hold slack at FF is +0.8 ps in func mode and +0.5 ps
+in shift mode (run R16, sign-off). No margin is left inside the block
+for a chip's flat timing, which can read hold inside a block a few
+picoseconds worse than the block alone, so the chip must time both
+copies flat with their SPEF and repair any such miss at its level.
 
 4. Test
 =======
@@ -79,11 +85,11 @@ section 9).
 The block has eight scan chains, from scan_in[i] to scan_out[i] on the
 south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
 carry the same 100 MHz tester clock. The tester clock may reach clk_out
-at most 86 ps later and at most 61 ps earlier than clk_core, measured
+at most 78 ps later and at most 72 ps earlier than clk_core, measured
 at the block's pins. That is the worst hold slack left in shift mode on
 the functional paths between the two domains, at FF, on the routed
-database of run R15b with extracted parasitics (make shift-skew; at SS
-the figures are 104 ps and 236 ps). R11's block allowed 96 ps and 56 ps.
+database of run R16 with extracted parasitics (make shift-skew; at SS
+the figures are 79 ps and 279 ps). R15b's block allowed 86 ps and 61 ps.
 The
 scan chains themselves cross between the domains through lockup latches
 and hold at any skew below half the tester period. Each chain inverts

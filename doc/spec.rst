@@ -482,11 +482,16 @@ inverts at each flip-flop.
 ========
 
 Synthesis runs in OpenROAD-flow-scripts at the slow corner, with the
-flip-flops that have no scan twin excluded. The team's own Tcl stages then
+flip-flops that have no scan twin excluded. Every register is kept apart
+during synthesis, and the flip-flops that nothing reads are removed from
+the mapped netlist afterwards. The team's own Tcl stages then
 run in openroad, each reading the previous stage's database and writing
 its own: floorplan (outline, macros, pins, taps, bump offset), power grid,
 scan swap, placement with scan stitching, clock tree, global route with
-repair, detailed route, ECO and finish. Constraints are kept by mode, in ``constraints/func.sdc`` and
+repair, detailed route, ECO and finish. The ECO closes a hold miss left
+after routing by threshold voltage swaps, which change no wire, and
+routes again the nets of sign-off routing faults listed for the routed
+database. Constraints are kept by mode, in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``.
 
 13. Verification

@@ -58,6 +58,17 @@ that the stage does not produce.
    R15b  c72db48  detailed route  +12.8     0         +3.2 (FF)          0                 0 (router)         -                   r15_clock_balance (ECO skipped)
    R15b  c72db48  sign-off        +12.8     0         +3.2 (FF, both)    0                 PASS drc, 1 M3     17,797 (final)      r15_clock_balance (SIGNOFF OPEN, recorded)
                                                                                            spacing (routing)
+   R15c  c72db48  ECO             +12.8     0         +3.2 (FF)          -                 0 (router), PASS   -                   r16_dead_flops (routing fault ECO on R15b)
+                                                                                           routing
+   R16   c72db48  placement       -28.3     -157      -                  -                 -                  -                   r16_dead_flops (dead flip-flops removed)
+   R16   c72db48  clock tree      -5.7      -6        +9.9 (FF)          -                 -                  -                   r16_dead_flops
+   R16   c72db48  global route    -29.0     -         +6.5 (FF)          0                 -                  -                   r16_dead_flops (before repair)
+   R16   c72db48  global route    +11.8     -         +14.2 (FF)         0                 -                  -                   r16_dead_flops (after repair)
+   R16   c72db48  detailed route  +24.8     0         -0.4 (FF)          0                 0 (router)         -                   r16_dead_flops
+   R16   c72db48  sign-off slack  +24.8     0         -3.0 (FF)          -                 -                  -                   r16_dead_flops (--only slack, before the hold ECO)
+   R16   c72db48  ECO             +24.8     0         -2.7 (FF)          -                 -                  -                   r16_dead_flops (2 Vt swaps, flow view)
+   R16   c72db48  sign-off        +24.8     0         +0.5 (FF, shift)   0                 PASS drc, 2 M4     17,764 (final)      r16_dead_flops (SIGNOFF FAIL, recorded)
+                                                                                           (routing)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -66,3 +77,10 @@ loads under a leaf cell and balances the early branches (R15a), and its
 second build also delays the clk_out tree (R15b), after R15a's shift
 hold repair had broken func setup at the outputs. The record is
 r15_clock_balance.
+
+Run R16 builds the same RTL with the flip-flops that nothing reads
+removed after synthesis, which settled the rtl check. Its ECO stage
+closed the last hold miss by threshold voltage swaps, and sign-off failed
+only on two M4 rule faults at one spot, now listed for the ECO stage.
+Run R15c tried the stage's routing fault repair on R15b's routed
+database. The record is r16_dead_flops.

@@ -2,16 +2,16 @@ name,figure,value
 quarto_ans,bench_cycles_per_tile,2443
 quarto_ans,bench_steady_end_ns,21268
 quarto_ans,bench_steady_start_ns,12053
-quarto_ans,cell_area_um2,17796.6
+quarto_ans,cell_area_um2,17764.4
 quarto_ans,core_area_um2,59462.6
 quarto_ans,die_area_um2,60549.9
 quarto_ans,excepted_endpoints,168
 quarto_ans,exceptions,12
-quarto_ans,hold_slack_ns,0.00324
+quarto_ans,hold_slack_ns,0.000542
 quarto_ans,max_delays_ns,2.193
 quarto_ans,period_ns,0.943
-quarto_ans,power_mw,93.0601
-quarto_ans,setup_slack_ns,0.012849
-quarto_ans,synth_cells,95969
-quarto_ans,timed_endpoints,101712
-quarto_ans,wire_length_um,755690
+quarto_ans,power_mw,93.1073
+quarto_ans,setup_slack_ns,0.024794
+quarto_ans,synth_cells,95810
+quarto_ans,timed_endpoints,101506
+quarto_ans,wire_length_um,749636

@@ -10,32 +10,26 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **not signed off**. The RTL is frozen (below). Run R15b
-took the RTL of commit c72db48 from an empty build folder to a routed
-database, a GDS, the hand-off views and a whole sign-off run in func and
-shift at SS, TT and FF, with the flow of commit e42daca. Its clock tree
-groups at most 10 loads under a leaf cell, balances the early branches
-and delays the clk_out tree for shift mode, which took the routed
-clk_core skew from R14's 81.5 ps to 42.2 ps. Setup, hold, slew and load
-are met in both modes at every corner, DRC and LVS pass, the static drop
-is 1.38%, and every own check passes. The first sign-off run ended in
-SIGNOFF FAIL with 27 checks passed: routing failed, and record failed
-on power alone (93.06 mW against R14's recorded 90.3 mW, +3.0%). A
-second whole run with `--record` wrote R15b's figures to
-runs/signoff.csv and ended in **SIGNOFF OPEN with 27 checks passed and
-rtl and routing open**. Open, each in signoff/pending with its figure:
+The block is **not signed off**. Run R16 took the RTL of commit c72db48
+from an empty build folder to a routed database, a GDS, the hand-off
+views and a whole sign-off run in func and shift at SS, TT and FF, with
+the flow of commit 82d0eef. Synthesis now removes the 55 flip-flops that
+nothing reads, and the ECO stage closed the last hold miss by moving two
+input buffers to RVT. Setup, hold, slew and load are met in both modes
+at every corner, the rtl, equiv, DRC and LVS checks pass, the static
+drop is 1.54%, and every own check passes. The run, with `--record`,
+ended in **SIGNOFF FAIL with 28 checks passed and routing failed**:
 
-* routing: one M3 corner spacing fault between a clock net and a scan_en
-  tree net, which the detailed router's own count missed;
-* rtl: 1 of 23,678 registers (u_table.scan_seen) differs from the RTL,
-  against 14 registers and 1 macro input in R14, with the cause not yet
-  traced;
-* the ECO stage, passed through with `ECO_SKIP=1` as in R11 and R14.
+* routing: two M4 rule faults at one spot between VDD and the signal net
+  _041981_, which the detailed router's own count missed. They are
+  listed in flow/routing_faults.txt, so the next `make signoff` routes
+  the net again in the ECO stage, as the same stage did for R15b's one
+  fault (run R15c). That run was not made in R16.
 
-The review of the tree changes is section 1.9 of the Quarto-ANS Design
-Review, and the run record is runs/r15_clock_balance.rst.
+The reviews of the changes are sections 1.9 and 1.10 of the Quarto-ANS
+Design Review, and the run record is runs/r16_dead_flops.rst.
 
-![Routed block](runs/images/r15_routed.png)
+![Routed block](runs/images/r16_routed.png)
 
 ## RTL freeze
 
@@ -53,33 +47,34 @@ synthesis took out of the unreset registers, and the sign-off rtl check
 of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
 The outline is unchanged, and CI at c72db48 passed the sign-off design,
 bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
-is frozen at c72db48, which run R15b built to a routed database and sign-off.
+is frozen at c72db48, which runs R15b and R16 built to a routed database and sign-off.
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/; R15b was built with the flow of commit e42daca from the RTL of
-commit c72db48, synthesized with -nofsm and -nordff.
+in runs/; R16 was built with the flow of commit 82d0eef from the RTL of
+commit c72db48, synthesized with -nofsm and -nordff and with its dead
+flip-flops removed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI runs at commits 815016a and c72db48; sign-off goals in run R15b |
-| Setup, func, every corner, sign-off | 0 ps | +12.8 ps (SS), +172.6 ps (TT), +242.7 ps (FF) | run R15b |
-| Hold, func, every corner, sign-off | 0 ps | +24.2 ps (SS), +16.1 ps (TT), +3.2 ps (FF) | run R15b |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,405.2 ps (SS); hold +23.9 ps (SS), +16.0 ps (TT), +3.2 ps (FF) | run R15b |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R15b |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 333.0 ps and 249.1 ps on the routed database | run R15b (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 42.2 ps and 16.5 ps on the routed database (R14: 81.5 ps, a miss) | run R15b (make check-clock-route) |
-| SLVT cells | 32% | 8.78% of logic cells on the final database | run R15b (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R15b (route stage, sign-off placement) |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.30 mV), 1.38% (VSS 9.63 mV) at the workload's 93.06 mW | run R15b (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.061% at clk_l1_154, VSS 1.126% at clk_trunk_26707 | run R15b (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations, but 1 M3 corner spacing fault in sign-off routing (miss); ECO skipped | run R15b |
-| Cells | about 50,000 (estimate) | 95,969 after synthesis, 113,502 routed | run R15b |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | CI run at commit bc71733; sign-off coverage passed in run R15b |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | CI run at commit bc71733; sign-off mutants passed in run R15b |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, rtl and routing open (second whole run, with `--record`) | run R15b |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 82d0eef; sign-off goals in run R16 |
+| Setup, func, every corner, sign-off | 0 ps | +24.8 ps (SS), +177.4 ps (TT), +251.5 ps (FF) | run R16 |
+| Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.2 ps (TT), +0.8 ps (FF) | run R16 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,432.5 ps (SS); hold +13.2 ps (SS), +7.1 ps (TT), +0.5 ps (FF) | run R16 |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R16 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 287.6 ps on the routed database | run R16 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 57.4 ps and 18.4 ps on the routed database | run R16 (make check-clock-route) |
+| SLVT cells | 32% | 8.46% of logic cells on the final database | run R16 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R16 (route stage, sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.79 mV) at the workload's 93.11 mW | run R16 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.277%, VSS 1.541%, both at clk_trunk_26770 | run R16 (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations, but 2 M4 rule faults at one spot in sign-off routing (miss, listed for the ECO stage) | run R16 |
+| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,282 routed | run R16 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R16 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R16 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, routing failed (run with `--record`) | run R16 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
