@@ -18,12 +18,13 @@ CLOCK_CELLS    := $(CHECKS_DIR)/clock_route/clock_cells.txt
 CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit
 
 .PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
-        check-xprop check-scan-shift ir-maps shift-skew
+        check-xprop check-scan-shift ir-maps shift-skew scan-mode-settle netlist-stat
 
 # The clock limits are judged on the final database. After the tree the
 # clock wires are estimated on M5, which read 47 ps above the routed
 # figure in run R09, so check-clock-cts stays a report of that stage.
-checks: check-slvt check-clock-route check-clock-drop check-xprop check-scan-shift shift-skew
+checks: check-slvt check-clock-route check-clock-drop check-xprop check-scan-shift shift-skew \
+        scan-mode-settle netlist-stat
 
 # ======================================================================
 # Checks
@@ -70,6 +71,21 @@ shift-skew:
 	    $(CHECK_OPENROAD) scripts/shift_skew.tcl 2>&1 | tee $(CHECKS_DIR)/shift_skew_SS.log
 	CORNER=FF CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(CHECK_OPENROAD) scripts/shift_skew.tcl 2>&1 | tee $(CHECKS_DIR)/shift_skew_FF.log
+
+# Latest arrival of scan_mode at the clock gates' SE pins at SS, a report
+# for the integration notes, section 4
+scan-mode-settle:
+	mkdir -p $(CHECKS_DIR)
+	CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl 2>&1 | tee $(CHECKS_DIR)/scan_mode_settle.log
+
+# Cell counts and Liberty area of the netlist that the flow reads, after
+# the prune (the ORFS synth_stat.txt counts the netlist before it)
+netlist-stat:
+	mkdir -p $(CHECKS_DIR)
+	NETLIST=$(XPROP_NETLIST) STAT_OUT=$(CHECKS_DIR)/netlist_stat.txt \
+	    yosys -q -l $(CHECKS_DIR)/netlist_stat.log -c scripts/netlist_stat.tcl >/dev/null
+	grep -m1 -i "chip area" $(CHECKS_DIR)/netlist_stat.txt
 
 check-xprop:
 	scripts/xprop_sim.sh rtl

@@ -62,24 +62,51 @@ proc net_pins {} {
     return $pins
 }
 
-# Signal and clock nets with the length of their wire data and of their
-# wires, to find every net that the router changed
-proc wire_signatures {} {
-    global block
-    set signatures {}
-    foreach net [$block getNets] {
-        set type [$net getSigType]
-        if {$type ni {SIGNAL CLOCK}} {
+# The routed wiring of every net as the DEF gives it, from its + ROUTED
+# part to the end, with a flag for USE CLOCK. The database's wire length
+# cannot serve: getLength returns a pointer in Tcl, whose text differs on
+# every call, which listed all 114,036 nets of R16 as changed.
+proc def_wiring {file} {
+    set wiring {}
+    set chan [open $file r]
+    set in_nets 0
+    set name ""
+    while {[gets $chan line] >= 0} {
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} {
+                set in_nets 1
+            }
             continue
         }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            dict set signatures [$net getName] [list $type]
-        } else {
-            dict set signatures [$net getName] [list $type [$wire length] [$wire getLength]]
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[string match "    - *" $line]} {
+            if {$name ne ""} {
+                dict set wiring $name [list $clock $routed]
+            }
+            set name [lindex [split [string trim $line]] 1]
+            set clock 0
+            set routed ""
+        }
+        if {[string first "+ USE CLOCK" $line] >= 0} {
+            set clock 1
+        }
+        set at [string first "+ ROUTED" $line]
+        if {$at >= 0} {
+            append routed [string range $line $at end] "\n"
+        } elseif {$routed ne ""} {
+            append routed $line "\n"
         }
     }
-    return $signatures
+    close $chan
+    if {!$in_nets} {
+        error "def_wiring: no NETS section in $file"
+    }
+    if {$name ne ""} {
+        dict set wiring $name [list $clock $routed]
+    }
+    return $wiring
 }
 
 proc slew_violations {} {
@@ -277,8 +304,9 @@ set timing_repair [expr {!$eco_skip && ($setup_before < 0 || $hold_before < 0 ||
 set blockages {}
 set rewired {}
 set rewired_clock {}
+file delete -force $out_dir/before_reroute.def
 if {$timing_repair || [llength $faults] > 0} {
-    set wires_before [wire_signatures]
+    write_def $out_dir/before_reroute.def
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -440,25 +468,35 @@ if {$timing_repair || [llength $faults] > 0} {
         odb::dbObstruction_destroy $blockage
     }
 
-    # The router also moves wires of nets that it was not asked to route
-    # (R15c: 18 nets for one, 13 of them clock nets), so every change is
-    # listed
-    dict for {name signature} [wire_signatures] {
-        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
-            lappend rewired $name
-            if {[lindex $signature 0] eq "CLOCK"} {
-                lappend rewired_clock $name
-            }
-        }
-    }
-    puts "ECO: wiring changed on [llength $rewired] nets, [llength $rewired_clock] of them clock nets"
-    puts "ECO: clock nets with changed wiring: $rewired_clock"
 } else {
     set drc_file ""
 }
 
 write_db  $out_dir/quarto_ans.odb
 write_def $out_dir/quarto_ans.def
+
+# The router also moves wires of nets that it was not asked to route
+# (R15c: 18 nets for one, 13 of them clock nets, by a compare of the two
+# DEF files), so every net whose DEF wiring differs is listed
+if {$drc_file ne ""} {
+    set wires_before [def_wiring $out_dir/before_reroute.def]
+    set wires_after  [def_wiring $out_dir/quarto_ans.def]
+    if {[dict size $wires_after] == 0} {
+        error "ECO: no nets read from $out_dir/quarto_ans.def"
+    }
+    dict for {name signature} $wires_after {
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
+            lappend rewired $name
+            if {[lindex $signature 0]} {
+                lappend rewired_clock $name
+            }
+        }
+    }
+    file delete $out_dir/before_reroute.def
+    puts "ECO: wiring changed on [llength $rewired] nets, [llength $rewired_clock] of them clock nets"
+    puts "ECO: nets with changed wiring: $rewired"
+    puts "ECO: clock nets with changed wiring: $rewired_clock"
+}
 
 # ----------------------------------------------------------------------
 # Timing on extracted wires

@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------
+# scan_mode_settle.tcl  Settling time of scan_mode at the clock gates
+# ----------------------------------------------------------------------
+#
+# scan_mode is held constant in both modes, so no sign-off path times it.
+# It reaches the SE pins of the clock gates through serial buffer chains,
+# and the Quarto-ANS Integration Notes, section 4, give how long it must
+# be held before the first clock edge that uses its new value. This
+# report gives, at one corner a session, the latest arrival of a scan_mode
+# edge from the pin at every clock gate's SE pin, on the routed database
+# with its case analysis removed. It is a report, not a check: it judges
+# nothing, and it stops if it finds no clock gate, an arrival that is not
+# a number or a latest gate whose enable starts anywhere but scan_mode.
+#
+#   CORNER=SS CHECK_DB=build/final/quarto_ans.odb \
+#   CLOCK_SPEF=build/final/quarto_ans.spef openroad -exit scripts/scan_mode_settle.tcl
+
+source [file dirname [info script]]/../flow/tcl/platform.tcl
+
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set corner    [setting CORNER SS]
+set db_file   [setting CHECK_DB $build_dir/final/quarto_ans.odb]
+set spef_file [setting CLOCK_SPEF $build_dir/final/quarto_ans.spef]
+set sdc_file  [setting SHIFT_SDC constraints/shift.sdc]
+
+foreach file [list $db_file $sdc_file $spef_file] {
+    if {![file exists $file]} {
+        error "scan_mode_settle: $file is missing"
+    }
+}
+if {$corner ni {SS TT FF}} {
+    error "scan_mode_settle: CORNER is '$corner', not SS, TT or FF"
+}
+
+read_db $db_file
+foreach flavour [db_flavours] {
+    set vt ${flavour}VT
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+}
+foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+set_kit_parasitics
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $spef_file
+
+# The edge leaves the pin at time 0 of the tester clock
+unset_case_analysis [get_ports scan_mode]
+set_input_delay 0 -clock clk_shift [get_ports scan_mode]
+
+proc latest_arrival {pin} {
+    set latest ""
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set value [get_property $pin $property]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            error "scan_mode_settle: [get_full_name $pin] $property is '$value'"
+        }
+        if {$latest eq "" || $value > $latest} {
+            set latest $value
+        }
+    }
+    return $latest
+}
+
+set gates 0
+set worst_gate -1
+set worst_gate_pin ""
+foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    if {![string match ICG* $cell]} {
+        continue
+    }
+    set pin [get_pins -of_objects $inst -filter "lib_pin_name == SE"]
+    if {[llength $pin] != 1} {
+        error "scan_mode_settle: [get_full_name $inst] ($cell) has no SE pin"
+    }
+    incr gates
+    set arrival [latest_arrival $pin]
+    if {$arrival > $worst_gate} {
+        set worst_gate $arrival
+        set worst_gate_pin [get_full_name $pin]
+    }
+}
+if {$gates == 0} {
+    error "scan_mode_settle: no clock gate found"
+}
+
+# The arrival at a pin is the latest from any start point, so the latest
+# gate's enable must start at scan_mode alone
+set starts {}
+foreach start [get_fanin -to [get_pins $worst_gate_pin] -startpoints_only -flat] {
+    lappend starts [get_full_name $start]
+}
+if {$starts ne "scan_mode"} {
+    error "scan_mode_settle: $worst_gate_pin starts at '$starts', not scan_mode alone"
+}
+
+puts [format "scan_mode_settle corner %s clock gates %d" $corner $gates]
+puts [format "scan_mode_settle latest clock gate SE %.1f ps at %s" $worst_gate $worst_gate_pin]
