@@ -58,7 +58,7 @@ include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
-The clock arrivals of the routed block at SS (run R16, make
+The clock arrivals of the routed block at SS (run R16c, make
 check-clock-route) are given below for the chip's clock balancing. Five
 BUFx2 pads behind the clk_out pin, which the block needs in shift mode,
 are part of the clk_out figures (Quarto-ANS Block Specification,
@@ -70,11 +70,13 @@ section 9).
    Clock      Earliest      Mean          Latest
    =========  ============  ============  ============
    clk_core   289.6 ps      320.1 ps      347.0 ps
-   clk_out    269.2 ps      280.8 ps      287.6 ps
+   clk_out    269.5 ps      282.0 ps      289.2 ps
    =========  ============  ============  ============
 
-The block's worst hold slack at FF is +0.8 ps in func mode and +0.5 ps
-in shift mode (run R16, sign-off). No margin is left inside the block
+The block's worst hold slack at FF is +0.8 ps in func mode and +0.1 ps
+in shift mode (run R16c, sign-off), both from scan_in[2] to the scan
+input of u_cluster.cluster_hist[6][343], so they rest on the input delay
+of the scan inputs in the port budgets. No margin is left inside the block
 for a chip's flat timing, which can read hold inside a block a few
 picoseconds worse than the block alone, so the chip must time both
 copies flat with their SPEF and repair any such miss at its level.
@@ -88,13 +90,24 @@ carry the same 100 MHz tester clock. The tester clock may reach clk_out
 at most 78 ps later and at most 72 ps earlier than clk_core, measured
 at the block's pins. That is the worst hold slack left in shift mode on
 the functional paths between the two domains, at FF, on the routed
-database of run R16 with extracted parasitics (make shift-skew; at SS
-the figures are 79 ps and 279 ps). R15b's block allowed 86 ps and 61 ps.
+database of run R16c with extracted parasitics (make shift-skew: 78.5 ps
+and 72.8 ps; at SS 78.7 ps and 279.2 ps). R15b's block allowed 86 ps and
+61 ps.
 The
 scan chains themselves cross between the domains through lockup latches
 and hold at any skew below half the tester period. Each chain inverts
 the shifted data at every flip-flop, because SDFHx1 has only an inverting output. The chain
 order is written by the flow into the build folder with each layout.
+
+scan_mode reaches the test enables of the 2,352 clock gates through
+chains of buffers in series. On the routed database of run R16c the last
+gate's enable settles 7.19 ns after a scan_mode edge at the pin, at SS
+with extracted parasitics (make scan-mode-settle). No timing check covers
+this, since scan_mode is constant in each mode. scan_mode must therefore
+be stable for at least 10 ns, one tester period or 11 clk_core cycles,
+before the first clock edge that depends on its new value, on entry to
+shift mode and on return to func mode. Every gate copy adds to the
+chains, so the figure holds for this layout only.
 
 5. Power
 ========

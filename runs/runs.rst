@@ -69,6 +69,9 @@ that the stage does not produce.
    R16   c72db48  ECO             +24.8     0         -2.7 (FF)          -                 -                  -                   r16_dead_flops (2 Vt swaps, flow view)
    R16   c72db48  sign-off        +24.8     0         +0.5 (FF, shift)   0                 PASS drc, 2 M4     17,764 (final)      r16_dead_flops (SIGNOFF FAIL, recorded)
                                                                                            (routing)
+   R16c  c72db48  ECO             +24.8     0         -2.7 (FF)          -                 0 (router)         -                   r16c_routing_eco (_041981_ routed again, flow view)
+   R16c  c72db48  sign-off        +24.8     0         +0.1 (FF, shift)   0                 PASS drc, PASS     17,764 (final)      r16c_routing_eco (SIGNOFF PASS, recorded)
+                                                                                           routing
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -84,3 +87,8 @@ closed the last hold miss by threshold voltage swaps, and sign-off failed
 only on two M4 rule faults at one spot, now listed for the ECO stage.
 Run R15c tried the stage's routing fault repair on R15b's routed
 database. The record is r16_dead_flops.
+
+Run R16c finishes R16 from its route stage's database: the ECO stage
+routed _041981_ again around a blockage at the fault, and the whole
+sign-off run passed in func and shift at every corner. The record is
+r16c_routing_eco.

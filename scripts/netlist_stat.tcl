@@ -1,15 +1,9 @@
 # ----------------------------------------------------------------------
 # netlist_stat.tcl  Cell counts and Liberty area of the synthesis netlist
 # ----------------------------------------------------------------------
-#
-# The synthesis stage keeps the ORFS report synth_stat.txt, which counts
-# the netlist before the prune of synth_prune.tcl. This report counts the
-# netlist that the flow reads, build/synth/quarto_ans.v, with the area of
-# each cell from the kit's SS Liberty files, macros included. It is a
-# report and judges nothing.
-#
-#   NETLIST=build/synth/quarto_ans.v STAT_OUT=build/checks/netlist_stat.txt \
-#   yosys -c scripts/netlist_stat.tcl
+
+# The ORFS synth_stat.txt counts the netlist before synth_prune.tcl, so
+# this counts the netlist that the flow reads. It judges nothing.
 yosys -import
 
 foreach name {NETLIST STAT_OUT FLOW_HOME} {

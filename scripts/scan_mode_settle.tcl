@@ -1,19 +1,9 @@
 # ----------------------------------------------------------------------
 # scan_mode_settle.tcl  Settling time of scan_mode at the clock gates
 # ----------------------------------------------------------------------
-#
-# scan_mode is held constant in both modes, so no sign-off path times it.
-# It reaches the SE pins of the clock gates through serial buffer chains,
-# and the Quarto-ANS Integration Notes, section 4, give how long it must
-# be held before the first clock edge that uses its new value. This
-# report gives, at one corner a session, the latest arrival of a scan_mode
-# edge from the pin at every clock gate's SE pin, on the routed database
-# with its case analysis removed. It is a report, not a check: it judges
-# nothing, and it stops if it finds no clock gate, an arrival that is not
-# a number or a latest gate whose enable starts anywhere but scan_mode.
-#
-#   CORNER=SS CHECK_DB=build/final/quarto_ans.odb \
-#   CLOCK_SPEF=build/final/quarto_ans.spef openroad -exit scripts/scan_mode_settle.tcl
+
+# scan_mode is constant in both modes, so no sign-off path times its
+# buffer chains to the clock gates. This report judges nothing.
 
 source [file dirname [info script]]/../flow/tcl/platform.tcl
 

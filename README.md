@@ -10,26 +10,28 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **not signed off**. Run R16 took the RTL of commit c72db48
-from an empty build folder to a routed database, a GDS, the hand-off
-views and a whole sign-off run in func and shift at SS, TT and FF, with
-the flow of commit 82d0eef. Synthesis now removes the 55 flip-flops that
-nothing reads, and the ECO stage closed the last hold miss by moving two
-input buffers to RVT. Setup, hold, slew and load are met in both modes
-at every corner, the rtl, equiv, DRC and LVS checks pass, the static
-drop is 1.54%, and every own check passes. The run, with `--record`,
-ended in **SIGNOFF FAIL with 28 checks passed and routing failed**:
+The block is **signed off**. Run R16 took the RTL of commit c72db48
+from an empty build folder to a routed database with the flow of commit
+82d0eef, and run R16c finished it from R16's routed database with the
+flow of commit 1b1292d: the ECO stage routed again the one net of R16's
+two M4 rule faults, which are listed in flow/routing_faults.txt, and
+`make signoff` with `--record` ended in **SIGNOFF PASS, 29 checks
+passed** (not applicable: frozen, antenna, levels, faults, record), in
+func and shift at SS, TT and FF. Every own check passes.
 
-* routing: two M4 rule faults at one spot between VDD and the signal net
-  _041981_, which the detailed router's own count missed. They are
-  listed in flow/routing_faults.txt, so the next `make signoff` routes
-  the net again in the ECO stage, as the same stage did for R15b's one
-  fault (run R15c). That run was not made in R16.
+The hold margin is thin: the worst hold slack is +0.1 ps at FF in shift
+mode and +0.8 ps in func mode, both on scan_in[2] to a scan input
+(Quarto-ANS Integration Notes, section 3). The ECO stage's repair with
+buffers, which would add margin there, stops on an OpenROAD error
+(R16c record), and the ECO stage's count of nets with changed wiring in
+R16c was wrong (fixed in commit 70d76ab; the run record gives the 25
+nets from a DEF compare).
 
 The reviews of the changes are sections 1.9 and 1.10 of the Quarto-ANS
-Design Review, and the run record is runs/r16_dead_flops.rst.
+Design Review, and the run records are runs/r16_dead_flops.rst and
+runs/r16c_routing_eco.rst.
 
-![Routed block](runs/images/r16_routed.png)
+![Routed block](runs/images/r16c_routed.png)
 
 ## RTL freeze
 
@@ -55,26 +57,26 @@ The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
 in runs/; R16 was built with the flow of commit 82d0eef from the RTL of
 commit c72db48, synthesized with -nofsm and -nordff and with its dead
-flip-flops removed.
+flip-flops removed, and R16c finished it with the flow of commit 1b1292d.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 82d0eef; sign-off goals in run R16 |
-| Setup, func, every corner, sign-off | 0 ps | +24.8 ps (SS), +177.4 ps (TT), +251.5 ps (FF) | run R16 |
-| Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.2 ps (TT), +0.8 ps (FF) | run R16 |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,432.5 ps (SS); hold +13.2 ps (SS), +7.1 ps (TT), +0.5 ps (FF) | run R16 |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R16 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 287.6 ps on the routed database | run R16 (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 57.4 ps and 18.4 ps on the routed database | run R16 (make check-clock-route) |
-| SLVT cells | 32% | 8.46% of logic cells on the final database | run R16 (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R16 (route stage, sign-off placement) |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.79 mV) at the workload's 93.11 mW | run R16 (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.277%, VSS 1.541%, both at clk_trunk_26770 | run R16 (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations, but 2 M4 rule faults at one spot in sign-off routing (miss, listed for the ECO stage) | run R16 |
-| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,282 routed | run R16 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R16 |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R16 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, routing failed (run with `--record`) | run R16 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 82d0eef; sign-off goals in run R16c |
+| Setup, func, every corner, sign-off | 0 ps | +24.8 ps (SS), +177.4 ps (TT), +251.5 ps (FF) | run R16c |
+| Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.2 ps (TT), +0.8 ps (FF) | run R16c |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,432.4 ps (SS); hold +14.2 ps (SS), +6.8 ps (TT), +0.1 ps (FF) | run R16c |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R16c |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 289.2 ps on the routed database | run R16c (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 57.4 ps and 19.7 ps on the routed database | run R16c (make check-clock-route) |
+| SLVT cells | 32% | 8.46% of logic cells on the final database | run R16c (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R16 (route stage, sign-off placement); R16c's ECO moved and resized no cell |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.79 mV) at the workload's 93.11 mW | run R16c (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.277%, VSS 1.541%, both at clk_trunk_26770 | run R16c (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations; sign-off drc and routing passed | run R16c |
+| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,282 routed | run R16c |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R16c |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R16c |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | run R16c |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
@@ -117,8 +119,12 @@ a planted bad input and seen to fail there (`make check-own-bad`, and
 | scripts/xprop_sim.sh | no control output unknown after reset, four-state Icarus, RTL and netlist | check-xprop |
 | scripts/scan_shift_sim.sh | a pattern through all 8 chains in shift mode | check-scan-shift |
 
-scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
-slack between the two clock domains and judges nothing. scripts/ir_map.py
+Three reports judge nothing and stop when they cannot read their
+inputs. scripts/shift_skew.tcl (make shift-skew) reports the shift-mode
+hold slack between the two clock domains, scripts/scan_mode_settle.tcl
+(make scan-mode-settle) the latest arrival of scan_mode at a clock gate's
+enable at SS, and scripts/netlist_stat.tcl (make netlist-stat) the cell
+counts and Liberty area of the netlist after the prune. scripts/ir_map.py
 (make ir-maps) draws the IR map of each rail from the sign-off run.
 
 ## Use
@@ -142,5 +148,8 @@ left after routing by moving cells of their paths to a slower threshold
 voltage, which changes no wire. Timing repair with new buffers and the
 sign-off routing faults listed in flow/routing_faults.txt then run a
 whole pass of the detailed router again (1 hour 7 minutes and 47 GB for
-one net in run R15c). `ECO_SKIP=1` leaves out the repair with buffers
-(R11, R14), not the threshold voltage swaps or the listed faults.
+one net in run R15c, 38 minutes and 46.7 GB in run R16c). `ECO_SKIP=1`
+leaves out the repair with buffers (R11, R14 to R16c), not the threshold
+voltage swaps or the listed faults. The repair with buffers stops on
+OpenROAD error EST-0104 after the swaps (R16c record), so `ECO_SKIP=1`
+is the default and `ECO_SKIP=0` turns the repair on.
