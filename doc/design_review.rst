@@ -533,6 +533,84 @@ section 1.9 are closed by the same commit: the tree stage's comment now
 derives the clk_out gap from R15a's hold buffers at the outputs, and
 pad_guess is 40 ps, above the 35 ps of a pad.
 
+1.11 Findings from run R16c
+---------------------------
+
+Run R16c (R16c record) finished R16 from its routed database and signed
+the block off. Its logs and results showed findings W1 to W3, which were
+worked through on R16c's databases, and settled four open findings of
+sections 1.9 and 1.10. The changes that followed (the ECO stage's DEF
+compare, the scan_mode report, make netlist-stat and the default of
+ECO_SKIP) were then reviewed by reading them and the R16c results, by
+tracing scan_mode's loads in R16c's netlist in Python, and by running
+the DEF compare in tclsh on small DEFs cut from R16's route, which gave
+findings W4 to W9. No OpenROAD session was run for that review. The ECO stage of commit 70d76ab was then run
+again on the same route database (run R16d in the R16c record).
+
+.. table:: Findings from run R16c
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   W1    medium    The ECO stage listed 114,036 nets with changed wiring,      Commit 70d76ab writes the DEF before the route and          R16d's ECO log gives the same 25 nets and 14 clock nets
+                   2,948 of them clock nets, where the DEFs before and after   compares each net's wiring from its ROUTED part on with     as the compare. The stage's def_wiring stops on a file
+                   differ in 25 nets, 14 of them clock nets. The signature     the DEF after it.                                           with no NETS section (tclsh run on summary.rpt).
+                   took getLength, which returns a pointer in Tcl.
+   W2    medium    The ECO stage's repair with buffers (ECO_SKIP=0) stops on   Open. ECO_SKIP is 1 by default, as in every run from R14    R16c record (the stopped attempt).
+                   OpenROAD error EST-0104 after the threshold voltage swaps,  on. The cause was not traced.
+                   so no ECO can add a hold buffer.
+   W3    medium    The worst hold slack is +0.1 ps at FF in shift mode and     Open. The integration notes, section 3, give the margin     Sign-off slack of R16c and R16d.
+                   +0.8 ps in func mode, from scan_in[2] through two RVT       and the path. A hold buffer waits for W2.
+                   input buffers to u_cluster.cluster_hist[6][343]/SI. The
+                   Vt swaps have no slower cell left on the path.
+   W4    high      The settling report covered only the clock gates' SE        make check-scan-mode-settle now times every path from       make check-scan-mode-settle on R16d (PASS, +2,353.2 ps at
+                   pins, but scan_mode also drives the reset multiplexer of    scan_mode, with the case analysis of scan_mode and scan_en  tok_ready, 6,382 endpoints) and check-scan-mode-settle-bad
+                   both domains (INVx1 _085518_, 58 buffers down one chain),   removed, against the 10 ns tester period at SS, and fails   (scan_mode 5 ns late, FAIL at -2,646.8 ps).
+                   whose cone of 3,039 cells ends on 3,990 flip-flop D pins,   on negative slack. The integration notes, section 4, give
+                   568 gate enables and 6 SRAM enables.                        its figures in a table.
+   W5    medium    Nothing enforced the 10 ns rule, and a later layout with    The report is now a check in make checks (W4).              As W4.
+                   longer chains would have passed make checks.
+   W6    medium    The notes did not say what happens to clock edges while     The notes require both clocks to be stopped while           This table.
+                   the gates' enables change. About 7 clk_core edges fall in   scan_mode changes and for 10 ns after.
+                   the window, and a gate can pass a short pulse.
+   W7    medium    def_wiring can under-count without stopping: a net          Open. Compare the union of names, stop without END NETS or  tclsh run of def_wiring on 300-net DEFs cut from R16's
+                   deleted by the route is not listed (only the DEF after the  on a count that differs from the NETS line, read FIXED,      route DEF (a deleted net and a moved FIXED segment both
+                   route is walked), FIXED, COVER and NOSHIELD wiring is not   COVER and NOSHIELD, and stop if a net routed again is not   gave no change).
+                   read, a DEF cut short is not caught, and nothing checks     listed. Any edit of eco.tcl reruns the ECO stage, so the
+                   that the nets routed again are among those listed. None     fix waits for its next change, with the run name in its
+                   of these occurs in R16's DEF. The procedure's comment       comment.
+                   names R16 for R16c.
+   W8    low       The settling check does not test the SPEF's age against     Open.                                                       Not covered.
+                   the database, as check-clock-drop does.
+   W9    low       make netlist-stat repeats the cell counts of                The make comment names prune_stat.txt. The statistics in    This table.
+                   prune_stat.txt, and its Liberty list is written out         the prune itself wait for the next change of synthesis.
+                   rather than taken from platform.tcl.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+Finding U8 of section 1.9 is closed. make check-scan-mode-settle times
+every path from scan_mode on the routed database (W4), whose latest
+clock gate enable settles 7.19 ns after the pin at SS, and the
+Quarto-ANS Integration Notes, section 4, require both clocks to stop for
+10 ns when scan_mode changes. The chains were not restarted from the pin
+in parallel.
+
+Finding U9 is closed by reading R16c. The routed utilization is 53.5%
+against the 54% target, make check-clock-drop passes with 1.277% on VDD
+and 1.541% on VSS, and in the instance power table of the sign-off power
+check the 2,946 clock-tree cells take 12.40 mW of the workload's
+93.11 mW.
+
+Finding V1 of section 1.10 is closed by make netlist-stat, which gives
+27,625.37 um2 for the pruned netlist at SS, macros included. synth.mk
+still copies the ORFS report of the netlist before the prune, because a
+change there reruns synthesis.
+
+Finding U5 stays open. R16c's sign-off passed shift hold at every
+corner, at +0.1 ps at FF on the path of W3, and the tree stage's shift
+repair still times only the gates of output registers. Findings U1, U6
+and U11 stay open, since each fix changes the tree stage and reruns
+every later stage.
+
 2. Checked and holding
 ======================
 

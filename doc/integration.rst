@@ -100,14 +100,27 @@ the shifted data at every flip-flop, because SDFHx1 has only an inverting output
 order is written by the flow into the build folder with each layout.
 
 scan_mode reaches the test enables of the 2,352 clock gates through
-chains of buffers in series. On the routed database of run R16c the last
-gate's enable settles 7.19 ns after a scan_mode edge at the pin, at SS
-with extracted parasitics (make scan-mode-settle). No timing check covers
-this, since scan_mode is constant in each mode. scan_mode must therefore
-be stable for at least 10 ns, one tester period or 11 clk_core cycles,
-before the first clock edge that depends on its new value, on entry to
-shift mode and on return to func mode. Every gate copy adds to the
-chains, so the figure holds for this layout only.
+chains of buffers in series, and the reset multiplexers of both domains,
+whose outputs feed ordinary logic, from the middle of one chain. No
+timing check in either mode covers these paths, since scan_mode is
+constant in each. The table gives them on the routed database of run
+R16c at SS, with extracted parasitics, the 5% late derate and a BUFx2
+driving the pin (make check-scan-mode-settle).
+
+.. table:: Paths from scan_mode at SS
+
+   ========================================  ==============================
+   Figure                                    Value
+   ========================================  ==============================
+   Latest arrival at a clock gate's enable   7.19 ns
+   Endpoints timed                           6,382
+   Worst setup slack, 10 ns tester period    +2.35 ns (tok_ready)
+   ========================================  ==============================
+
+Both clocks must be stopped while scan_mode changes and for 10 ns after,
+one tester period, because a gate whose enable is still changing can
+pass a short clock pulse. The chains grow with every gate copy, so the
+check runs on every layout.
 
 5. Power
 ========

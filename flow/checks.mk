@@ -18,13 +18,13 @@ CLOCK_CELLS    := $(CHECKS_DIR)/clock_route/clock_cells.txt
 CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit
 
 .PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
-        check-xprop check-scan-shift ir-maps shift-skew scan-mode-settle netlist-stat
+        check-xprop check-scan-shift ir-maps shift-skew check-scan-mode-settle netlist-stat
 
 # The clock limits are judged on the final database. After the tree the
 # clock wires are estimated on M5, which read 47 ps above the routed
 # figure in run R09, so check-clock-cts stays a report of that stage.
 checks: check-slvt check-clock-route check-clock-drop check-xprop check-scan-shift shift-skew \
-        scan-mode-settle netlist-stat
+        check-scan-mode-settle netlist-stat
 
 # ======================================================================
 # Checks
@@ -72,15 +72,14 @@ shift-skew:
 	CORNER=FF CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(CHECK_OPENROAD) scripts/shift_skew.tcl 2>&1 | tee $(CHECKS_DIR)/shift_skew_FF.log
 
-# Latest arrival of scan_mode at the clock gates' SE pins at SS, a report
-# for the integration notes, section 4
-scan-mode-settle:
+# Paths from scan_mode at SS within one tester period
+check-scan-mode-settle:
 	mkdir -p $(CHECKS_DIR)
 	CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl 2>&1 | tee $(CHECKS_DIR)/scan_mode_settle.log
 
-# Cell counts and Liberty area of the netlist that the flow reads, after
-# the prune (the ORFS synth_stat.txt counts the netlist before it)
+# Liberty area of the netlist after the prune, whose cell counts
+# prune_stat.txt also gives (the ORFS synth_stat.txt counts it before)
 netlist-stat:
 	mkdir -p $(CHECKS_DIR)
 	NETLIST=$(XPROP_NETLIST) STAT_OUT=$(CHECKS_DIR)/netlist_stat.txt \
@@ -101,9 +100,10 @@ check-scan-shift:
 # Each check must fail on a bad input, and for the reason planted
 
 .PHONY: check-own-bad check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad \
-        check-scan-shift-bad
+        check-scan-shift-bad check-scan-mode-settle-bad
 
-check-own-bad: check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad check-scan-shift-bad
+check-own-bad: check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad check-scan-shift-bad \
+               check-scan-mode-settle-bad
 
 # Every other logic cell of the placed design turned SLVT
 check-slvt-bad:
@@ -145,3 +145,10 @@ check-scan-shift-bad:
 	    scripts/scan_shift_sim.sh >$(BAD_DIR)/scan_shift.log 2>&1
 	grep -m2 '^mismatch: chain 0 place' $(BAD_DIR)/scan_shift.log
 	grep '^scan_shift FAIL' $(BAD_DIR)/scan_shift.log
+
+# scan_mode changing 5 ns after the tester clock edge
+check-scan-mode-settle-bad:
+	mkdir -p $(BAD_DIR)
+	! SCAN_MODE_INPUT_DELAY_PS=5000 CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl >$(BAD_DIR)/scan_mode_settle.log 2>&1
+	grep '^scan_mode_settle FAIL worst setup slack -' $(BAD_DIR)/scan_mode_settle.log

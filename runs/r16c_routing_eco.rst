@@ -156,6 +156,38 @@ stage (commit 82d0eef); R15b, R16 and R16c ran with ECO_SKIP=1. The
 cause was not traced. The fault is open, and the attempt wrote no
 database.
 
+Run R16d
+========
+
+After the R16c record was committed, the ECO stage of commit 6d7e134,
+which lists changed nets from the DEFs, ran again on R16's route
+database, then the finish, the views and the whole sign-off with
+``--record``::
+
+    make views NUM_THREADS=8 ECO_SKIP=1
+    make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
+
+make found no earlier stage to rerun, because the content hashes of
+their inputs were unchanged. The stage's log now gives::
+
+    ECO: wiring changed on 25 nets, 14 of them clock nets
+
+with the 25 nets listed above. The sign-off ended in SIGNOFF PASS with
+29 checks passed, the figures written to runs/signoff.csv were the same
+as R16c's, and the own checks gave the same lines as above, so R16d is
+taken to have built the same database. The two DEFs were not compared
+directly, since R16c's was overwritten.
+
+After R16d, make check-scan-mode-settle (commit of this record) timed
+every path from scan_mode, with the case analysis of scan_mode and
+scan_en removed, against the 10 ns tester period at SS::
+
+    scan_mode_settle latest clock gate SE 7185.8 ps at u_encoder.g_queue[5].u_gate.u_icg_copy10/SE
+    scan_mode_settle PASS worst setup slack 2353.2 ps at tok_ready over 6382 endpoints, input delay 0 ps, tester period
+
+With scan_mode changing 5 ns after the clock edge (make
+check-scan-mode-settle-bad) it fails at -2,646.8 ps.
+
 .. figure:: images/r16c_routed.png
 
    Routed block of R16c (make views, build/final/images).

@@ -72,6 +72,8 @@ that the stage does not produce.
    R16c  c72db48  ECO             +24.8     0         -2.7 (FF)          -                 0 (router)         -                   r16c_routing_eco (_041981_ routed again, flow view)
    R16c  c72db48  sign-off        +24.8     0         +0.1 (FF, shift)   0                 PASS drc, PASS     17,764 (final)      r16c_routing_eco (SIGNOFF PASS, recorded)
                                                                                            routing
+   R16d  c72db48  sign-off        +24.8     0         +0.1 (FF, shift)   0                 PASS drc, PASS     17,764 (final)      r16c_routing_eco (ECO of 6d7e134 again, SIGNOFF PASS)
+                                                                                           routing
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -90,5 +92,6 @@ database. The record is r16_dead_flops.
 
 Run R16c finishes R16 from its route stage's database: the ECO stage
 routed _041981_ again around a blockage at the fault, and the whole
-sign-off run passed in func and shift at every corner. The record is
-r16c_routing_eco.
+sign-off run passed in func and shift at every corner. Run R16d ran the
+ECO again with the committed flow and gave the same result. The record
+is r16c_routing_eco.

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------
 
 # scan_mode is constant in both modes, so no sign-off path times its
-# buffer chains to the clock gates. This report judges nothing.
+# buffer chains. This check times every path from it, to the clock
+# gates' enables, the reset multiplexers and all they feed, against one
+# tester period, and fails on negative slack.
 
 source [file dirname [info script]]/../flow/tcl/platform.tcl
 
@@ -43,9 +45,12 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
-# The edge leaves the pin at time 0 of the tester clock
+# The edge leaves the pin at time 0 of the tester clock. scan_en is
+# released too, because at 1 it blocks every flip-flop's D input.
+unset_case_analysis [get_ports scan_en]
+set input_delay [setting SCAN_MODE_INPUT_DELAY_PS 0]
 unset_case_analysis [get_ports scan_mode]
-set_input_delay 0 -clock clk_shift [get_ports scan_mode]
+set_input_delay $input_delay -clock clk_shift [get_ports scan_mode]
 
 proc latest_arrival {pin} {
     set latest ""
@@ -96,3 +101,29 @@ if {$starts ne "scan_mode"} {
 
 puts [format "scan_mode_settle corner %s clock gates %d" $corner $gates]
 puts [format "scan_mode_settle latest clock gate SE %.1f ps at %s" $worst_gate $worst_gate_pin]
+
+# Every endpoint from scan_mode
+set endpoints 0
+set worst_slack ""
+set worst_end ""
+foreach path [find_timing_paths -from [get_ports scan_mode] -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    incr endpoints
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+        error "scan_mode_settle: slack '$slack' at [get_full_name [get_property $path endpoint]]"
+    }
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_end [get_full_name [get_property $path endpoint]]
+    }
+}
+if {$endpoints < $gates} {
+    error "scan_mode_settle: $endpoints endpoints from scan_mode, fewer than the $gates clock gates"
+}
+set verdict [expr {$worst_slack >= 0 ? "PASS" : "FAIL"}]
+puts [format "scan_mode_settle %s worst setup slack %.1f ps at %s over %d endpoints, input delay %s ps, tester period" \
+    $verdict $worst_slack $worst_end $endpoints $input_delay]
+if {$verdict eq "FAIL"} {
+    exit 1
+}

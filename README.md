@@ -17,7 +17,12 @@ flow of commit 1b1292d: the ECO stage routed again the one net of R16's
 two M4 rule faults, which are listed in flow/routing_faults.txt, and
 `make signoff` with `--record` ended in **SIGNOFF PASS, 29 checks
 passed** (not applicable: frozen, antenna, levels, faults, record), in
-func and shift at SS, TT and FF. Every own check passes.
+func and shift at SS, TT and FF. Every own check passes. Run R16d then
+ran the ECO stage of commit 6d7e134 on the same routed database, and
+`make signoff` gave the same SIGNOFF PASS and the same recorded figures.
+In R16d make found the content hashes of every earlier stage's inputs
+unchanged, so the signed-off database is what the committed flow builds
+(R16c record).
 
 The hold margin is thin: the worst hold slack is +0.1 ps at FF in shift
 mode and +0.8 ps in func mode, both on scan_in[2] to a scan input
@@ -72,7 +77,7 @@ flip-flops removed, and R16c finished it with the flow of commit 1b1292d.
 | Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R16 (route stage, sign-off placement); R16c's ECO moved and resized no cell |
 | Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.79 mV) at the workload's 93.11 mW | run R16c (sign-off ir) |
 | Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.277%, VSS 1.541%, both at clk_trunk_26770 | run R16c (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations; sign-off drc and routing passed | run R16c |
+| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R16c |
 | Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,282 routed | run R16c |
 | Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R16c |
 | Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R16c |
@@ -118,14 +123,13 @@ a planted bad input and seen to fail there (`make check-own-bad`, and
 | scripts/clock_cell_drop.py | drop at any clock-tree cell 1.6% per rail at the measured power | check-clock-drop |
 | scripts/xprop_sim.sh | no control output unknown after reset, four-state Icarus, RTL and netlist | check-xprop |
 | scripts/scan_shift_sim.sh | a pattern through all 8 chains in shift mode | check-scan-shift |
+| scripts/scan_mode_settle.tcl | every path from scan_mode within one 10 ns tester period at SS (integration notes, section 4) | check-scan-mode-settle |
 
-Three reports judge nothing and stop when they cannot read their
-inputs. scripts/shift_skew.tcl (make shift-skew) reports the shift-mode
-hold slack between the two clock domains, scripts/scan_mode_settle.tcl
-(make scan-mode-settle) the latest arrival of scan_mode at a clock gate's
-enable at SS, and scripts/netlist_stat.tcl (make netlist-stat) the cell
-counts and Liberty area of the netlist after the prune. scripts/ir_map.py
-(make ir-maps) draws the IR map of each rail from the sign-off run.
+Two reports judge nothing and stop when they cannot read their inputs.
+scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
+slack between the two clock domains, and scripts/netlist_stat.tcl (make
+netlist-stat) the Liberty area of the netlist after the prune.
+scripts/ir_map.py (make ir-maps) draws the IR map of each rail from the sign-off run.
 
 ## Use
 
