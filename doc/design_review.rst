@@ -556,9 +556,10 @@ again on the same route database (run R16d in the R16c record).
                    2,948 of them clock nets, where the DEFs before and after   compares each net's wiring from its ROUTED part on with     as the compare. The stage's def_wiring stops on a file
                    differ in 25 nets, 14 of them clock nets. The signature     the DEF after it.                                           with no NETS section (tclsh run on summary.rpt).
                    took getLength, which returns a pointer in Tcl.
-   W2    medium    The ECO stage's repair with buffers (ECO_SKIP=0) stops on   Open. ECO_SKIP is 1 by default, as in every run from R14    R16c record (the stopped attempt).
-                   OpenROAD error EST-0104 after the threshold voltage swaps,  on. The cause was not traced.
-                   so no ECO can add a hold buffer.
+   W2    medium    The ECO stage's repair with buffers (ECO_SKIP=0) stops on   The placement estimate is made after the swaps and the      A trial of the stage on R16's routed database (R17
+                   OpenROAD error EST-0104 after the threshold voltage swaps,  start of the incremental global route, and the SPEF is      record): one hold buffer on scan_in[2], 0 router
+                   so no ECO can add a hold buffer.                            read again after it. Made at the start of the stage, it     violations, hold WNS +6.8 ps at FF in the flow's view.
+                                                                               had stopped repair_design. ECO_SKIP is 0 by default.
    W3    medium    The worst hold slack is +0.1 ps at FF in shift mode and     Open. The integration notes, section 3, give the margin     Sign-off slack of R16c and R16d.
                    +0.8 ps in func mode, from scan_in[2] through two RVT       and the path. A hold buffer waits for W2.
                    input buffers to u_cluster.cluster_hist[6][343]/SI. The
@@ -573,15 +574,15 @@ again on the same route database (run R16d in the R16c record).
    W6    medium    The notes did not say what happens to clock edges while     The notes require both clocks to be stopped while           This table.
                    the gates' enables change. About 7 clk_core edges fall in   scan_mode changes and for 10 ns after.
                    the window, and a gate can pass a short pulse.
-   W7    medium    def_wiring can under-count without stopping: a net          Open. Compare the union of names, stop without END NETS or  tclsh run of def_wiring on 300-net DEFs cut from R16's
-                   deleted by the route is not listed (only the DEF after the  on a count that differs from the NETS line, read FIXED,      route DEF (a deleted net and a moved FIXED segment both
-                   route is walked), FIXED, COVER and NOSHIELD wiring is not   COVER and NOSHIELD, and stop if a net routed again is not   gave no change).
-                   read, a DEF cut short is not caught, and nothing checks     listed. Any edit of eco.tcl reruns the ECO stage, so the
-                   that the nets routed again are among those listed. None     fix waits for its next change, with the run name in its
-                   of these occurs in R16's DEF. The procedure's comment       comment.
-                   names R16 for R16c.
-   W8    low       The settling check does not test the SPEF's age against     Open.                                                       Not covered.
-                   the database, as check-clock-drop does.
+   W7    medium    def_wiring can under-count without stopping: a net deleted  def_wiring reads the four wiring keywords, stops without    tclsh runs of def_wiring and the compare on small DEFs
+                   by the route is not listed (only the DEF after the route    END NETS or on a count that differs from the NETS line,     (section 1.12), and the trial of W2, whose log lists 27
+                   is walked), FIXED, COVER and NOSHIELD wiring is not read,   and the compare takes the union of names. A net routed      nets, 14 of them clock nets, and none routed again the
+                   a DEF cut short is not caught, and nothing checks that the  again with two or more terminals must have wiring after     same way.
+                   nets routed again are among those listed. None of these     the route. One routed again the same way is only reported,
+                   occurs in R16's DEF. The procedure's comment names R16 for  since the router can give it the same wires. The comment
+                   R16c.                                                       names R16c.
+   W8    low       The settling check does not test the SPEF's age against     scan_mode_settle.tcl stops when the SPEF is older than the  check-scan-mode-settle-spef-bad (a SPEF one minute older
+                   the database, as check-clock-drop does.                     database.                                                   than the final database) in check-own-bad.
    W9    low       make netlist-stat repeats the cell counts of                The make comment names prune_stat.txt. The statistics in    This table.
                    prune_stat.txt, and its Liberty list is written out         the prune itself wait for the next change of synthesis.
                    rather than taken from platform.tcl.
@@ -610,6 +611,50 @@ corner, at +0.1 ps at FF on the path of W3, and the tree stage's shift
 repair still times only the gates of output registers. Findings U1, U6
 and U11 stay open, since each fix changes the tree stage and reruns
 every later stage.
+
+1.12 Review of the ECO repair order and the DEF compare
+-------------------------------------------------------
+
+The fixes of findings W2, W7 and W8 were reviewed by reading the change and
+by tclsh runs of def_wiring and the compare on small DEFs with planted
+cases. No OpenROAD session was run for the review. The table gives its
+findings, all fixed before the trial of the ECO stage and run R17 except
+where it says otherwise.
+
+.. table:: Findings of the review of the ECO repair order
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   X1    high      The new compare stopped with a Tcl error on any net that    The clock flag is tested as a list element, so a missing    tclsh run of the compare with an added and a removed net,
+                   is in only one of the two DEFs, such as a hold buffer's     signature reads as not a clock.                             and the trial of W2, which listed the buffer's net.
+                   new net, after the database was written and before the
+                   SPEF and summary.
+   X2    medium    The ECO_SKIP comment in flow/backend.mk, the rows of W2,    All were brought up to date. W7's row gives the reason a    This table.
+                   W7 and W8, and the README still described the old state,    net routed again the same way is only reported.
+                   and W7's fix said a net routed again must be listed, which
+                   the change does not do.
+   X3    low       The W2 comment named a cause that the scratch sessions did  The comment says the estimate now follows both. Which of    Not covered.
+                   not isolate: the old estimate came before both the swaps    the two orders triggers EST-0104 was not isolated.
+                   and the start of the incremental route.
+   X4    low       def_wiring stopped with a Tcl error on a blank or comment   Lines before the first entry are skipped.                   tclsh run with a blank and a comment line.
+                   line between the NETS line and the first entry.
+   X5    low       Keys without escapes made a bus bit and an escaped name     Nets are keyed by the name as the DEF writes it, which is   By reading. The review found no such pair among the
+                   with the same brackets one key, and the count test then     the database's name with its escapes.                       114,080 nets of R16's ECO DEF.
+                   stopped without naming the net.
+   X6    low       The first bad case of W8 gave the route stage's SPEF        check-scan-mode-settle-spef-bad plants a one-line SPEF      make check-scan-mode-settle-spef-bad. The newer SPEF case
+                   against the final database, which depends on the build's    dated one minute before the database. The newer SPEF case   is not covered.
+                   history and on kept file times. A newer SPEF of another     stays open.
+                   layout passes the age test.
+   X7    low       Comments said every net routed again must have wiring       The comments and the log line were corrected.               This table.
+                   (only those with two or more terminals must), did not say
+                   that only the first 100 nets routed again the same way are
+                   printed, and claimed that the age test shows the SPEF's
+                   origin.
+   X8    low       Both DEF wiring tables stay in the routed session, about    The table of the DEF before the route is released after     By reading.
+                   0.7 to 0.8 GB each at 114,000 nets (extrapolated from 74    the compare.
+                   MB at 10,000 nets).
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding
 ======================

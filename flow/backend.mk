@@ -23,11 +23,8 @@ ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
 ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl flow/routing_faults.txt $(FUNC_SDC)
 # ECO_SKIP=1 leaves out the timing repair with buffers. Faults listed in
-# flow/routing_faults.txt are repaired in any case. The repair stops on
-# OpenROAD error EST-0104 after the stage's threshold voltage swaps (run
-# R16c), and every run from R14 on was finished without it, so it is off
-# unless ECO_SKIP=0 is given.
-ECO_SKIP   ?= 1
+# flow/routing_faults.txt are repaired in any case.
+ECO_SKIP   ?= 0
 export ECO_SKIP
 ECO_HASH   := $(call input_hash,$(ROUTE_HASH) eco_skip=$(ECO_SKIP),$(ECO_INPUTS))
 ECO_STAMP  := $(BUILD_DIR)/eco/inputs-$(ECO_HASH).stamp

@@ -100,10 +100,10 @@ check-scan-shift:
 # Each check must fail on a bad input, and for the reason planted
 
 .PHONY: check-own-bad check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad \
-        check-scan-shift-bad check-scan-mode-settle-bad
+        check-scan-shift-bad check-scan-mode-settle-bad check-scan-mode-settle-spef-bad
 
 check-own-bad: check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad check-scan-shift-bad \
-               check-scan-mode-settle-bad
+               check-scan-mode-settle-bad check-scan-mode-settle-spef-bad
 
 # Every other logic cell of the placed design turned SLVT
 check-slvt-bad:
@@ -152,3 +152,12 @@ check-scan-mode-settle-bad:
 	! SCAN_MODE_INPUT_DELAY_PS=5000 CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl >$(BAD_DIR)/scan_mode_settle.log 2>&1
 	grep '^scan_mode_settle FAIL worst setup slack -' $(BAD_DIR)/scan_mode_settle.log
+
+# A SPEF one minute older than the final database
+check-scan-mode-settle-spef-bad:
+	mkdir -p $(BAD_DIR)
+	echo '*SPEF "IEEE 1481-1998"' >$(BAD_DIR)/stale.spef
+	touch -r $(CLOCK_ROUTE_DB) -d '-1 min' $(BAD_DIR)/stale.spef
+	! CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(BAD_DIR)/stale.spef \
+	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl >$(BAD_DIR)/scan_mode_settle_spef.log 2>&1
+	grep 'scan_mode_settle: $(BAD_DIR)/stale.spef is older than $(CLOCK_ROUTE_DB)' $(BAD_DIR)/scan_mode_settle_spef.log

@@ -74,6 +74,7 @@ that the stage does not produce.
                                                                                            routing
    R16d  c72db48  sign-off        +24.8     0         +0.1 (FF, shift)   0                 PASS drc, PASS     17,764 (final)      r16c_routing_eco (ECO of 6d7e134 again, SIGNOFF PASS)
                                                                                            routing
+   R17t  c72db48  ECO             +24.8     0         +6.8 (FF)          -                 0 (router)         -                   r17_clean_clone (ECO with buffers on R16's route, trial)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and

@@ -23,6 +23,10 @@ foreach file [list $db_file $sdc_file $spef_file] {
         error "scan_mode_settle: $file is missing"
     }
 }
+# A SPEF older than the database belongs to an earlier layout
+if {[file mtime $spef_file] < [file mtime $db_file]} {
+    error "scan_mode_settle: $spef_file is older than $db_file"
+}
 if {$corner ni {SS TT FF}} {
     error "scan_mode_settle: CORNER is '$corner', not SS, TT or FF"
 }

@@ -38,9 +38,9 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
-# Nets that repair creates or splits get the placement estimate, and
-# every other net keeps its extracted parasitics
-estimate_parasitics -placement
+# Every net keeps its extracted parasitics. The placement estimate is made
+# after the threshold voltage swaps and the start of the incremental route
+# (below). Made here, it stopped repair_design on EST-0104 (R16c).
 read_spef -corner SS $in_dir/quarto_ans.spef
 read_spef -corner FF $in_dir/quarto_ans.spef
 
@@ -62,40 +62,61 @@ proc net_pins {} {
     return $pins
 }
 
-# The routed wiring of every net as the DEF gives it, from its + ROUTED
-# part to the end, with a flag for USE CLOCK. The database's wire length
+# The routed wiring of every net as the DEF gives it, from its first
+# + ROUTED, + FIXED, + COVER or + NOSHIELD part to the end, with a flag for
+# USE CLOCK, keyed by the name as written. The database's wire length
 # cannot serve: getLength returns a pointer in Tcl, whose text differs on
-# every call, which listed all 114,036 nets of R16 as changed.
+# every call, which listed all 114,036 nets of R16c as changed. A file
+# without its END NETS line, or whose count of nets differs from its NETS
+# line, stops the stage (review finding W7).
 proc def_wiring {file} {
     set wiring {}
     set chan [open $file r]
     set in_nets 0
+    set ended 0
+    set declared -1
+    set count 0
     set name ""
+    set clock 0
+    set routed ""
     while {[gets $chan line] >= 0} {
         if {!$in_nets} {
-            if {[string match "NETS *" $line]} {
+            if {[regexp {^NETS\s+(\d+)\s*;} $line -> declared]} {
                 set in_nets 1
             }
             continue
         }
         if {[string match "END NETS*" $line]} {
+            set ended 1
             break
         }
-        if {[string match "    - *" $line]} {
+        if {[regexp {^\s*- (\S+)} $line -> next]} {
             if {$name ne ""} {
                 dict set wiring $name [list $clock $routed]
             }
-            set name [lindex [split [string trim $line]] 1]
+            set name $next
+            incr count
             set clock 0
             set routed ""
+        }
+        if {$name eq ""} {
+            continue
         }
         if {[string first "+ USE CLOCK" $line] >= 0} {
             set clock 1
         }
-        set at [string first "+ ROUTED" $line]
-        if {$at >= 0} {
-            append routed [string range $line $at end] "\n"
-        } elseif {$routed ne ""} {
+        if {$routed eq ""} {
+            set at -1
+            foreach keyword {ROUTED FIXED COVER NOSHIELD} {
+                set found [string first "+ $keyword" $line]
+                if {$found >= 0 && ($at < 0 || $found < $at)} {
+                    set at $found
+                }
+            }
+            if {$at >= 0} {
+                append routed [string range $line $at end] "\n"
+            }
+        } else {
             append routed $line "\n"
         }
     }
@@ -103,8 +124,14 @@ proc def_wiring {file} {
     if {!$in_nets} {
         error "def_wiring: no NETS section in $file"
     }
+    if {!$ended} {
+        error "def_wiring: $file ends without END NETS"
+    }
     if {$name ne ""} {
         dict set wiring $name [list $clock $routed]
+    }
+    if {$count != $declared || [dict size $wiring] != $count} {
+        error "def_wiring: $file declares $declared nets, has $count entries and [dict size $wiring] names"
     }
     return $wiring
 }
@@ -317,6 +344,12 @@ if {$timing_repair || [llength $faults] > 0} {
     global_route -start_incremental
 
     if {$timing_repair} {
+        # Nets that repair creates or changes get the placement estimate,
+        # and every other net its extracted parasitics again
+        estimate_parasitics -placement
+        read_spef -corner SS $in_dir/quarto_ans.spef
+        read_spef -corner FF $in_dir/quarto_ans.spef
+
         # Pin swaps, clones and buffer removal would change the wiring of
         # cells that stay in place, so repair only sizes cells and adds
         # buffers. A few picoseconds in hand cover the difference between the
@@ -477,25 +510,45 @@ write_def $out_dir/quarto_ans.def
 
 # The router also moves wires of nets that it was not asked to route
 # (R15c: 18 nets for one, 13 of them clock nets, by a compare of the two
-# DEF files), so every net whose DEF wiring differs is listed
+# DEF files), so every net whose DEF wiring differs is listed, and a net
+# in only one of the two files counts as changed. Every net routed again
+# that has two or more terminals must have wiring in the DEF after the
+# route. A net can be routed again the same way, so such nets are only
+# reported.
 if {$drc_file ne ""} {
     set wires_before [def_wiring $out_dir/before_reroute.def]
     set wires_after  [def_wiring $out_dir/quarto_ans.def]
-    if {[dict size $wires_after] == 0} {
-        error "ECO: no nets read from $out_dir/quarto_ans.def"
-    }
-    dict for {name signature} $wires_after {
-        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
+    set names [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]]
+    foreach name $names {
+        set signature_before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
+        set signature_after  [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : ""}]
+        if {$signature_before ne $signature_after} {
             lappend rewired $name
-            if {[lindex $signature 0]} {
+            if {"1" in [list [lindex $signature_before 0] [lindex $signature_after 0]]} {
                 lappend rewired_clock $name
             }
+        }
+    }
+    unset wires_before
+    set rewired_set {}
+    foreach name $rewired {
+        dict set rewired_set $name 1
+    }
+    set unchanged_again {}
+    dict for {name net} $changed_nets {
+        set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terminals >= 2 && (![dict exists $wires_after $name] || [lindex [dict get $wires_after $name] 1] eq "")} {
+            error "ECO: net $name was routed again but has no wiring in $out_dir/quarto_ans.def"
+        }
+        if {![dict exists $rewired_set $name]} {
+            lappend unchanged_again $name
         }
     }
     file delete $out_dir/before_reroute.def
     puts "ECO: wiring changed on [llength $rewired] nets, [llength $rewired_clock] of them clock nets"
     puts "ECO: nets with changed wiring: $rewired"
     puts "ECO: clock nets with changed wiring: $rewired_clock"
+    puts "ECO: [llength $unchanged_again] nets routed again with the same wiring, the first 100: [lrange $unchanged_again 0 99]"
 }
 
 # ----------------------------------------------------------------------

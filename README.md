@@ -27,10 +27,9 @@ unchanged, so the signed-off database is what the committed flow builds
 The hold margin is thin: the worst hold slack is +0.1 ps at FF in shift
 mode and +0.8 ps in func mode, both on scan_in[2] to a scan input
 (Quarto-ANS Integration Notes, section 3). The ECO stage's repair with
-buffers, which would add margin there, stops on an OpenROAD error
-(R16c record), and the ECO stage's count of nets with changed wiring in
-R16c was wrong (fixed in commit 70d76ab; the run record gives the 25
-nets from a DEF compare).
+buffers, which had stopped on an OpenROAD error in R16c, now runs by
+default, and in a trial on R16's routed database it put one hold buffer
+on that path (R17 record, section 1).
 
 The reviews of the changes are sections 1.9 and 1.10 of the Quarto-ANS
 Design Review, and the run records are runs/r16_dead_flops.rst and
@@ -153,7 +152,8 @@ voltage, which changes no wire. Timing repair with new buffers and the
 sign-off routing faults listed in flow/routing_faults.txt then run a
 whole pass of the detailed router again (1 hour 7 minutes and 47 GB for
 one net in run R15c, 38 minutes and 46.7 GB in run R16c). `ECO_SKIP=1`
-leaves out the repair with buffers (R11, R14 to R16c), not the threshold
-voltage swaps or the listed faults. The repair with buffers stops on
-OpenROAD error EST-0104 after the swaps (R16c record), so `ECO_SKIP=1`
-is the default and `ECO_SKIP=0` turns the repair on.
+leaves out the repair with buffers, not the threshold voltage swaps or
+the listed faults. The repair with buffers had stopped on OpenROAD error
+EST-0104 while the stage made its placement estimate before the swaps and
+the incremental global route (R16c record). It now makes it after them,
+and is on by default.
