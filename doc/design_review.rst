@@ -560,10 +560,10 @@ again on the same route database (run R16d in the R16c record).
                    OpenROAD error EST-0104 after the threshold voltage swaps,  start of the incremental global route, and the SPEF is      record): one hold buffer on scan_in[2], 0 router
                    so no ECO can add a hold buffer.                            read again after it. Made at the start of the stage, it     violations, hold WNS +6.8 ps at FF in the flow's view.
                                                                                had stopped repair_design. ECO_SKIP is 0 by default.
-   W3    medium    The worst hold slack is +0.1 ps at FF in shift mode and     Open. The integration notes, section 3, give the margin     Sign-off slack of R16c and R16d.
-                   +0.8 ps in func mode, from scan_in[2] through two RVT       and the path. A hold buffer waits for W2.
-                   input buffers to u_cluster.cluster_hist[6][343]/SI. The
-                   Vt swaps have no slower cell left on the path.
+   W3    medium    The worst hold slack is +0.1 ps at FF in shift mode and     The ECO stage's repair with buffers (W2) puts a hold        Sign-off slack of run R17: hold +7.7 ps (shift) and +7.9
+                   +0.8 ps in func mode, from scan_in[2] through two RVT       buffer behind scan_in[2].                                   ps (func) at FF, now on scan_in[1].
+                   input buffers to u_cluster.cluster_hist[6][343]/SI. The Vt
+                   swaps have no slower cell left on the path.
    W4    high      The settling report covered only the clock gates' SE        make check-scan-mode-settle now times every path from       make check-scan-mode-settle on R16d (PASS, +2,353.2 ps at
                    pins, but scan_mode also drives the reset multiplexer of    scan_mode, with the case analysis of scan_mode and scan_en  tok_ready, 6,382 endpoints) and check-scan-mode-settle-bad
                    both domains (INVx1 _085518_, 58 buffers down one chain),   removed, against the 10 ns tester period at SS, and fails   (scan_mode 5 ns late, FAIL at -2,646.8 ps).
@@ -655,6 +655,39 @@ where it says otherwise.
                    0.7 to 0.8 GB each at 114,000 nets (extrapolated from 74    the compare.
                    MB at 10,000 nets).
    ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.13 Findings from run R17
+--------------------------
+
+Run R17 rebuilt the block from a clean clone with make signoff and
+signed it off (R17 record). Finding W3 is closed by it. The table gives
+what the run showed.
+
+.. table:: Findings from run R17
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   Y1    medium    The route stage does not repeat from a clean clone: R17     Open. Tie each fault entry to the routed database's         R17 record, sections 2 and 5.
+                   placed two cells mirrored against R16, added one more hold  content as well as its input hash, or find and pin the
+                   cell at the tree stage and routed differently, under the    cause of the difference in placement.
+                   same route hash. flow/routing_faults.txt ties R16's faults
+                   to that hash, so R17's ECO routed _041981_ again for R16's
+                   fault, which R17's route may not have had, and a new fault
+                   of a rebuild would not be listed.
+   Y2    low       The synthesized netlist carries the source path of the      Open. Strip the source attributes before the netlist is     R17 record, section 2.
+                   checkout in its attributes, so the netlists of two          written, with the next change of synthesis.
+                   checkouts differ in text.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+R17 also settles the cells of sections 1.5 and 1.6 that read "not yet
+run". Its ECO stage made the placement estimate for its new net and
+closed hold with 5 ps in hand (P6). Its sign-off passed setup and hold
+in shift mode at every corner (Q1, Q5), func setup at +29.0 ps (Q2),
+electrical with the ECO's new net (Q8), rebuilt with the committed feed
+points (Q7) and ir (Q4), and make signoff ran check-clock-drop after
+check-clock-route and passed, with 1.278% on VDD and 1.542% on VSS at
+the clock cells (Q3, Q10).
 
 2. Checked and holding
 ======================

@@ -75,6 +75,13 @@ that the stage does not produce.
    R16d  c72db48  sign-off        +24.8     0         +0.1 (FF, shift)   0                 PASS drc, PASS     17,764 (final)      r16c_routing_eco (ECO of 6d7e134 again, SIGNOFF PASS)
                                                                                            routing
    R17t  c72db48  ECO             +24.8     0         +6.8 (FF)          -                 0 (router)         -                   r17_clean_clone (ECO with buffers on R16's route, trial)
+   R17   c72db48  placement       -28.3     -157      -                  -                 -                  -                   r17_clean_clone (clean clone of d7b7f66)
+   R17   c72db48  clock tree      -5.7      -6        +9.9 (FF)          -                 -                  -                   r17_clean_clone
+   R17   c72db48  global route    +11.8     -         +14.2 (FF)         0                 -                  -                   r17_clean_clone (after repair)
+   R17   c72db48  detailed route  +29.0     0         -0.3 (FF)          0                 0 (router)         -                   r17_clean_clone
+   R17   c72db48  ECO             +29.0     0         +5.3 (FF)          -                 0 (router)         -                   r17_clean_clone (1 Vt swap, 1 hold buffer, flow of 6dfd9df)
+   R17   c72db48  sign-off        +29.0     0         +7.7 (FF, shift)   0                 PASS drc, PASS     17,765 (final)      r17_clean_clone (SIGNOFF PASS, recorded)
+                                                                                           routing
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -96,3 +103,9 @@ routed _041981_ again around a blockage at the fault, and the whole
 sign-off run passed in func and shift at every corner. Run R16d ran the
 ECO again with the committed flow and gave the same result. The record
 is r16c_routing_eco.
+
+Run R17 rebuilds the same RTL from a clean clone with ``make signoff``.
+It ran to the route stage with the flow of commit d7b7f66 and from the
+ECO stage on with that of commit 6dfd9df, whose ECO stage adds a hold
+buffer. R17t was that stage's trial on R16's routed database. The record
+is r17_clean_clone.

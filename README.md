@@ -10,32 +10,34 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **signed off**. Run R16 took the RTL of commit c72db48
-from an empty build folder to a routed database with the flow of commit
-82d0eef, and run R16c finished it from R16's routed database with the
-flow of commit 1b1292d: the ECO stage routed again the one net of R16's
-two M4 rule faults, which are listed in flow/routing_faults.txt, and
-`make signoff` with `--record` ended in **SIGNOFF PASS, 29 checks
-passed** (not applicable: frozen, antenna, levels, faults, record), in
-func and shift at SS, TT and FF. Every own check passes. Run R16d then
-ran the ECO stage of commit 6d7e134 on the same routed database, and
-`make signoff` gave the same SIGNOFF PASS and the same recorded figures.
-In R16d make found the content hashes of every earlier stage's inputs
-unchanged, so the signed-off database is what the committed flow builds
-(R16c record).
+The block is **signed off**. Run R17 rebuilt the RTL of commit c72db48
+with `make signoff` from a clean clone and an empty build folder, with
+the flow of commit d7b7f66 to the route stage and that of commit 6dfd9df
+from the ECO stage on (the make was stopped between the two and started
+again, and took the earlier stages by their content hashes). It ended in
+**SIGNOFF PASS, 28 checks passed** (not applicable: lock, frozen,
+antenna, levels, faults, record), in func and shift at SS, TT and FF,
+and every own check passed. The lock check finds no locked limits from
+a clone outside the working folder, and passed there at commit 6dfd9df.
+The earlier sign-off of R16c, finished from R16's routed database, is
+kept in its record.
 
-The hold margin is thin: the worst hold slack is +0.1 ps at FF in shift
-mode and +0.8 ps in func mode, both on scan_in[2] to a scan input
-(Quarto-ANS Integration Notes, section 3). The ECO stage's repair with
-buffers, which had stopped on an OpenROAD error in R16c, now runs by
-default, and in a trial on R16's routed database it put one hold buffer
-on that path (R17 record, section 1).
+The ECO stage now repairs with buffers, which had stopped on an OpenROAD
+error in R16c. In R17 it put one hold buffer behind scan_in[2], and the
+worst hold slack rose from +0.1 ps to +7.7 ps at FF in shift mode and
+from +0.8 ps to +7.9 ps in func mode, both now from scan_in[1] to a scan
+input (Quarto-ANS Integration Notes, section 3).
 
-The reviews of the changes are sections 1.9 and 1.10 of the Quarto-ANS
-Design Review, and the run records are runs/r16_dead_flops.rst and
-runs/r16c_routing_eco.rst.
+A clean build does not repeat R16 exactly: two cells are placed
+mirrored and the routed block has one cell more, so setup reads +29.0 ps
+where R16 read +24.8 ps. flow/routing_faults.txt lists R16's faults
+under the route hash that R17 shares (R17 record, section 5).
 
-![Routed block](runs/images/r16c_routed.png)
+The reviews of the changes are sections 1.11 and 1.12 of the Quarto-ANS
+Design Review, and the run records are runs/r16c_routing_eco.rst and
+runs/r17_clean_clone.rst.
+
+![Routed block](runs/images/r17_routed.png)
 
 ## RTL freeze
 
@@ -53,34 +55,35 @@ synthesis took out of the unreset registers, and the sign-off rtl check
 of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
 The outline is unchanged, and CI at c72db48 passed the sign-off design,
 bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
-is frozen at c72db48, which runs R15b and R16 built to a routed database and sign-off.
+is frozen at c72db48, which runs R15b, R16 and R17 built to a routed database and sign-off.
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/; R16 was built with the flow of commit 82d0eef from the RTL of
-commit c72db48, synthesized with -nofsm and -nordff and with its dead
-flip-flops removed, and R16c finished it with the flow of commit 1b1292d.
+in runs/. R17 was built from the RTL of commit c72db48, synthesized with
+-nofsm and -nordff and with its dead flip-flops removed, with the flow of
+commit d7b7f66 to the route stage and of commit 6dfd9df from the ECO
+stage on.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 82d0eef; sign-off goals in run R16c |
-| Setup, func, every corner, sign-off | 0 ps | +24.8 ps (SS), +177.4 ps (TT), +251.5 ps (FF) | run R16c |
-| Hold, func, every corner, sign-off | 0 ps | +13.4 ps (SS), +7.2 ps (TT), +0.8 ps (FF) | run R16c |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,432.4 ps (SS); hold +14.2 ps (SS), +6.8 ps (TT), +0.1 ps (FF) | run R16c |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R16c |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 289.2 ps on the routed database | run R16c (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 57.4 ps and 19.7 ps on the routed database | run R16c (make check-clock-route) |
-| SLVT cells | 32% | 8.46% of logic cells on the final database | run R16c (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R16 (route stage, sign-off placement); R16c's ECO moved and resized no cell |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.79 mV) at the workload's 93.11 mW | run R16c (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.277%, VSS 1.541%, both at clk_trunk_26770 | run R16c (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R16c |
-| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,282 routed | run R16c |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R16c |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R16c |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | run R16c |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 6dfd9df; sign-off goals in run R17 |
+| Setup, func, every corner, sign-off | 0 ps | +29.0 ps (SS), +178.9 ps (TT), +251.9 ps (FF) | run R17 |
+| Hold, func, every corner, sign-off | 0 ps | +30.0 ps (SS), +18.0 ps (TT), +7.9 ps (FF) | run R17 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,435.6 ps (SS); hold +30.0 ps (SS), +18.0 ps (TT), +7.7 ps (FF) | run R17 |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R17 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 287.0 ps on the routed database | run R17 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 57.6 ps and 17.7 ps on the routed database | run R17 (make check-clock-route) |
+| SLVT cells | 32% | 8.45% of logic cells on the final database | run R17 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R17 (sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.80 mV) at the workload's 93.11 mW | run R17 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.278%, VSS 1.542%, both at clk_trunk_26770 | run R17 (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R17 |
+| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,284 routed | run R17 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R17 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R17 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run with `--record`; lock passed apart) | run R17 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
@@ -122,7 +125,7 @@ a planted bad input and seen to fail there (`make check-own-bad`, and
 | scripts/clock_cell_drop.py | drop at any clock-tree cell 1.6% per rail at the measured power | check-clock-drop |
 | scripts/xprop_sim.sh | no control output unknown after reset, four-state Icarus, RTL and netlist | check-xprop |
 | scripts/scan_shift_sim.sh | a pattern through all 8 chains in shift mode | check-scan-shift |
-| scripts/scan_mode_settle.tcl | every path from scan_mode within one 10 ns tester period at SS (integration notes, section 4) | check-scan-mode-settle |
+| scripts/scan_mode_settle.tcl | every path from scan_mode within one 10 ns tester period at SS (integration notes, section 4), on a SPEF no older than the database | check-scan-mode-settle |
 
 Two reports judge nothing and stop when they cannot read their inputs.
 scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
