@@ -177,9 +177,16 @@ make signoff ran the own checks after the sign-off run, and all passed::
     FF clk_core to clk_out hold WNS     79.0 ps: clk_out may arrive this much later
     FF clk_out to clk_core hold WNS     73.2 ps: clk_out may arrive this much earlier
 
-make check-own-bad was not run on R17's build. Its new case,
-check-scan-mode-settle-spef-bad, was run on R16's build and failed as
-planted.
+make -k check-own-bad was then run on R17's build (9 minutes), and every
+check failed on its planted input as it should::
+
+    slvt_share FAIL 53.44 % of 94067 logic cells (limit 32.0 %)
+    insertion_clk_core       FAIL 391.5 ps at u_encoder.g_piece[7].g_entry[3].bound[7]$_DFF_P_/CLK (limit 1 ps)
+    clock_cell_drop_VDD FAIL 1.729 % (12.10 mV) at clkbuf_2_1_0_clk_core
+    xprop_rtl FAIL XPROP FAIL: 212 samples X or Z
+    scan_shift FAIL SCAN FAIL: 18 mismatches
+    scan_mode_settle FAIL worst setup slack -2655.9 ps at tok_ready over 6382 endpoints, input delay 5000 ps
+    scan_mode_settle: build/checks/bad/stale.spef is older than build/final/quarto_ans.odb
 
 The routed block and the IR maps of the workload are below.
 
