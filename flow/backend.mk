@@ -23,7 +23,8 @@ ROUTE_STAMP  := $(BUILD_DIR)/route/inputs-$(ROUTE_HASH).stamp
 
 ECO_INPUTS := flow/tcl/platform.tcl flow/tcl/eco.tcl flow/routing_faults.txt $(FUNC_SDC)
 # ECO_SKIP=1 leaves out the timing repair with buffers. Faults listed in
-# flow/routing_faults.txt are repaired in any case.
+# flow/routing_faults.txt for this routed database are repaired in any
+# case.
 ECO_SKIP   ?= 0
 export ECO_SKIP
 ECO_HASH   := $(call input_hash,$(ROUTE_HASH) eco_skip=$(ECO_SKIP),$(ECO_INPUTS))

@@ -100,10 +100,12 @@ check-scan-shift:
 # Each check must fail on a bad input, and for the reason planted
 
 .PHONY: check-own-bad check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad \
-        check-scan-shift-bad check-scan-mode-settle-bad check-scan-mode-settle-spef-bad
+        check-scan-shift-bad check-scan-mode-settle-bad check-scan-mode-settle-spef-bad \
+        check-scan-mode-settle-spef-other-bad check-clock-spef-bad check-shift-skew-spef-bad bad-other-spef
 
 check-own-bad: check-slvt-bad check-clock-bad check-clock-drop-bad check-xprop-bad check-scan-shift-bad \
-               check-scan-mode-settle-bad check-scan-mode-settle-spef-bad
+               check-scan-mode-settle-bad check-scan-mode-settle-spef-bad \
+               check-scan-mode-settle-spef-other-bad check-clock-spef-bad check-shift-skew-spef-bad
 
 # Every other logic cell of the placed design turned SLVT
 check-slvt-bad:
@@ -153,11 +155,37 @@ check-scan-mode-settle-bad:
 	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl >$(BAD_DIR)/scan_mode_settle.log 2>&1
 	grep '^scan_mode_settle FAIL worst setup slack -' $(BAD_DIR)/scan_mode_settle.log
 
-# A SPEF one minute older than the final database
+# A SPEF with no source record, dated one minute after the final database
 check-scan-mode-settle-spef-bad:
 	mkdir -p $(BAD_DIR)
 	echo '*SPEF "IEEE 1481-1998"' >$(BAD_DIR)/stale.spef
-	touch -r $(CLOCK_ROUTE_DB) -d '-1 min' $(BAD_DIR)/stale.spef
+	rm -f $(BAD_DIR)/stale.spef.source
+	touch -r $(CLOCK_ROUTE_DB) -d '+1 min' $(BAD_DIR)/stale.spef
 	! CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(BAD_DIR)/stale.spef \
 	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl >$(BAD_DIR)/scan_mode_settle_spef.log 2>&1
-	grep 'scan_mode_settle: $(BAD_DIR)/stale.spef is older than $(CLOCK_ROUTE_DB)' $(BAD_DIR)/scan_mode_settle_spef.log
+	grep 'scan_mode_settle: $(BAD_DIR)/stale.spef has no source record' $(BAD_DIR)/scan_mode_settle_spef.log
+
+# A newer SPEF whose record names another database (the cts stage's),
+# given to each script that reads a SPEF
+bad-other-spef:
+	mkdir -p $(BAD_DIR)
+	echo '*SPEF "IEEE 1481-1998"' >$(BAD_DIR)/other.spef
+	echo "sha256 $$(sha256sum $(CLOCK_CTS_DB) | cut -d' ' -f1) $(CLOCK_CTS_DB)" >$(BAD_DIR)/other.spef.source
+	touch -r $(CLOCK_ROUTE_DB) -d '+1 min' $(BAD_DIR)/other.spef
+
+check-scan-mode-settle-spef-other-bad: bad-other-spef
+	! CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(BAD_DIR)/other.spef \
+	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl >$(BAD_DIR)/scan_mode_settle_other.log 2>&1
+	grep 'scan_mode_settle: $(BAD_DIR)/other.spef was extracted from another database ($(CLOCK_CTS_DB), ' \
+	    $(BAD_DIR)/scan_mode_settle_other.log
+
+check-clock-spef-bad: bad-other-spef
+	! CLOCK_STAGE=route CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(BAD_DIR)/other.spef \
+	    CLOCK_OUT_DIR=$(BAD_DIR)/clock_spef \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl >$(BAD_DIR)/clock_spef.log 2>&1
+	grep '^parasitics *FAIL $(BAD_DIR)/other.spef was extracted from another database' $(BAD_DIR)/clock_spef.log
+
+check-shift-skew-spef-bad: bad-other-spef
+	! CORNER=FF CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(BAD_DIR)/other.spef \
+	    $(CHECK_OPENROAD) scripts/shift_skew.tcl >$(BAD_DIR)/shift_skew_spef.log 2>&1
+	grep 'shift_skew: $(BAD_DIR)/other.spef was extracted from another database' $(BAD_DIR)/shift_skew_spef.log

@@ -91,6 +91,11 @@ if {$stage eq "cts"} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 } elseif {$spef_file ne ""} {
+    source [file dirname [info script]]/spef_source.tcl
+    set problem [spef_source_problem $spef_file $db_file]
+    if {$problem ne ""} {
+        stop parasitics $problem
+    }
     if {[catch {read_spef $spef_file} message]} {
         stop parasitics "$spef_file: $message"
     }

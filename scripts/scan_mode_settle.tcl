@@ -23,9 +23,11 @@ foreach file [list $db_file $sdc_file $spef_file] {
         error "scan_mode_settle: $file is missing"
     }
 }
-# A SPEF older than the database belongs to an earlier layout
-if {[file mtime $spef_file] < [file mtime $db_file]} {
-    error "scan_mode_settle: $spef_file is older than $db_file"
+# A SPEF extracted from another database belongs to another layout
+source [file dirname [info script]]/spef_source.tcl
+set problem [spef_source_problem $spef_file $db_file]
+if {$problem ne ""} {
+    error "scan_mode_settle: $problem"
 }
 if {$corner ni {SS TT FF}} {
     error "scan_mode_settle: CORNER is '$corner', not SS, TT or FF"

@@ -37,6 +37,14 @@ foreach file $files {
 if {$corner ni {SS TT FF}} {
     error "shift_skew: CORNER is '$corner', not SS, TT or FF"
 }
+# A SPEF extracted from another database belongs to another layout
+if {$spef_file ne "placement"} {
+    source [file dirname [info script]]/spef_source.tcl
+    set problem [spef_source_problem $spef_file $db_file]
+    if {$problem ne ""} {
+        error "shift_skew: $problem"
+    }
+}
 
 read_db $db_file
 foreach flavour [db_flavours] {

@@ -280,40 +280,60 @@ close $file
 
 # Sign-off's rule check can find a spacing fault that the router did not
 # count (R15b: one M3 corner spacing between a clock leaf net and a scan
-# enable net). Its lines are copied into flow/routing_faults.txt under a
-# line that gives the route stage's input hash, and a signal net of each
-# entry is routed again with a small blockage on the fault's layer at the
-# fault, so that the router cannot lay the same corner there. A clock net
-# is routed again only when the entry names no signal net. Net names are
-# generated and recur from build to build, so an entry of another routed
-# database stops the stage.
+# enable net). Its lines are copied into flow/routing_faults.txt, and a
+# signal net of each entry is routed again with a small blockage on the
+# fault's layer at the fault, so that the router cannot lay the same
+# corner there. A clock net is routed again only when the entry names no
+# signal net. The route stage does not repeat bit for bit from another
+# checkout (R17), so a group of entries applies only where the route's
+# input hash and the digest of its DEF, written with the database, match.
 set fault_file flow/routing_faults.txt
 set route_stamps [glob -nocomplain -directory $in_dir inputs-*.stamp]
 if {[llength $route_stamps] != 1} {
     error "$in_dir holds [llength $route_stamps] input stamps, not one"
 }
 regexp {inputs-(\S+)\.stamp$} [lindex $route_stamps 0] -> route_hash
+if {![file exists $in_dir/quarto_ans.def]} {
+    error "$in_dir/quarto_ans.def is missing"
+}
+set line [exec sha256sum $in_dir/quarto_ans.def]
+if {![regexp {^([0-9a-f]{16})[0-9a-f]{48}\s} $line -> route_def_digest]} {
+    error "sha256sum $in_dir/quarto_ans.def gave '$line'"
+}
+puts "ECO: routed database of route $route_hash, DEF digest $route_def_digest"
 set faults {}
-set fault_route ""
+set faults_other 0
+set fault_group ""
+set fault_applies 0
 set file [open $fault_file]
 while {[gets $file line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} {
         continue
     }
-    if {[regexp {^route (\S+)$} $line -> fault_route]} {
+    if {[regexp {^route (\S+)(.*)$} $line -> fault_route rest]} {
+        if {![regexp {^ def ([0-9a-f]{16})$} $rest -> fault_def]} {
+            error "$fault_file: a route line needs the route's input hash and 'def DIGEST': $line"
+        }
+        set fault_group "route $fault_route def $fault_def"
+        set fault_applies [expr {$fault_route eq $route_hash && $fault_def eq $route_def_digest}]
         continue
     }
     if {![regexp {^(.+)/(\S+): (.+) at (-?[0-9.]+) (-?[0-9.]+) um$} $line -> rule layer names x y]} {
         error "$fault_file: unread line: $line"
     }
-    if {$fault_route ne $route_hash} {
-        error "$fault_file: entry of route '$fault_route', but the routed database has $route_hash: $line"
+    if {$fault_group eq ""} {
+        error "$fault_file: fault before the first route line: $line"
+    }
+    if {!$fault_applies} {
+        puts "ECO: left out, found on $fault_group: $line"
+        incr faults_other
+        continue
     }
     set names [split [string map {" and " "\n"} $names] "\n"]
     lappend faults [list $rule $layer $names $x $y]
 }
 close $file
-puts "ECO: [llength $faults] routing faults listed in $fault_file"
+puts "ECO: [llength $faults] routing faults of this routed database and $faults_other of others listed in $fault_file"
 
 # ----------------------------------------------------------------------
 # Repair
@@ -595,7 +615,8 @@ puts $summary [format "%-32s %10.1f ps" "Setup TNS (func, SS)" [sta::total_negat
 puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, SS)" [sta::worst_slack -min -scene SS]]
 puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF)" [sta::worst_slack -min -scene FF]]
 puts $summary [format "%-32s %10d" "Slew or load violations" [slew_violations]]
-puts $summary [format "%-32s %10d" "Routing faults listed" [llength $faults]]
+puts $summary [format "%-32s %10d" "Routing faults applied" [llength $faults]]
+puts $summary [format "%-32s %10d" "Faults of other databases" $faults_other]
 puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
 puts $summary [format "%-32s %10d" "Nets with changed wiring" [llength $rewired]]
 puts $summary [format "%-32s %10d" "Clock nets with changed wiring" [llength $rewired_clock]]

@@ -132,6 +132,13 @@ if {$step eq "layout"} {
 # ======================================================================
 
 if {$step eq "views"} {
+    # The SPEF's source record gives the SHA-256 of the database it was
+    # extracted from (scripts/spef_source.tcl reads it)
+    set line [exec sha256sum $out_dir/quarto_ans.odb]
+    if {![regexp {^([0-9a-f]{64})\s} $line -> db_digest]} {
+        error "sha256sum $out_dir/quarto_ans.odb gave '$line'"
+    }
+    file delete -force $out_dir/quarto_ans.spef.source
     read_db $out_dir/quarto_ans.odb
 
     set physical_only {}
@@ -156,6 +163,9 @@ if {$step eq "views"} {
     if {![file exists $out_dir/quarto_ans.spef]} {
         error "no SPEF written: the database has no routed wires to extract"
     }
+    set file [open $out_dir/quarto_ans.spef.source w]
+    puts $file "sha256 $db_digest $out_dir/quarto_ans.odb"
+    close $file
 }
 
 # ======================================================================

@@ -125,7 +125,7 @@ a planted bad input and seen to fail there (`make check-own-bad`, and
 | scripts/clock_cell_drop.py | drop at any clock-tree cell 1.6% per rail at the measured power | check-clock-drop |
 | scripts/xprop_sim.sh | no control output unknown after reset, four-state Icarus, RTL and netlist | check-xprop |
 | scripts/scan_shift_sim.sh | a pattern through all 8 chains in shift mode | check-scan-shift |
-| scripts/scan_mode_settle.tcl | every path from scan_mode within one 10 ns tester period at SS (integration notes, section 4), on a SPEF no older than the database | check-scan-mode-settle |
+| scripts/scan_mode_settle.tcl | every path from scan_mode within one 10 ns tester period at SS (integration notes, section 4), on the SPEF extracted from that database | check-scan-mode-settle |
 
 Two reports judge nothing and stop when they cannot read their inputs.
 scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
@@ -152,11 +152,14 @@ machine of 48 GB should have swap space set up as a reserve (R14 ran with
 40 GB of swap and used none). The ECO stage first closes hold misses
 left after routing by moving cells of their paths to a slower threshold
 voltage, which changes no wire. Timing repair with new buffers and the
-sign-off routing faults listed in flow/routing_faults.txt then run a
+sign-off routing faults listed in flow/routing_faults.txt for the
+routed database at hand then run a
 whole pass of the detailed router again (1 hour 7 minutes and 47 GB for
 one net in run R15c, 38 minutes and 46.7 GB in run R16c). `ECO_SKIP=1`
 leaves out the repair with buffers, not the threshold voltage swaps or
-the listed faults. The repair with buffers had stopped on OpenROAD error
+the listed faults. A group of faults applies only to the routed database
+whose DEF digest it gives, because the route stage does not repeat bit
+for bit from another checkout. The repair with buffers had stopped on OpenROAD error
 EST-0104 while the stage made its placement estimate before the swaps and
 the incremental global route (R16c record). It now makes it after them,
 and is on by default.
