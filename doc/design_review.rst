@@ -642,10 +642,10 @@ where it says otherwise.
    X5    low       Keys without escapes made a bus bit and an escaped name     Nets are keyed by the name as the DEF writes it, which is   By reading. The review found no such pair among the
                    with the same brackets one key, and the count test then     the database's name with its escapes.                       114,080 nets of R16's ECO DEF.
                    stopped without naming the net.
-   X6    low       The first bad case of W8 gave the route stage's SPEF        check-scan-mode-settle-spef-bad plants a one-line SPEF      make check-scan-mode-settle-spef-bad. The newer SPEF case
-                   against the final database, which depends on the build's    dated one minute before the database. The newer SPEF case   is not covered.
-                   history and on kept file times. A newer SPEF of another     stays open.
-                   layout passes the age test.
+   X6    low       The first bad case of W8 gave the route stage's SPEF        The views stage writes a source record with the SHA-256 of  make check-scan-mode-settle-spef-bad (no record) and
+                   against the final database, which depends on the build's    the database beside the SPEF, and the scripts that read a   check-scan-mode-settle-spef-other-bad (a newer SPEF with
+                   history and on kept file times. A newer SPEF of another     SPEF refuse one with no record or another database's        the tree stage's record), run on R18.
+                   layout passes the age test.                                 (section 1.14). The age test was removed.
    X7    low       Comments said every net routed again must have wiring       The comments and the log line were corrected.               This table.
                    (only those with two or more terminals must), did not say
                    that only the first 100 nets routed again the same way are
@@ -668,16 +668,17 @@ what the run showed.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   Y1    medium    The route stage does not repeat from a clean clone: R17     Open. Tie each fault entry to the routed database's         R17 record, sections 2 and 5.
-                   placed two cells mirrored against R16, added one more hold  content as well as its input hash, or find and pin the
-                   cell at the tree stage and routed differently, under the    cause of the difference in placement.
-                   same route hash. flow/routing_faults.txt ties R16's faults
+   Y1    medium    The route stage does not repeat from a clean clone: R17     Each group of faults gives the digest of the route DEF it   Sign-off's routing check on R17's routed database passed.
+                   placed two cells mirrored against R16, added one more hold  was found on, and the ECO stage applies only its own        R18's ECO left R16's group out, and its sign-off passed
+                   cell at the tree stage and routed differently, under the    database's group (section 1.14). The cause of the           (R18 record, sections 1 and 2).
+                   same route hash. flow/routing_faults.txt ties R16's faults  difference is Z9.
                    to that hash, so R17's ECO routed _041981_ again for R16's
                    fault, which R17's route may not have had, and a new fault
                    of a rebuild would not be listed.
-   Y2    low       The synthesized netlist carries the source path of the      Open. Strip the source attributes before the netlist is     R17 record, section 2.
-                   checkout in its attributes, so the netlists of two          written, with the next change of synthesis.
-                   checkouts differ in text.
+   Y2    low       The synthesized netlist carries the source path of the      Open. Strip the source attributes before the netlist is     R17 record, section 2. R18 record, section 3.
+                   checkout in its attributes, so the netlists of two          written, with the next change of synthesis. The paths did
+                   checkouts differ in text. The databases from the floorplan  not change the cell positions (Z9).
+                   stage on hold the same paths.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 R17 also settles the cells of sections 1.5 and 1.6 that read "not yet
@@ -688,6 +689,53 @@ electrical with the ECO's new net (Q8), rebuilt with the committed feed
 points (Q7) and ir (Q4), and make signoff ran check-clock-drop after
 check-clock-route and passed, with 1.278% on VDD and 1.542% on VSS at
 the clock cells (Q3, Q10).
+
+1.14 Review of the fault groups and the SPEF source record
+-----------------------------------------------------------
+
+The fixes of findings Y1 and X6 were reviewed by reading the change and
+the files it touches, and by tclsh runs of the fault list parse and the
+record test on planted inputs. No OpenROAD session was run for the
+review. Finding Z9 came from scratch runs of the place stage made to
+find the cause of Y1. The table gives the findings, fixed before run R18
+except where it says otherwise.
+
+.. table:: Findings of the review of the fault groups and the SPEF record
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   Z1    medium    README.md, the ECO_SKIP comment in flow/backend.mk and      All were brought up to date.                                This table.
+                   rows Y1 and X6 still described the old behaviour: faults
+                   listed under the route hash and repaired in any case, and
+                   a SPEF no older than the database.
+   Z2    medium    The first runs of the new checks read a source record       None in the flow.                                           R18's views stage wrote the record, and its digest equals
+                   written by hand on R17's build, so the views stage's own                                                                sha256sum of R18's final database (R18 record, section 2).
+                   record had not yet been seen.
+   Z3    low       R16's group is now left out on R17's route, and whether     Sign-off's routing check was run on R17's routed database,  R18 record, section 1 (PASS, 6 of 6 items).
+                   that route has R16's fault was not known.                   so no group is needed for it.
+   Z4    low       The summary row "Routing faults listed" read 0 when faults  The row reads "Routing faults applied", a second row        R18's ECO summary.
+                   were listed for other databases, which would also hide a    counts the faults of other databases, and the log names
+                   mistyped digest.                                            each one.
+   Z5    low       Two planted cases depended on a third, so make -k skipped   A target bad-other-spef writes the SPEF and its record,     make check-own-bad on R18.
+                   them when its grep failed.                                  and the three cases depend on it.
+   Z6    low       The digest is taken of the route DEF, while the ECO stage   Not changed. route.tcl writes both in one session, one      By reading.
+                   reads the database. A database copied by hand without its   after the other.
+                   DEF would match a stale digest.
+   Z7    low       The SHA-256 parse is written out in eco.tcl, finish.tcl     The ECO's one-use procedure was inlined and its comment     This table.
+                   and spef_source.tcl.                                        shortened. A shared procedure in platform.tcl waits for
+                                                                               the next change of that file, since it is an input of
+                                                                               every stage.
+   Z8    low       A build folder whose path holds a space gives a source      None. The check then fails, which is safe.                  tclsh run with such a path.
+                   record that the check cannot read.
+   Z9    medium    The place stage's optimize_mirroring settles two cells      Open. The fault list no longer depends on it (Y1). Making   R18 record, section 3.
+                   (_127456_ and u_store.data[7][19]) differently from run to  the placement repeat needs a change of the place stage,
+                   run. Four runs on the same netlist gave the same cell       which reruns every later stage.
+                   positions and HPWL before mirroring, and differed only in
+                   those two orientations (30,487 to 30,489 cells mirrored).
+                   Every later stage then differs under the same input
+                   hashes.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding
 ======================

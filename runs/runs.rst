@@ -82,6 +82,12 @@ that the stage does not produce.
    R17   c72db48  ECO             +29.0     0         +5.3 (FF)          -                 0 (router)         -                   r17_clean_clone (1 Vt swap, 1 hold buffer, flow of 6dfd9df)
    R17   c72db48  sign-off        +29.0     0         +7.7 (FF, shift)   0                 PASS drc, PASS     17,765 (final)      r17_clean_clone (SIGNOFF PASS, recorded)
                                                                                            routing
+   R17r  c72db48  detailed route  -         -         -                  -                 PASS routing       -                   r18_fault_groups (sign-off's routing
+                                                                                                                                  check on R17's routed database)
+   R18   c72db48  ECO             +29.0     0         +5.3 (FF)          -                 0 (router)         -                   r18_fault_groups (R17's route, flow of
+                                                                                                                                  e319eb6, no fault applied)
+   R18   c72db48  sign-off        +29.0     0         +7.7 (FF, shift)   0                 PASS drc, PASS     17,765 (final)      r18_fault_groups (SIGNOFF PASS, recorded)
+                                                                                           routing
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -109,3 +115,9 @@ It ran to the route stage with the flow of commit d7b7f66 and from the
 ECO stage on with that of commit 6dfd9df, whose ECO stage adds a hold
 buffer. R17t was that stage's trial on R16's routed database. The record
 is r17_clean_clone.
+
+Run R18 takes R17's routed database through the ECO stage again with
+the flow of commit e319eb6, whose fault list applies a group of faults
+only to the routed database it was found on, and signs it off. R17r is
+sign-off's routing check run by hand on R17's routed database. The
+record is r18_fault_groups.

@@ -15,29 +15,33 @@ with `make signoff` from a clean clone and an empty build folder, with
 the flow of commit d7b7f66 to the route stage and that of commit 6dfd9df
 from the ECO stage on (the make was stopped between the two and started
 again, and took the earlier stages by their content hashes). It ended in
-**SIGNOFF PASS, 28 checks passed** (not applicable: lock, frozen,
-antenna, levels, faults, record), in func and shift at SS, TT and FF,
-and every own check passed. The lock check finds no locked limits from
-a clone outside the working folder, and passed there at commit 6dfd9df.
-The earlier sign-off of R16c, finished from R16's routed database, is
-kept in its record.
+SIGNOFF PASS with 28 checks passed, in func and shift at SS, TT and FF,
+and every own check passed. Run R18 then took R17's routed database
+through the ECO stage and every later step with the flow of commit
+e319eb6, in the working folder. It ended in **SIGNOFF PASS, 29 checks
+passed** (not applicable: frozen, antenna, levels, faults, record), every
+own check passed, and every figure equals R17's. The earlier sign-off of
+R16c, finished from R16's routed database, is kept in its record.
 
-The ECO stage now repairs with buffers, which had stopped on an OpenROAD
-error in R16c. In R17 it put one hold buffer behind scan_in[2], and the
-worst hold slack rose from +0.1 ps to +7.7 ps at FF in shift mode and
-from +0.8 ps to +7.9 ps in func mode, both now from scan_in[1] to a scan
+The ECO stage repairs with buffers. In R17 and R18 it put one hold
+buffer behind scan_in[2], and the worst hold slack is +7.7 ps at FF in
+shift mode and +7.9 ps in func mode, both from scan_in[1] to a scan
 input (Quarto-ANS Integration Notes, section 3).
 
-A clean build does not repeat R16 exactly: two cells are placed
-mirrored and the routed block has one cell more, so setup reads +29.0 ps
-where R16 read +24.8 ps. flow/routing_faults.txt lists R16's faults
-under the route hash that R17 shares (R17 record, section 5).
+A build does not repeat another bit for bit, even from the same
+netlist: optimize_mirroring in the place stage settles two cells
+differently from run to run, and every later stage follows. R17 reads
++29.0 ps of setup where R16 read +24.8 ps. Sign-off found two routing
+faults on R16's route and none on R17's, so flow/routing_faults.txt
+gives each group of faults the digest of the routed database it was
+found on, and the ECO stage applies only its own database's group (R18
+record, sections 1 and 3).
 
-The reviews of the changes are sections 1.11 and 1.12 of the Quarto-ANS
-Design Review, and the run records are runs/r16c_routing_eco.rst and
-runs/r17_clean_clone.rst.
+The reviews of the changes are sections 1.11 to 1.14 of the Quarto-ANS
+Design Review, and the latest run records are runs/r17_clean_clone.rst
+and runs/r18_fault_groups.rst.
 
-![Routed block](runs/images/r17_routed.png)
+![Routed block](runs/images/r18_routed.png)
 
 ## RTL freeze
 
@@ -55,7 +59,8 @@ synthesis took out of the unreset registers, and the sign-off rtl check
 of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
 The outline is unchanged, and CI at c72db48 passed the sign-off design,
 bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
-is frozen at c72db48, which runs R15b, R16 and R17 built to a routed database and sign-off.
+is frozen at c72db48, which runs R15b, R16 and R17 built to a routed
+database and sign-off.
 
 ## Targets
 
@@ -64,26 +69,27 @@ measured figure and the run or commit that produced it. Runs are recorded
 in runs/. R17 was built from the RTL of commit c72db48, synthesized with
 -nofsm and -nordff and with its dead flip-flops removed, with the flow of
 commit d7b7f66 to the route stage and of commit 6dfd9df from the ECO
-stage on.
+stage on. R18 took R17's routed database on from the ECO stage with the
+flow of commit e319eb6 and gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 6dfd9df; sign-off goals in run R17 |
-| Setup, func, every corner, sign-off | 0 ps | +29.0 ps (SS), +178.9 ps (TT), +251.9 ps (FF) | run R17 |
-| Hold, func, every corner, sign-off | 0 ps | +30.0 ps (SS), +18.0 ps (TT), +7.9 ps (FF) | run R17 |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,435.6 ps (SS); hold +30.0 ps (SS), +18.0 ps (TT), +7.7 ps (FF) | run R17 |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R17 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 287.0 ps on the routed database | run R17 (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 57.6 ps and 17.7 ps on the routed database | run R17 (make check-clock-route) |
-| SLVT cells | 32% | 8.45% of logic cells on the final database | run R17 (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R17 (sign-off placement) |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.80 mV) at the workload's 93.11 mW | run R17 (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.278%, VSS 1.542%, both at clk_trunk_26770 | run R17 (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R17 |
-| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,284 routed | run R17 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R17 |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R17 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run with `--record`; lock passed apart) | run R17 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 6dfd9df; sign-off goals in run R18 |
+| Setup, func, every corner, sign-off | 0 ps | +29.0 ps (SS), +178.9 ps (TT), +251.9 ps (FF) | run R18 |
+| Hold, func, every corner, sign-off | 0 ps | +30.0 ps (SS), +18.0 ps (TT), +7.9 ps (FF) | run R18 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,435.6 ps (SS); hold +30.0 ps (SS), +18.0 ps (TT), +7.7 ps (FF) | run R18 |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R18 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 287.0 ps on the routed database | run R18 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 57.6 ps and 17.7 ps on the routed database | run R18 (make check-clock-route) |
+| SLVT cells | 32% | 8.45% of logic cells on the final database | run R18 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R18 (sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.80 mV) at the workload's 93.11 mW | run R18 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.278%, VSS 1.542%, both at clk_trunk_26770 | run R18 (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R18 |
+| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,284 routed | run R18 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R18 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R18 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | run R18 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
