@@ -634,9 +634,9 @@ where it says otherwise.
                    W7 and W8, and the README still described the old state,    net routed again the same way is only reported.
                    and W7's fix said a net routed again must be listed, which
                    the change does not do.
-   X3    low       The W2 comment named a cause that the scratch sessions did  The comment says the estimate now follows both. Which of    Not covered.
-                   not isolate: the old estimate came before both the swaps    the two orders triggers EST-0104 was not isolated.
-                   and the start of the incremental route.
+   X3    low       The W2 comment named a cause that the scratch sessions did  The comment says the estimate now follows both. Scratch     R18 record, section 4 (the old order stopped on EST-0104,
+                   not isolate: the old estimate came before both the swaps    sessions on R16's route then isolated the cause: the        the estimate after the swaps ran, and the estimate with no
+                   and the start of the incremental route.                     threshold voltage swaps made after the estimate.            swaps ran).
    X4    low       def_wiring stopped with a Tcl error on a blank or comment   Lines before the first entry are skipped.                   tclsh run with a blank and a comment line.
                    line between the NETS line and the first entry.
    X5    low       Keys without escapes made a bus bit and an escaped name     Nets are keyed by the name as the DEF writes it, which is   By reading. The review found no such pair among the
@@ -728,10 +728,10 @@ except where it says otherwise.
                                                                                every stage.
    Z8    low       A build folder whose path holds a space gives a source      None. The check then fails, which is safe.                  tclsh run with such a path.
                    record that the check cannot read.
-   Z9    medium    The place stage's optimize_mirroring settles two cells      Open. The fault list no longer depends on it (Y1). Making   R18 record, section 3.
-                   (_127456_ and u_store.data[7][19]) differently from run to  the placement repeat needs a change of the place stage,
-                   run. Four runs on the same netlist gave the same cell       which reruns every later stage.
-                   positions and HPWL before mirroring, and differed only in
+   Z9    medium    The place stage's optimize_mirroring settles two cells      Open. The fault list no longer depends on it (Y1). One      R18 record, section 3.
+                   (_127456_ and u_store.data[7][19]) differently from run to  thread for the legalizer and the mirroring did not make
+                   run. Four runs on the same netlist gave the same cell       three runs agree, and the cause was not found. Any fix
+                   positions and HPWL before mirroring, and differed only in   changes the place stage, which reruns every later stage.
                    those two orientations (30,487 to 30,489 cells mirrored).
                    Every later stage then differs under the same input
                    hashes.

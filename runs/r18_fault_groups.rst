@@ -130,11 +130,13 @@ differed only in the orientation of two cells. To find the step, the
 place stage (flow/tcl/place.tcl at 8 threads) was run again in scratch
 build folders, once from R17's scan database and once from R16's. The
 databases of the two scan stages differ in the checkout path that they
-carry (finding Y2). All four placements have the same positions,
-and the same HPWL before optimize_mirroring (570,216.6 um), and differ
-only in the orientation of _127456_ and u_store.data[7][19]:
+carry (finding Y2). All four placements have the same positions and
+the same HPWL before optimize_mirroring (570,216.6 um), and differ only
+in the orientation of _127456_ and u_store.data[7][19]. The table also
+gives the three runs of the test below, which placed every cell at the
+same position too.
 
-.. table:: Mirrored cells in four runs of the place stage
+.. table:: Mirrored cells in seven runs of the place stage
 
    ====================  ==============  ==================  ===========================
    Run                   Cells mirrored  HPWL after (um)     _127456_ / data[7][19]
@@ -143,23 +145,51 @@ only in the orientation of _127456_ and u_store.data[7][19]:
    R17                   30,488          562,941.2           S / FS
    Scratch, R17's scan   30,489          562,941.2           S / S
    Scratch, R16's scan   30,487          562,941.3           FS / FS
+   One thread, run 1     30,489          562,941.2           S / S
+   One thread, run 2     30,489          562,941.2           S / S
+   One thread, run 3     30,488          562,941.2           S / FS
    ====================  ==============  ==================  ===========================
 
 The two cells are settled by optimize_mirroring differently from run to
 run on the same input, so the checkout path does not set the placement.
 optimize_mirroring alone, run twice on R16's placed database from two
-folders of different path length, gave the same result both times. What
-differs within a whole run of the stage was not found. The
-fault list no longer depends on it, and the placement is left as it is
-until the place stage changes, since any change there reruns every later
-stage (design review, finding Z9).
+folders of different path length, gave the same result both times. A
+scratch copy of the stage that set one thread for detailed_placement and
+optimize_mirroring (8 for the rest) was then run three times from R17's
+scan database, and gave two results, so the thread count of those two
+steps is not the cause. What differs within a whole run of the stage
+was not found. The fault list no longer depends on it, and the
+placement is left as it is until the place stage changes, since any
+change there reruns every later stage (design review, finding Z9).
 
-4. Open after R18
+4. Order of the placement estimate
+==================================
+
+The ECO stage's repair with buffers had stopped on EST-0104 while the
+placement estimate was made before both the threshold voltage swaps and
+the start of the incremental global route (design review, finding X3).
+Three scratch sessions on R16's routed database ran the stage's first
+part, up to repair_design, with the estimate in a different place:
+
+.. table:: repair_design after the placement estimate
+
+   ==========================================================  ==============
+   Estimate made                                               repair_design
+   ==========================================================  ==============
+   Before the swaps and the incremental route (the old order)  EST-0104
+   After the two swaps, before the incremental route           ran
+   Before the incremental route, with no swaps                 ran
+   ==========================================================  ==============
+
+The threshold voltage swaps made after the estimate cause the error. The
+stage's order, with the estimate after both, stays as it is.
+
+5. Open after R18
 =================
 
 The route stage still does not repeat bit for bit (Z9), and the netlist
 and databases still carry the checkout path (Y2). A rebuild from a clean
 clone will give its own routed database, which none of the listed groups
 matches, and any routing fault it has will be found by sign-off and
-must then be listed under that database's digest. Findings X3, W9, U1,
+must then be listed under that database's digest. Findings W9, U1,
 U5, U6 and U11 stay open.

@@ -74,7 +74,7 @@ flow of commit e319eb6 and gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 6dfd9df; sign-off goals in run R18 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 3dc8e00; sign-off goals in run R18 |
 | Setup, func, every corner, sign-off | 0 ps | +29.0 ps (SS), +178.9 ps (TT), +251.9 ps (FF) | run R18 |
 | Hold, func, every corner, sign-off | 0 ps | +30.0 ps (SS), +18.0 ps (TT), +7.9 ps (FF) | run R18 |
 | Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,435.6 ps (SS); hold +30.0 ps (SS), +18.0 ps (TT), +7.7 ps (FF) | run R18 |
@@ -167,5 +167,6 @@ the listed faults. A group of faults applies only to the routed database
 whose DEF digest it gives, because the route stage does not repeat bit
 for bit from another checkout. The repair with buffers had stopped on OpenROAD error
 EST-0104 while the stage made its placement estimate before the swaps and
-the incremental global route (R16c record). It now makes it after them,
+the incremental global route (R16c record), and the swaps made after the
+estimate caused it (R18 record, section 4). It now makes it after them,
 and is on by default.
