@@ -78,13 +78,10 @@ check-scan-mode-settle:
 	CORNER=SS CHECK_DB=$(CLOCK_ROUTE_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	    $(CHECK_OPENROAD) scripts/scan_mode_settle.tcl 2>&1 | tee $(CHECKS_DIR)/scan_mode_settle.log
 
-# Liberty area of the netlist after the prune, whose cell counts
-# prune_stat.txt also gives (the ORFS synth_stat.txt counts it before)
+# Liberty area at SS of the netlist after the prune, macros included,
+# which synthesis writes into prune_stat.txt
 netlist-stat:
-	mkdir -p $(CHECKS_DIR)
-	NETLIST=$(XPROP_NETLIST) STAT_OUT=$(CHECKS_DIR)/netlist_stat.txt \
-	    yosys -q -l $(CHECKS_DIR)/netlist_stat.log -c scripts/netlist_stat.tcl >/dev/null
-	grep -m1 -i "chip area" $(CHECKS_DIR)/netlist_stat.txt
+	grep -m1 -i "chip area" $(BUILD_DIR)/synth/prune_stat.txt
 
 check-xprop:
 	scripts/xprop_sim.sh rtl

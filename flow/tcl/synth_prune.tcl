@@ -11,16 +11,23 @@
 # and opt_clean removes every flip-flop and gate that reaches no output.
 yosys -import
 
+# The statistics after the prune give the SS Liberty area of the netlist
+# that the flow reads, macros included (the ORFS synth_stat.txt counts
+# the netlist before the prune).
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set stat_options {}
 foreach flavour {L R SL} {
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
                    OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
                    SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty -lib $lib_dir/asap7sc7p5t_[format $group ${flavour}VT]
+        set lib $lib_dir/asap7sc7p5t_[format $group ${flavour}VT]
+        read_liberty -lib $lib
+        lappend stat_options -liberty $lib
     }
 }
 foreach master {fakeram_256x64 fakeram7_2048x39 fakeram7_128x64 fakeram7_256x32 fakeram_256x128} {
     read_liberty -lib $lib_dir/$master.lib
+    lappend stat_options -liberty $lib_dir/$master.lib
 }
 
 read_verilog $::env(PRUNE_IN)
@@ -29,7 +36,9 @@ tee -q -o $::env(PRUNE_REPORT) stat
 
 setattr -unset keep t:DFF* t:ICG*
 opt_clean -purge
-tee -q -a $::env(PRUNE_REPORT) stat
+tee -q -a $::env(PRUNE_REPORT) stat {*}$stat_options
 check -assert
 
-write_verilog -nohex -nodec $::env(PRUNE_OUT)
+# Without attributes the netlist carries no source paths of the checkout,
+# so two checkouts give the same text.
+write_verilog -noattr -nohex -nodec $::env(PRUNE_OUT)

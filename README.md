@@ -135,8 +135,9 @@ a planted bad input and seen to fail there (`make check-own-bad`, and
 
 Two reports judge nothing and stop when they cannot read their inputs.
 scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
-slack between the two clock domains, and scripts/netlist_stat.tcl (make
-netlist-stat) the Liberty area of the netlist after the prune.
+slack between the two clock domains, and make netlist-stat the Liberty
+area at SS of the netlist after the prune, from the statistics that
+flow/tcl/synth_prune.tcl writes.
 scripts/ir_map.py (make ir-maps) draws the IR map of each rail from the sign-off run.
 
 ## Use
