@@ -61,7 +61,11 @@ SCAN_STAMP  := $(BUILD_DIR)/scan/inputs-$(SCAN_HASH).stamp
 
 PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_en_tree.tcl flow/tcl/scan_stitch.tcl \
                 flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
-PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN),$(PLACE_INPUTS))
+# The place stage runs with address space randomization off. On the
+# same scan database, optimize_mirroring settled two cells differently
+# from run to run with it on (design review, finding Z9).
+PLACE_LAUNCH := setarch $(shell uname -m) -R
+PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN) $(PLACE_LAUNCH),$(PLACE_INPUTS))
 PLACE_STAMP  := $(BUILD_DIR)/place/inputs-$(PLACE_HASH).stamp
 
 # ======================================================================
@@ -101,7 +105,7 @@ $(PLACE_STAMP): | $(SCAN_STAMP)
 	sha256sum $(PLACE_INPUTS) >/dev/null
 	rm -f $(BUILD_DIR)/place/inputs-*.stamp
 	mkdir -p $(BUILD_DIR)/place
-	$(OPENROAD) flow/tcl/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
+	$(PLACE_LAUNCH) $(OPENROAD) flow/tcl/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
 	STAGE=place MODE=shift SDC=$(SHIFT_SDC) \
 	    $(OPENROAD) flow/tcl/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/place/timing_shift.log
 	echo $(PLACE_HASH) >$@
