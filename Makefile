@@ -61,9 +61,12 @@ SCAN_STAMP  := $(BUILD_DIR)/scan/inputs-$(SCAN_HASH).stamp
 
 PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_en_tree.tcl flow/tcl/scan_stitch.tcl \
                 flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
-# The place stage runs with address space randomization off. On the
-# same scan database, optimize_mirroring settled two cells differently
-# from run to run with it on (design review, finding Z9).
+# The place stage runs with address space randomization off, a trial
+# against optimize_mirroring settling two cells differently from run to
+# run (design review, finding Z9). Three runs with it off on one scan
+# database still disagreed on the same two cells (R19 record). It stays
+# until the place stage next changes, since its removal reruns every
+# stage.
 PLACE_LAUNCH := setarch $(shell uname -m) -R
 PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN) $(PLACE_LAUNCH),$(PLACE_INPUTS))
 PLACE_STAMP  := $(BUILD_DIR)/place/inputs-$(PLACE_HASH).stamp

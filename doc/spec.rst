@@ -366,12 +366,13 @@ fallback:
    BUFx2 pad goes ahead of any branch whose earliest sink is more than
    70 ps before the latest, on the placement estimate.
 6. BUFx2 pads behind the clk_out pin bring the mean clk_out arrival to
-   within 120 ps of the mean clk_core arrival at SS, for shift mode (see
-   below).
+   within 120 ps of the mean clk_core arrival at FF, as the port budgets
+   measure the mean arrival, for shift mode (see below).
 
-Every clock cell but the pads of items 5 and 6 and the clk_out gate
-(RVT) is SLVT, while the flip-flops keep the Vt that synthesis
-gave them. This is about 2% of the cells, and it took the insertion at the
+Every clock cell but the pads of items 5 and 6 is SLVT, the clk_out
+gates included, while the flip-flops keep the Vt that synthesis gave
+them. The pads are RVT, since they are delay cells and RVT gives more
+delay per cell. This is about 2% of the cells, and it took the insertion at the
 tree stage from 442.7 ps to 379.2 ps. The router puts the clock nets that
 drive no register, the trunk and the three distribution levels, on M6 and
 M7, whose resistance per micron is about 60% of M5's. At global route this
@@ -422,9 +423,12 @@ means at SS was tried first and dropped, because it leaves clk_out about
 10 and the balance of item 5 had moved the mean clk_core arrival later,
 the repair alone put up to 12 BUFx2 on a stream output to meet hold at FF,
 and func setup at those outputs then missed by 64.8 ps after global route
-(run R15). The pads of item 6 add 114.6 ps at SS but only 49.3 ps at
-FF, and the repair closes the rest of the gap at both corners (Quarto-ANS
-Design Review, findings U1 and U2). clk_out is
+(run R15). Four pads of item 6 added 114.6 ps at SS but only 49.3 ps at
+FF (run R15b), so the pads are counted at FF, where the repair meets
+hold, and the repair closes the rest of the gap at both corners
+(Quarto-ANS Design Review, findings U1 and U2). The shift repair then
+times every clock gate once more, as sign-off does, with the 10 ps
+margin of the func repair (finding U5). clk_out is
 asynchronous to clk_core in func mode and its ports count from its own
 mean arrival, so the pads change no func path and add to the clk_out
 insertion only.

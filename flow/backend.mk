@@ -9,7 +9,8 @@
 # Input hashes
 # ======================================================================
 
-CTS_INPUTS := flow/tcl/platform.tcl flow/tcl/cts.tcl flow/tcl/cts_shift.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS := flow/tcl/platform.tcl flow/tcl/cts.tcl flow/tcl/cts_shift.tcl flow/tcl/cts_func.tcl \
+              $(FUNC_SDC) $(SHIFT_SDC)
 CTS_HASH   := $(call input_hash,$(PLACE_HASH),$(CTS_INPUTS))
 CTS_STAMP  := $(BUILD_DIR)/cts/inputs-$(CTS_HASH).stamp
 
@@ -52,13 +53,14 @@ finish: $(FINISH_STAMP)
 views:  $(VIEWS_STAMP)
 
 # Func-mode tree and repair, then shift-mode hold repair in a session of
-# its own
+# its own, then func timing once more in a third
 $(CTS_STAMP): | $(PLACE_STAMP)
 	sha256sum $(CTS_INPUTS) >/dev/null
 	rm -f $(BUILD_DIR)/cts/inputs-*.stamp
 	mkdir -p $(BUILD_DIR)/cts
 	$(OPENROAD) flow/tcl/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts.log
 	$(OPENROAD) flow/tcl/cts_shift.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts_shift.log
+	$(OPENROAD) flow/tcl/cts_func.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts_func.log
 	echo $(CTS_HASH) >$@
 
 # Global route and its repair take over an hour at this size, so their

@@ -381,11 +381,16 @@ fan_out $tap_net $levels clk CLOCK $clock_flavour
 # ----------------------------------------------------------------------
 
 # The tree builder takes only the nets named, with their names as stored
-# (brackets escaped), in one plain string
+# (brackets escaped), in one plain string. The clk_out gates take the
+# clock flavour like every other clock cell.
 set out_nets [list clk_out]
 foreach iterm [[[$block findBTerm clk_out] getNet] getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend out_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+        set out_gate [$iterm getInst]
+        regexp {^(ICG[^_]*)_} [[$out_gate getMaster] getName] -> gate_size
+        $out_gate swapMaster [kit_master $gate_size $clock_flavour]
+        puts "clk_out gate [$out_gate getName]: ${gate_size} in the clock flavour"
+        lappend out_nets [[[$out_gate findITerm GCLK] getNet] getName]
     }
 }
 
@@ -637,28 +642,29 @@ estimate_parasitics -placement
 # where the output budget is 625 ps. clk_out is asynchronous to clk_core
 # in func mode and its outputs count from its own mean arrival, so a delay
 # ahead of its whole tree changes no func path. Pad buffers go behind the
-# port until the mean clk_out arrival is no more than out_gap before
-# clk_core's. The bound is the FF hold deficit at the outputs that the
+# port until the mean clk_out arrival at FF is no more than out_gap before
+# clk_core's, measured as the port budgets measure it (mean_clock_arrival
+# of the SDC's helper), since the shift repair meets hold at FF against
+# that figure. The bound is the FF hold deficit at the outputs that the
 # 625 ps output budget can still absorb in buffers, near 135 ps at FF in
-# R15a (516.5 ps of hold buffers at SS closed about 182 ps at FF). On
-# R15's placement 4 BUFx2 took the clk_out mean from 141.7 to 243.3 ps.
+# R15a (516.5 ps of hold buffers at SS closed about 182 ps at FF). A pad
+# adds about 12 ps at FF and 29 ps at SS (R15b: four pads, 49.3 and
+# 114.6 ps), so the loop ends on the FF gap, and the SS gap is logged.
+# The pads are RVT: they are delay cells, and RVT gives more delay per
+# cell than SLVT.
 set out_gap 120.0
 set out_pads 0
 for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
-    set means {}
-    foreach clock {clk_core clk_out} {
-        set sum 0.0
-        set arrivals [sink_arrivals $clock]
-        foreach entry $arrivals {
-            set sum [expr {$sum + [lindex $entry 0]}]
-        }
-        lappend means [expr {$sum / [llength $arrivals]}]
+    set gaps {}
+    foreach corner {SS FF} {
+        set core_mean [mean_clock_arrival clk_core $corner]
+        set out_mean  [mean_clock_arrival clk_out $corner]
+        dict set gaps $corner [expr {$core_mean - $out_mean}]
+        puts [format "clk_out delay round %d, %s: mean arrival clk_core %.1f ps, clk_out %.1f ps, gap %.1f ps" \
+            $round $corner $core_mean $out_mean [dict get $gaps $corner]]
     }
-    lassign $means core_mean out_mean
-    puts [format "clk_out delay round %d: mean arrival clk_core %.1f ps, clk_out %.1f ps" \
-        $round $core_mean $out_mean]
-    if {$core_mean - $out_mean <= $out_gap} {
+    if {[dict get $gaps FF] <= $out_gap} {
         break
     }
     set out_box [[lindex [[$block findBTerm clk_out] getBPins] 0] getBBox]

@@ -37,9 +37,13 @@ set_propagated_clock [all_clocks]
 # scan_mode holds every gate's SE in shift mode, so registers behind the
 # gates go untimed here while sign-off times them. Run R11 missed hold at
 # out_data, launched by the gated u_fifo.held_data. The SE pins of the
-# gates that clock an output port's register are set to 0 in this session
-# only. Timing every gate so gave 17,294 hold misses and 16,537 repair
-# cells, where sign-off had found misses only at the outputs.
+# gates are set to 0 in this session only, in two passes: first the gates
+# that clock an output port's register, with the 20 ps margin below, then
+# every gate, with the 10 ps of the func repair. Timing every gate with
+# 20 ps gave 17,294 endpoints to repair on R11 and 16,537 repair cells.
+# On R18's routed database with every gate timed, shift hold at FF was
+# +9.2 ps at worst, with 9,364 endpoints under 20 ps and 7 under 10 ps:
+# those endpoints lie under the margin, and none misses.
 set block [ord::get_db_block]
 
 proc driver_through_buffers {net} {
@@ -90,13 +94,14 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------
 
-# Both clock pins carry the tester clock in shift mode, and the clk_out
-# tree arrives about 130 ps before clk_core's. Paths from clk_out
-# registers into the clk_core synchronizers, and the stream outputs
-# against the clock's mean arrival, then miss hold (run R09). Those paths
-# are asynchronous or have hundreds of picoseconds of setup slack in func
-# mode, so the delay is added to them. The margin covers the difference
-# between this placement estimate and the routed wires.
+# Both clock pins carry the tester clock in shift mode, and the mean
+# clk_out arrival at FF is up to 120 ps before clk_core's (the clk_out
+# delay of the tree stage). Paths from clk_out registers into the
+# clk_core synchronizers, and the stream outputs against the clock's mean
+# arrival, then miss hold (run R09). Those paths are asynchronous or have
+# hundreds of picoseconds of setup slack in func mode, so the delay is
+# added to them. The margin covers the difference between this placement
+# estimate and the routed wires.
 set hold_margin 20
 
 puts [format "Shift mode before repair: hold WNS %.1f ps (SS), %.1f ps (FF)" \
@@ -104,6 +109,25 @@ puts [format "Shift mode before repair: hold WNS %.1f ps (SS), %.1f ps (FF)" \
 set cells_before [llength [$block getInsts]]
 
 repair_timing -hold -hold_margin $hold_margin -verbose
+set output_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# The second pass times every gate, as sign-off does. Its margin is the
+# func repair's, which covers the few picoseconds that timing inside the
+# chip's top level adds.
+set all_gate_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend all_gate_pins [get_pins [$inst getName]/SE]
+    }
+}
+set_case_analysis 0 $all_gate_pins
+puts "Clock gates timed through in shift mode, second pass: [llength $all_gate_pins]"
+estimate_parasitics -placement
+set all_gates_margin 10
+puts [format "Shift mode, every gate timed: hold WNS %.1f ps (SS), %.1f ps (FF)" \
+    [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+repair_timing -hold -hold_margin $all_gates_margin -verbose
+set all_gates_cells [expr {[llength [$block getInsts]] - $cells_before - $output_cells}]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -119,10 +143,13 @@ report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 \
 
 set shift_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set summary [open $out_dir/summary_shift.rpt w]
+# Every gate is timed in the figures below
 puts $summary [format "%-32s %10.1f ps" "Hold WNS (shift, SS)" [sta::worst_slack -min -scene SS]]
 puts $summary [format "%-32s %10.1f ps" "Hold WNS (shift, FF)" [sta::worst_slack -min -scene FF]]
 puts $summary [format "%-32s %10.1f ps" "Setup WNS (shift, SS)" [sta::worst_slack -max -scene SS]]
 puts $summary [format "%-32s %10d" "Shift hold repair cells" $shift_cells]
+puts $summary [format "%-32s %10d" "  first pass, output gates" $output_cells]
+puts $summary [format "%-32s %10d" "  second pass, every gate" $all_gates_cells]
 close $summary
 puts [read [set file [open $out_dir/summary_shift.rpt]]][close $file]
 

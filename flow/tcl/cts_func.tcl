@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# cts_func.tcl  Func-mode timing of the tree stage after the shift repair
+# ----------------------------------------------------------------------
+
+# The shift repair's hold buffers can take setup slack from func paths,
+# the outputs first, and the tree stage's own summary is written before
+# it. The stage stops when an output misses setup here, because repair
+# at global route cannot take the hold buffers out again. On R17's tree
+# database the outputs kept +13.5 ps at this point and +29.0 ps at
+# sign-off.
+
+source [file dirname [info script]]/platform.tcl
+
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set out_dir  [stage_dir cts]
+
+proc read_corner_liberty {corner flavours} {
+    global platform_dir macro_masters
+    foreach flavour $flavours {
+        set vt ${flavour}VT
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+read_db $out_dir/quarto_ans.odb
+define_corners SS FF
+set flavours [db_flavours]
+read_corner_liberty SS $flavours
+read_corner_liberty FF $flavours
+set_kit_parasitics
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set setup_ss [sta::worst_slack -max -scene SS]
+set hold_ff  [sta::worst_slack -min -scene FF]
+
+# Worst setup slack at SS over the output ports
+set outputs [all_outputs]
+set output_paths [find_timing_paths -path_delay max -scenes SS -to $outputs -group_path_count 1]
+if {[llength $output_paths] == 0} {
+    error "cts_func: no setup path to an output port"
+}
+set output_setup [get_property [lindex $output_paths 0] slack]
+set output_end [get_full_name [get_property [lindex $output_paths 0] endpoint]]
+
+report_checks -path_delay max -scenes SS -to $outputs -group_path_count 3 -digits 1 \
+    > $out_dir/timing_func_outputs.rpt
+report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1 >> $out_dir/timing_func_outputs.rpt
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 >> $out_dir/timing_func_outputs.rpt
+
+set summary [open $out_dir/summary.rpt a]
+puts $summary [format "%-32s %10.1f ps" "Setup WNS (func, SS, final)" $setup_ss]
+puts $summary [format "%-32s %10.1f ps" "Hold WNS (func, FF, final)" $hold_ff]
+puts $summary [format "%-32s %10.1f ps  %s" "Output setup (func, SS, final)" $output_setup $output_end]
+close $summary
+puts [read [set file [open $out_dir/summary.rpt]]][close $file]
+
+if {$output_setup < 0} {
+    error [format "cts_func: func setup at the outputs misses by %.1f ps after the shift repair" \
+        [expr {-$output_setup}]]
+}
