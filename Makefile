@@ -47,7 +47,9 @@ FLOORPLAN_DATA  :=
 endif
 export NETLIST
 
-FLOORPLAN_INPUTS := flow/tcl/platform.tcl flow/tcl/floorplan.tcl $(FUNC_SDC) $(FLOORPLAN_DATA)
+# Both SDC files source the helpers that come with the signoff command
+SDC_HELPERS      := /opt/signoff/sdc.tcl
+FLOORPLAN_INPUTS := flow/tcl/platform.tcl flow/tcl/floorplan.tcl $(FUNC_SDC) $(SDC_HELPERS) $(FLOORPLAN_DATA)
 FLOORPLAN_HASH   := $(call input_hash,$(FLOORPLAN_SEED),$(FLOORPLAN_INPUTS))
 FLOORPLAN_STAMP  := $(BUILD_DIR)/floorplan/inputs-$(FLOORPLAN_HASH).stamp
 
@@ -61,14 +63,7 @@ SCAN_STAMP  := $(BUILD_DIR)/scan/inputs-$(SCAN_HASH).stamp
 
 PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_en_tree.tcl flow/tcl/scan_stitch.tcl \
                 flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
-# The place stage runs with address space randomization off, a trial
-# against optimize_mirroring settling two cells differently from run to
-# run (design review, finding Z9). Three runs with it off on one scan
-# database still disagreed on the same two cells (R19 record). It stays
-# until the place stage next changes, since its removal reruns every
-# stage.
-PLACE_LAUNCH := setarch $(shell uname -m) -R
-PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN) $(PLACE_LAUNCH),$(PLACE_INPUTS))
+PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN),$(PLACE_INPUTS))
 PLACE_STAMP  := $(BUILD_DIR)/place/inputs-$(PLACE_HASH).stamp
 
 # ======================================================================
@@ -108,7 +103,7 @@ $(PLACE_STAMP): | $(SCAN_STAMP)
 	sha256sum $(PLACE_INPUTS) >/dev/null
 	rm -f $(BUILD_DIR)/place/inputs-*.stamp
 	mkdir -p $(BUILD_DIR)/place
-	$(PLACE_LAUNCH) $(OPENROAD) flow/tcl/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
+	$(OPENROAD) flow/tcl/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
 	STAGE=place MODE=shift SDC=$(SHIFT_SDC) \
 	    $(OPENROAD) flow/tcl/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/place/timing_shift.log
 	echo $(PLACE_HASH) >$@

@@ -427,8 +427,11 @@ and func setup at those outputs then missed by 64.8 ps after global route
 FF (run R15b), so the pads are counted at FF, where the repair meets
 hold, and the repair closes the rest of the gap at both corners
 (Quarto-ANS Design Review, findings U1 and U2). The shift repair then
-times every clock gate once more, as sign-off does, with the 10 ps
-margin of the func repair (finding U5). clk_out is
+times every clock gate once more, as sign-off does, with 10 ps in hand
+(finding U5). That pass can also delay func paths with less setup
+slack, so a last session of the clock stage times func mode after it,
+and the stage stops when an output port misses setup at SS (finding
+U6). clk_out is
 asynchronous to clk_core in func mode and its ports count from its own
 mean arrival, so the pads change no func path and add to the clk_out
 insertion only.

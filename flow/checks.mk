@@ -81,7 +81,7 @@ check-scan-mode-settle:
 # Liberty area at SS of the netlist after the prune, macros included,
 # which synthesis writes into prune_stat.txt
 netlist-stat:
-	grep -m1 -i "chip area" $(BUILD_DIR)/synth/prune_stat.txt
+	grep -i "chip area" $(SYNTH_DIR)/prune_stat.txt | tail -n 1 | grep .
 
 check-xprop:
 	scripts/xprop_sim.sh rtl

@@ -633,28 +633,17 @@ estimate_parasitics -placement
 # clk_out delay
 # ----------------------------------------------------------------------
 
-# In shift mode one tester clock drives both clock pins, and the stream
-# outputs are judged against the mean register arrival, which is
-# clk_core's. On R15's first tree the clk_out registers were reached
-# 220 ps before that mean on the placement estimate; the shift hold repair
-# then put 13 BUFx2 on each out_data path to meet hold at FF, and those
-# made func setup at the outputs miss by 64.8 ps at SS after global route,
-# where the output budget is 625 ps. clk_out is asynchronous to clk_core
-# in func mode and its outputs count from its own mean arrival, so a delay
-# ahead of its whole tree changes no func path. Pad buffers go behind the
-# port until the mean clk_out arrival at FF is no more than out_gap before
-# clk_core's, measured as the port budgets measure it (mean_clock_arrival
-# of the SDC's helper), since the shift repair meets hold at FF against
-# that figure. The bound is the FF hold deficit at the outputs that the
-# 625 ps output budget can still absorb in buffers, near 135 ps at FF in
-# R15a (516.5 ps of hold buffers at SS closed about 182 ps at FF). A pad
-# adds about 12 ps at FF and 29 ps at SS (R15b: four pads, 49.3 and
-# 114.6 ps), so the loop ends on the FF gap, and the SS gap is logged.
-# The pads are RVT: they are delay cells, and RVT gives more delay per
-# cell than SLVT.
+# In shift mode one tester clock drives both clock pins, and the shift
+# repair meets hold at FF against the mean clk_out arrival, which comes
+# far ahead of clk_core's. Pad buffers behind the clk_out port close the
+# FF gap, as the port budgets measure it, to out_gap, which the output
+# budget can still absorb in hold buffers. clk_out is asynchronous in func
+# mode and its outputs count from its own mean arrival, so the pads move
+# no func path. They are RVT delay cells, which give more delay per cell.
 set out_gap 120.0
 set out_pads 0
-for {set round 1} {$round <= 8} {incr round} {
+set pad_limit 8
+for {set round 1} {1} {incr round} {
     estimate_parasitics -placement
     set gaps {}
     foreach corner {SS FF} {
@@ -666,6 +655,10 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     if {[dict get $gaps FF] <= $out_gap} {
         break
+    }
+    if {$out_pads == $pad_limit} {
+        error [format "clk_out delay: FF gap %.1f ps after %d pads, over %.1f ps" \
+            [dict get $gaps FF] $out_pads $out_gap]
     }
     set out_box [[lindex [[$block findBTerm clk_out] getBPins] 0] getBBox]
     insert_buffer -net clk_out -buffer_cell $pad_master \

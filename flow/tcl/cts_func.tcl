@@ -3,11 +3,8 @@
 # ----------------------------------------------------------------------
 
 # The shift repair's hold buffers can take setup slack from func paths,
-# the outputs first, and the tree stage's own summary is written before
-# it. The stage stops when an output misses setup here, because repair
-# at global route cannot take the hold buffers out again. On R17's tree
-# database the outputs kept +13.5 ps at this point and +29.0 ps at
-# sign-off.
+# the outputs first. The stage stops on an output setup miss here, since
+# the repair at global route cannot take hold buffers out again.
 
 source [file dirname [info script]]/platform.tcl
 
@@ -43,19 +40,27 @@ estimate_parasitics -placement
 set setup_ss [sta::worst_slack -max -scene SS]
 set hold_ff  [sta::worst_slack -min -scene FF]
 
-# Worst setup slack at SS over the output ports
+# Worst setup slack at SS over the output ports, both clocks
 set outputs [all_outputs]
-set output_paths [find_timing_paths -path_delay max -scenes SS -to $outputs -group_path_count 1]
-if {[llength $output_paths] == 0} {
+set output_setup ""
+foreach path [find_timing_paths -path_delay max -scenes SS -to $outputs -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+        error "cts_func: output setup slack '$slack' is not a number"
+    }
+    if {$output_setup eq "" || $slack < $output_setup} {
+        set output_setup $slack
+        set output_end [get_full_name [get_property $path endpoint]]
+    }
+}
+if {$output_setup eq ""} {
     error "cts_func: no setup path to an output port"
 }
-set output_setup [get_property [lindex $output_paths 0] slack]
-set output_end [get_full_name [get_property [lindex $output_paths 0] endpoint]]
 
 report_checks -path_delay max -scenes SS -to $outputs -group_path_count 3 -digits 1 \
-    > $out_dir/timing_func_outputs.rpt
-report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1 >> $out_dir/timing_func_outputs.rpt
-report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 >> $out_dir/timing_func_outputs.rpt
+    > $out_dir/timing_func_final.rpt
+report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1 >> $out_dir/timing_func_final.rpt
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 >> $out_dir/timing_func_final.rpt
 
 set summary [open $out_dir/summary.rpt a]
 puts $summary [format "%-32s %10.1f ps" "Setup WNS (func, SS, final)" $setup_ss]
