@@ -351,10 +351,10 @@ those sessions.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   U1    medium    The clk_out pads are sized on late arrivals at SS, SRAM     Open. End the loop on the gap at FF as mean_clock_arrival   Not covered. The tree stage log prints the SS late-arrival
-                   pins included, while the SDC's mean takes the midpoint of   measures it, since the repair works against that figure,    means only.
-                   early and late arrivals without macros, and the repair      and correct section 9 of the specification.
-                   that the pads relieve is set at FF. The four BUFx2 add
+   U1    medium    The clk_out pads are sized on late arrivals at SS, SRAM     The loop ends on the mean clk_out arrival at FF as          R19 tree stage: 5 pads, FF gap 110.8 ps, SS gap 97.6 ps
+                   pins included, while the SDC's mean takes the midpoint of   mean_clock_arrival measures it, the measure of the port     (R19 record, section 1).
+                   early and late arrivals without macros, and the repair      budgets, and logs the SS gap. The specification, section
+                   that the pads relieve is set at FF. The four BUFx2 add      9, was corrected.
                    114.6 ps at SS and 49.3 ps at FF. By the SDC's mean the
                    gap left is 106.3 ps at SS and 115.9 ps at FF, so at FF
                    the pads remove less than a third of it, not the larger
@@ -386,11 +386,11 @@ those sessions.
                    balancing, where R15b's estimate reads 229.8 ps at SS, and
                    the hand-off Liberty, written with propagated clocks,
                    moves every out_* arc by the pad delay of its corner.
-   U5    medium    The shift repair times only the six gates of output         Open. Time every gate in the shift repair session once the  Sign-off slack in shift mode on R15b (not yet run).
-                   registers. With every gate timed, as sign-off times them,   17,294 misses of finding Q1 are explained, or at least the
-                   shift hold at FF reads +7.5 ps at tok_data[6] to            gates whose registers take input ports or feed a lockup
-                   st_entry[6], +13.5 ps at scan_in[0] to                      latch.
-                   u_lane1.write_addr[6]/SI and +16.3 ps into the lockup
+   U5    medium    The shift repair times only the six gates of output         A second pass of the shift repair times every clock gate    R19 tree stage: 5 cells in the second pass and shift hold
+                   registers. With every gate timed, as sign-off times them,   with 10 ps in hand (finding A3 gives the reason). Q1's      +10.0 ps at FF with every gate timed (R19 record, section
+                   shift hold at FF reads +7.5 ps at tok_data[6] to            17,294 endpoints were those under the 20 ps margin with     1). Sign-off of R19: shift hold +8.1 ps at FF (section 2).
+                   st_entry[6], +13.5 ps at scan_in[0] to                      every gate timed. On R18's final database none of them
+                   u_lane1.write_addr[6]/SI and +16.3 ps into the lockup       missed.
                    latch scan_lockup_7_0, which hangs on a gated copy. All
                    are under the 20 ps margin and never repaired, and R14
                    signed off shift hold at +2.5 ps (FF) on a path of this
@@ -398,10 +398,10 @@ those sessions.
                    The paths that a later clk_out makes harder are covered
                    (at FF, +123.6 ps from clk_core to clk_out and +105.0 ps
                    from the inputs to clk_out registers).
-   U6    medium    The tree stage still reports func timing before the shift   Open. After the shift repair, time func mode in a session   Not covered.
-                   repair, and nothing reports func again until global route.  of its own (setup at SS, hold at FF, the out_* endpoints)
-                   On R15b's tree database after both sessions, func hold at   into the stage summary, and stop if the outputs fall below
-                   FF reads +8.8 ps where the stage summary gives +10.0 ps.    the global-route setup margin.
+   U6    medium    The tree stage still reports func timing before the shift   cts_func.tcl times func mode after the shift repair in a    R19 tree stage: setup -22.3 ps (SS), hold +10.0 ps (FF),
+                   repair, and nothing reports func again until global route.  session of its own, adds the final rows to the stage        outputs +13.5 ps at tok_ready. A planted late output
+                   On R15b's tree database after both sessions, func hold at   summary and stops when an output misses setup at SS         budget stopped it (A1).
+                   FF reads +8.8 ps where the stage summary gives +10.0 ps.    (finding A2 gives the level).
                    Setup reads +0.6 ps at u_intake.index[6] with SS and FF
                    loaded, which the record gives as -0.6 ps.
    U7    medium    The balance pads a branch whose latest sink lies at least   Open. Take pad_guess above the delay of a pad (40 ps), or   Not covered. The tree stage log prints the latest sink of
@@ -441,10 +441,10 @@ those sessions.
                    leave about 12 ps. The 70 ps window rests on R10's
                    estimate against R11's routed tree, and R14's record gives
                    no spread on the estimate.
-   U11   low       The pads are BUFx2_ASAP7_75t_R, and the clk_out gate stays  Open. Take the pad master from the clock flavour as for     This table.
-                   ICGx1_ASAP7_75t_R, where the specification makes every      the other clock cells, or state the exception, and correct
-                   clock cell SLVT. The specification and the shift repair's   the text.
-                   comment still give clk_out about 130 ps before clk_core.
+   U11   low       The pads are BUFx2_ASAP7_75t_R, and the clk_out gate stays  The clk_out gate takes the clock flavour (SLVT). The pads   R19 tree stage log (u_fifo.u_held_gate.u_icg in the clock
+                   ICGx1_ASAP7_75t_R, where the specification makes every      stay RVT, since they are delay cells and RVT gives more     flavour).
+                   clock cell SLVT. The specification and the shift repair's   delay per cell, which the specification, section 9, states
+                   comment still give clk_out about 130 ps before clk_core.    with the FF gap.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 R15b's routed database later settled three of these. For U3, make
@@ -583,9 +583,9 @@ again on the same route database (run R16d in the R16c record).
                    R16c.                                                       names R16c.
    W8    low       The settling check does not test the SPEF's age against     scan_mode_settle.tcl stops when the SPEF is older than the  check-scan-mode-settle-spef-bad (a SPEF one minute older
                    the database, as check-clock-drop does.                     database.                                                   than the final database) in check-own-bad.
-   W9    low       make netlist-stat repeats the cell counts of                The make comment names prune_stat.txt. The statistics in    This table.
-                   prune_stat.txt, and its Liberty list is written out         the prune itself wait for the next change of synthesis.
-                   rather than taken from platform.tcl.
+   W9    low       make netlist-stat repeats the cell counts of                The prune writes its statistics with the SS Liberty of      make netlist-stat on R19's synthesis: 27,625.37 um2, as
+                   prune_stat.txt, and its Liberty list is written out rather  every flavour and the macros, make netlist-stat reads       before the change.
+                   than taken from platform.tcl.                               them, and scripts/netlist_stat.tcl was removed.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 Finding U8 of section 1.9 is closed. make check-scan-mode-settle times
@@ -675,9 +675,9 @@ what the run showed.
                    to that hash, so R17's ECO routed _041981_ again for R16's
                    fault, which R17's route may not have had, and a new fault
                    of a rebuild would not be listed.
-   Y2    low       The synthesized netlist carries the source path of the      Open. Strip the source attributes before the netlist is     R17 record, section 2. R18 record, section 3.
-                   checkout in its attributes, so the netlists of two          written, with the next change of synthesis. The paths did
-                   checkouts differ in text. The databases from the floorplan  not change the cell positions (Z9).
+   Y2    low       The synthesized netlist carries the source path of the      Synthesis writes the netlist with write_verilog -noattr,    R19 was built from a netlist without attributes.
+                   checkout in its attributes, so the netlists of two          so it carries no source path. A netlist written both ways
+                   checkouts differ in text. The databases from the floorplan  differed only in its attributes.
                    stage on hold the same paths.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
@@ -728,14 +728,80 @@ except where it says otherwise.
                                                                                every stage.
    Z8    low       A build folder whose path holds a space gives a source      None. The check then fails, which is safe.                  tclsh run with such a path.
                    record that the check cannot read.
-   Z9    medium    The place stage's optimize_mirroring settles two cells      Open. The fault list no longer depends on it (Y1). One      R18 record, section 3.
+   Z9    medium    The place stage's optimize_mirroring settles two cells      Open. The fault list no longer depends on it (Y1). One      R18 record, section 3. R19 record, section 4.
                    (_127456_ and u_store.data[7][19]) differently from run to  thread for the legalizer and the mirroring did not make
-                   run. Four runs on the same netlist gave the same cell       three runs agree, and the cause was not found. Any fix
-                   positions and HPWL before mirroring, and differed only in   changes the place stage, which reruns every later stage.
-                   those two orientations (30,487 to 30,489 cells mirrored).
+                   run. Four runs on the same netlist gave the same cell       three runs agree, nor did three runs with address space
+                   positions and HPWL before mirroring, and differed only in   randomization off (setarch -R), which was then removed
+                   those two orientations (30,487 to 30,489 cells mirrored).   from the flow (A6). The cause was not found.
                    Every later stage then differs under the same input
                    hashes.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.15 Review of the tree stage changes of run R19
+-------------------------------------------------
+
+The changes of commits ed47fd5, 8790aaa and 0f55708 (the netlist
+without attributes, the prune's statistics, the place stage without
+address space randomization, and the tree stage's clk_out pads, second
+shift pass and func session) were reviewed by reading every changed
+file, the Makefile and its stage rules, both SDC files, section 9 of the
+specification, sections 3 and 4 of the integration notes and the
+records of runs R17 and R18. No tool was run for the review. The fixes
+are in commit 85d70a1, whose tree stage was then run on R19's placed
+database (R19 record, section 3). Findings Y2, W9, U1, U5, U6 and U11
+are closed by R19, and their rows above give the runs. Z9 stays open.
+The table gives the findings of the review.
+
+.. table:: Findings of the review of the tree stage changes of run R19
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   A1    medium    cts_func.tcl took the first path that find_timing_paths     The least slack is taken over one path per group and        R19 record, section 3. With the clk_out output budget
+                   returned as the worst output setup. The outputs fall in     endpoint, and a slack that is not a number stops the        raised from 625 to 850 ps on R19's tree database, the old
+                   two clock groups, returned in group order, so tok_ready     stage.                                                      script read +13.5 ps at tok_ready and passed, and the new
+                   could pass while out_last missed.                                                                                       one stopped at -19.7 ps on out_last.
+   A2    medium    The second shift pass can delay any func path, the          The stop stays at 0 ps. The global-route repair works       R19: func setup -5.7 ps before the shift repair and -22.3
+                   token-link inputs included, while the stop covers only the  every setup path, the outputs included, up to its 10 ps     ps after it (u_intake.group[0]), outputs +13.5 ps, then
+                   outputs and only below 0 ps, where finding U6 asked for     margin, and cannot take hold buffers out, so only a miss    +10.6 ps after the global-route repair, and +16.8 ps with
+                   the global-route margin of 10 ps. The specification still   at this point is beyond it. The specification, section 9,   the outputs at +99.3 ps (tok_ready) at sign-off (R19
+                   said that the repaired paths have hundreds of picoseconds   now says that the pass can delay paths with less slack and  record, sections 1 and 2).
+                   of setup slack.                                             that the stage stops on an output miss.
+   A3    medium    The second pass's 10 ps margin carried the func repair's    The comment gives the reason from a timing session on       R19 record, section 1. Sign-off shift hold of R19 at FF,
+                   reason, which does not hold on the placement estimate, and  R18's final database with its SPEF, in shift mode at FF     +8.1 ps (section 2).
+                   its comment counted finding Q1's 17,294 endpoints as        with every gate timed: 9,364 endpoints had less than 20 ps
+                   misses without a run behind it.                             and sign-off passed every one. The R19 record gives the
+                                                                               session.
+   A4    medium    The clk_out pad loop ended after 8 rounds without a word    The loop measures before each pad and stops with an error   R19 tree stage: 5 pads, FF gap 110.8 ps. The error was not
+                   when the FF gap was still open, and the eighth pad was      when the gap is still over 120 ps after 8 pads. The         run on a planted input.
+                   never measured.                                             clk_out insertion is judged on the routed database by make
+                                                                               check-clock-route against 350 ps.
+   A5    low       mean_clock_arrival comes from the SDC helpers that are      The helper file is an input of the floorplan stage, so      By reading.
+                   installed with the signoff command, and no stage hash       every stage reruns when it changes. The help text of the
+                   covered them.                                               signoff command (timing, port budgets) gives
+                                                                               mean_clock_arrival as the number that at_mean_arrival sets
+                                                                               the port budgets from.
+   A6    medium    The setarch trial of the place stage failed by its own      Removed. The three runs are kept under finding Z9.          R19 record, section 4.
+                   comment and still stood in the flow, and its reason to
+                   stay did not hold.
+   A7    medium    Figures of the trial of 0f55708 stood only in a commit      The R19 record gives the trial and R19's tree stage, and    R19 record, sections 1 and 3.
+                   message and in comments, and two comments were wrong        the comments carry no figures.
+                   (R17's tree database, +29.0 ps at the outputs).
+   A8    low       A clock gate whose SE pin was not found was left untimed    Both passes stop on an empty look-up.                       R19 record, section 3: 7 gates in the first pass and 2,352
+                   without a word, and the count still looked complete.                                                                    in the second on R19's tree database.
+   A9    low       make netlist-stat took the first chip area line, right      It takes the last chip area line from SYNTH_DIR and fails   make netlist-stat on R19's synthesis (27,625.37 um2) and
+                   only while the statistics before the prune have no          when there is none.                                         on a copy of prune_stat.txt without the line, which
+                   Liberty, and read the build folder in place of SYNTH_DIR.                                                               failed.
+   A10   low       read_corner_liberty stands in seven stage scripts, and      Not changed. The copies are the same, and moving them       This table.
+                   synth_prune.tcl lists the Liberty files again.              changes the global route, ECO and finish stages, which
+                                                                               could not be run again before this change landed.
+   A11   low       Rows U1, U5, U6, U11, W9 and Y2 still read open, and Z9     The rows are brought up to date below.                      This table.
+                   did not give the setarch trial.
+   A12   low       Comments in the tree stage scripts ran to many lines of     The comments give the action and the reason only, and the   This table.
+                   run history, and timing_func_outputs.rpt holds every        report is timing_func_final.rpt.
+                   endpoint, not only the outputs.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
 
 2. Checked and holding
 ======================

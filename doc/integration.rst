@@ -58,7 +58,7 @@ include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
-The clock arrivals of the routed block at SS (run R17, make
+The clock arrivals of the routed block at SS (run R19, make
 check-clock-route) are given below for the chip's clock balancing. Five
 BUFx2 pads behind the clk_out pin, which the block needs in shift mode,
 are part of the clk_out figures (Quarto-ANS Block Specification,
@@ -69,15 +69,13 @@ section 9).
    =========  ============  ============  ============
    Clock      Earliest      Mean          Latest
    =========  ============  ============  ============
-   clk_core   289.3 ps      320.0 ps      347.0 ps
-   clk_out    269.3 ps      280.1 ps      287.0 ps
+   clk_core   285.0 ps      316.9 ps      342.4 ps
+   clk_out    269.2 ps      272.3 ps      275.1 ps
    =========  ============  ============  ============
 
-The block's worst hold slack at FF is +7.9 ps in func mode and +7.7 ps
-in shift mode (run R17, sign-off), both from scan_in[1] to the scan input
-of u_cluster.cluster_hist[7][195], so they rest on the input delay of the
-scan inputs in the port budgets. Inside the block the worst hold slack is
-+30.0 ps at SS and +18.0 ps at TT. A chip's flat timing can read hold
+The block's worst hold slack at FF is +8.1 ps in both modes (run R19,
+sign-off), from u_fifo.g_slot[1].word[36] to the scan input of
+u_fifo.g_slot[5].word[42]. At SS it is +31.0 ps and at TT +18.6 ps. A chip's flat timing can read hold
 inside a block a few picoseconds worse than the block alone, so the chip
 must time both copies flat with their SPEF and repair any such miss at
 its level.
@@ -88,12 +86,12 @@ its level.
 The block has eight scan chains, from scan_in[i] to scan_out[i] on the
 south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
 carry the same 100 MHz tester clock. The tester clock may reach clk_out
-at most 78 ps later and at most 72 ps earlier than clk_core, measured
+at most 75 ps later and at most 72 ps earlier than clk_core, measured
 at the block's pins. That is the worst hold slack left in shift mode on
-the functional paths between the two domains, at FF, on the routed
-database of run R17 with extracted parasitics (make shift-skew: 79.0 ps
-and 73.2 ps; at SS 79.4 ps and 279.6 ps). The allowances are set by
-the smaller figures of run R16c's block, 78.5 ps and 72.8 ps.
+the functional paths between the two domains, at SS and FF, on the
+routed database of run R19 with extracted parasitics (make shift-skew:
+75.8 ps later at SS and 77.0 ps at FF, 284.5 ps and 75.3 ps earlier).
+The earlier allowance is set by run R16c's block, 72.8 ps.
 The
 scan chains themselves cross between the domains through lockup latches
 and hold at any skew below half the tester period. Each chain inverts
@@ -105,7 +103,7 @@ chains of buffers in series, and the reset multiplexers of both domains,
 whose outputs feed ordinary logic, from the middle of one chain. No
 timing check in either mode covers these paths, since scan_mode is
 constant in each. The table gives them on the routed database of run
-R17 at SS, with extracted parasitics, the 5% late derate and a BUFx2
+R19 at SS, with extracted parasitics, the 5% late derate and a BUFx2
 driving the pin (make check-scan-mode-settle).
 
 .. table:: Paths from scan_mode at SS
@@ -113,9 +111,9 @@ driving the pin (make check-scan-mode-settle).
    ========================================  ==============================
    Figure                                    Value
    ========================================  ==============================
-   Latest arrival at a clock gate's enable   7.19 ns
+   Latest arrival at a clock gate's enable   7.20 ns
    Endpoints timed                           6,382
-   Worst setup slack, 10 ns tester period    +2.34 ns (tok_ready)
+   Worst setup slack, 10 ns tester period    +2.32 ns (tok_ready)
    ========================================  ==============================
 
 Both clocks must be stopped while scan_mode changes and for 10 ns after,

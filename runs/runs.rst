@@ -88,6 +88,19 @@ that the stage does not produce.
                                                                                                                                   e319eb6, no fault applied)
    R18   c72db48  sign-off        +29.0     0         +7.7 (FF, shift)   0                 PASS drc, PASS     17,765 (final)      r18_fault_groups (SIGNOFF PASS, recorded)
                                                                                            routing
+   R19   c72db48  placement       -28.3     -157      -                  -                 -                  -                   r19_clean_rebuild (make signoff at
+                                                                                                                                  0f55708)
+   R19   c72db48  clock tree      -5.7      -6        +9.9 (FF)          -                 -                  -                   r19_clean_rebuild (-22.3 ps and +10.0 ps
+                                                                                                                                  after the shift repair)
+   R19t  c72db48  clock tree      -5.7      -6        +9.9 (FF)          -                 -                  -                   r19_clean_rebuild (tree stage of 85d70a1,
+                                                                                                                                  same database)
+   R19   c72db48  global route    -29.0     -         +6.3 (FF)          0                 -                  -                   r19_clean_rebuild (before repair)
+   R19   c72db48  global route    +10.6     -         +14.2 (FF)         0                 -                  -                   r19_clean_rebuild (after repair)
+   R19   c72db48  detailed route  +16.8     0         +0.9 (FF)          0                 0 (router)         -                   r19_clean_rebuild
+   R19   c72db48  ECO             +16.8     0         +6.2 (FF)          -                 0 (router)         -                   r19_clean_rebuild (1 Vt swap, 1 hold
+                                                                                                                                  buffer)
+   R19   c72db48  sign-off        +16.8     0         +8.1 (FF, both)    0                 PASS drc, PASS     17,766 (final)      r19_clean_rebuild (SIGNOFF PASS,
+                                                                                           routing                                recorded)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -121,3 +134,10 @@ the flow of commit e319eb6, whose fault list applies a group of faults
 only to the routed database it was found on, and signs it off. R17r is
 sign-off's routing check run by hand on R17's routed database. The
 record is r18_fault_groups.
+
+Run R19 rebuilds the same RTL with ``make signoff`` at commit 0f55708 on
+a new machine from an empty build folder. Its tree stage pads clk_out to
+the FF gap of the port budgets and times every clock gate in a second
+shift repair pass. R19t is the tree stage of commit 85d70a1, run on
+R19's placed database after the review, which gave the same database.
+The record is r19_clean_rebuild.

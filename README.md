@@ -10,38 +10,41 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **signed off**. Run R17 rebuilt the RTL of commit c72db48
-with `make signoff` from a clean clone and an empty build folder, with
-the flow of commit d7b7f66 to the route stage and that of commit 6dfd9df
-from the ECO stage on (the make was stopped between the two and started
-again, and took the earlier stages by their content hashes). It ended in
-SIGNOFF PASS with 28 checks passed, in func and shift at SS, TT and FF,
-and every own check passed. Run R18 then took R17's routed database
-through the ECO stage and every later step with the flow of commit
-e319eb6, in the working folder. It ended in **SIGNOFF PASS, 29 checks
-passed** (not applicable: frozen, antenna, levels, faults, record), every
-own check passed, and every figure equals R17's. The earlier sign-off of
-R16c, finished from R16's routed database, is kept in its record.
+The block is **signed off**. Run R19 rebuilt the RTL of commit c72db48
+with `make signoff` at commit 0f55708, on a new machine and from an
+empty build folder, in 4 hours 35 minutes. It ended in **SIGNOFF PASS,
+29 checks passed** (not applicable: frozen, antenna, levels, faults,
+record), in func and shift at SS, TT and FF, and every own check passed.
+The earlier sign-offs of R16c, R17 and R18 are kept in their records.
 
-The ECO stage repairs with buffers. In R17 and R18 it put one hold
-buffer behind scan_in[2], and the worst hold slack is +7.7 ps at FF in
-shift mode and +7.9 ps in func mode, both from scan_in[1] to a scan
-input (Quarto-ANS Integration Notes, section 3).
+The tree stage of R19 pads the clk_out pin to the FF gap that the port
+budgets measure, makes the clk_out gate SLVT, and times every clock gate
+in a second shift repair pass. Its ECO stage put one hold buffer behind
+scan_in[2], as in R17, and the worst hold slack at FF is +8.1 ps in
+both modes, from u_fifo.g_slot[1].word[36] to a scan input (Quarto-ANS
+Integration Notes, section 3).
+
+The figures come from commit 0f55708. The review of its changes led to
+commit 85d70a1, which changes the checks of the tree stage but none of
+its steps. Its tree stage, run on R19's placed database, gave a database
+identical to R19's (R19 record, section 3). The same commit adds the SDC
+helpers to the floorplan stage's inputs and runs the place stage without
+setarch again, so a rebuild at that commit or later starts from the
+floorplan stage and places anew.
 
 A build does not repeat another bit for bit, even from the same
 netlist: optimize_mirroring in the place stage settles two cells
-differently from run to run, and every later stage follows. R17 reads
-+29.0 ps of setup where R16 read +24.8 ps. Sign-off found two routing
-faults on R16's route and none on R17's, so flow/routing_faults.txt
-gives each group of faults the digest of the routed database it was
-found on, and the ECO stage applies only its own database's group (R18
-record, sections 1 and 3).
+differently from run to run, and every later stage follows. R19, which
+also has the new tree stage, reads +16.8 ps of setup on its routed
+database where R17 read +29.0 ps.
+flow/routing_faults.txt gives each group of routing faults the digest of
+the routed database it was found on, and the ECO stage applies only its
+own database's group (R18 record, sections 1 and 3).
 
-The reviews of the changes are sections 1.11 to 1.14 of the Quarto-ANS
-Design Review, and the latest run records are runs/r17_clean_clone.rst
-and runs/r18_fault_groups.rst.
+The reviews of the changes are sections 1.11 to 1.15 of the Quarto-ANS
+Design Review, and the latest run record is runs/r19_clean_rebuild.rst.
 
-![Routed block](runs/images/r18_routed.png)
+![Routed block](runs/images/r19_routed.png)
 
 ## RTL freeze
 
@@ -59,37 +62,35 @@ synthesis took out of the unreset registers, and the sign-off rtl check
 of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
 The outline is unchanged, and CI at c72db48 passed the sign-off design,
 bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
-is frozen at c72db48, which runs R15b, R16 and R17 built to a routed
+is frozen at c72db48, which runs R15b, R16, R17 and R19 built to a routed
 database and sign-off.
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/. R17 was built from the RTL of commit c72db48, synthesized with
+in runs/. R19 was built from the RTL of commit c72db48, synthesized with
 -nofsm and -nordff and with its dead flip-flops removed, with the flow of
-commit d7b7f66 to the route stage and of commit 6dfd9df from the ECO
-stage on. R18 took R17's routed database on from the ECO stage with the
-flow of commit e319eb6 and gave the same figures.
+commit 0f55708 from synthesis to sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commit 3dc8e00; sign-off goals in run R18 |
-| Setup, func, every corner, sign-off | 0 ps | +29.0 ps (SS), +178.9 ps (TT), +251.9 ps (FF) | run R18 |
-| Hold, func, every corner, sign-off | 0 ps | +30.0 ps (SS), +18.0 ps (TT), +7.9 ps (FF) | run R18 |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,435.6 ps (SS); hold +30.0 ps (SS), +18.0 ps (TT), +7.7 ps (FF) | run R18 |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R18 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 347.0 ps and 287.0 ps on the routed database | run R18 (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 57.6 ps and 17.7 ps on the routed database | run R18 (make check-clock-route) |
-| SLVT cells | 32% | 8.45% of logic cells on the final database | run R18 (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R18 (sign-off placement) |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.54% (VSS 10.80 mV) at the workload's 93.11 mW | run R18 (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.278%, VSS 1.542%, both at clk_trunk_26770 | run R18 (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R18 |
-| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,284 routed | run R18 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R18 |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R18 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | run R18 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commits 0f55708 and 85d70a1; sign-off bench in run R19 |
+| Setup, func, every corner, sign-off | 0 ps | +16.8 ps (SS), +166.6 ps (TT), +243.3 ps (FF) | run R19 |
+| Hold, func, every corner, sign-off | 0 ps | +31.0 ps (SS), +18.6 ps (TT), +8.1 ps (FF) | run R19 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,437.3 ps (SS); hold +31.0 ps (SS), +18.6 ps (TT), +8.1 ps (FF) | run R19 |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R19 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 342.4 ps and 275.1 ps on the routed database | run R19 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 57.4 ps and 5.8 ps on the routed database | run R19 (make check-clock-route) |
+| SLVT cells | 32% | 8.43% of logic cells on the final database | run R19 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | run R19 (sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.48% (VSS 10.33 mV) at the workload's 93.11 mW | run R19 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.221%, VSS 1.475%, both at clk_trunk_26770 | run R19 (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | run R19 |
+| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,297 routed | run R19 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in run R19 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in run R19 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | run R19 |
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
