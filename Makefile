@@ -47,9 +47,9 @@ FLOORPLAN_DATA  :=
 endif
 export NETLIST
 
-# Both SDC files source the helpers that come with the signoff command
-SDC_HELPERS      := /opt/signoff/sdc.tcl
-FLOORPLAN_INPUTS := flow/tcl/platform.tcl flow/tcl/floorplan.tcl $(FUNC_SDC) $(SDC_HELPERS) $(FLOORPLAN_DATA)
+# Both SDC files source procedures that come with the signoff command
+SDC_PROCEDURES   := /opt/signoff/sdc.tcl
+FLOORPLAN_INPUTS := flow/tcl/platform.tcl flow/tcl/floorplan.tcl $(FUNC_SDC) $(SDC_PROCEDURES) $(FLOORPLAN_DATA)
 FLOORPLAN_HASH   := $(call input_hash,$(FLOORPLAN_SEED),$(FLOORPLAN_INPUTS))
 FLOORPLAN_STAMP  := $(BUILD_DIR)/floorplan/inputs-$(FLOORPLAN_HASH).stamp
 

@@ -776,9 +776,9 @@ The table gives the findings of the review.
                    when the FF gap was still open, and the eighth pad was      when the gap is still over 120 ps after 8 pads. The         run on a planted input.
                    never measured.                                             clk_out insertion is judged on the routed database by make
                                                                                check-clock-route against 350 ps.
-   A5    low       mean_clock_arrival comes from the SDC helpers that are      The helper file is an input of the floorplan stage, so      By reading.
-                   installed with the signoff command, and no stage hash       every stage reruns when it changes. The help text of the
-                   covered them.                                               signoff command (timing, port budgets) gives
+   A5    low       mean_clock_arrival comes from the SDC procedures that are   The file of those procedures is an input of the floorplan   By reading.
+                   installed with the signoff command, and no stage hash       stage, so every stage reruns when it changes. The help
+                   covered them.                                               text of the signoff command (timing, port budgets) gives
                                                                                mean_clock_arrival as the number that at_mean_arrival sets
                                                                                the port budgets from.
    A6    medium    The setarch trial of the place stage failed by its own      Removed. The three runs are kept under finding Z9.          R19 record, section 4.

@@ -28,7 +28,7 @@ The figures come from commit 0f55708. The review of its changes led to
 commit 85d70a1, which changes the checks of the tree stage but none of
 its steps. Its tree stage, run on R19's placed database, gave a database
 identical to R19's (R19 record, section 3). The same commit adds the SDC
-helpers to the floorplan stage's inputs and runs the place stage without
+procedures of the signoff command to the floorplan stage's inputs and runs the place stage without
 setarch again, so a rebuild at that commit or later starts from the
 floorplan stage and places anew.
 
