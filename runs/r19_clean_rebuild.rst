@@ -206,11 +206,22 @@ cells. R19's own place stage mirrored 30,488 cells and set the two
 cells to FS and S, as R16 had, where R17 had S and FS. Commit 85d70a1
 removed the trial, and the cause is still not found.
 
-5. Open after R19
-=================
+5. Planted failures and what stays open
+=======================================
 
-make check-own-bad was not run on R19's build, so its planted failures
-rest on R18's run. The tree stage of commit 85d70a1 was run on R19's
+``make -k check-own-bad`` was run on R19's build at commit 0212f8a
+(20 minutes, beside CI), and every check failed on its planted input as
+it should::
+
+    slvt_share FAIL 53.44 % of 94067 logic cells (limit 32.0 %)
+    insertion_clk_core       FAIL 391.5 ps at u_encoder.g_piece[7].g_entry[3].bound[7]$_DFF_P_/CLK (limit 1 ps)
+    clock_cell_drop_VDD FAIL 1.729 % (12.10 mV) at clkbuf_2_1_0_clk_core
+    xprop_rtl FAIL XPROP FAIL: 212 samples X or Z
+    scan_shift FAIL SCAN FAIL: 18 mismatches
+    scan_mode_settle FAIL worst setup slack -2675.4 ps at tok_ready over 6382 endpoints, input delay 5000 ps
+    parasitics               FAIL build/checks/bad/other.spef was extracted from another database (...)
+
+The tree stage of commit 85d70a1 was run on R19's
 placed database, but its place stage, now without setarch, and the
 stages after the tree were not run, and a rebuild at that commit will
 give its own route, whose faults, if sign-off finds any, must be listed

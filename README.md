@@ -75,7 +75,7 @@ commit 0f55708 from synthesis to sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commits 0f55708 and 85d70a1; sign-off bench in run R19 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commits 0f55708, 85d70a1 and 0212f8a; sign-off bench in run R19 |
 | Setup, func, every corner, sign-off | 0 ps | +16.8 ps (SS), +166.6 ps (TT), +243.3 ps (FF) | run R19 |
 | Hold, func, every corner, sign-off | 0 ps | +31.0 ps (SS), +18.6 ps (TT), +8.1 ps (FF) | run R19 |
 | Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,437.3 ps (SS); hold +31.0 ps (SS), +18.6 ps (TT), +8.1 ps (FF) | run R19 |
