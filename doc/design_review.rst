@@ -792,9 +792,12 @@ The table gives the findings of the review.
    A9    low       make netlist-stat took the first chip area line, right      It takes the last chip area line from SYNTH_DIR and fails   make netlist-stat on R19's synthesis (27,625.37 um2) and
                    only while the statistics before the prune have no          when there is none.                                         on a copy of prune_stat.txt without the line, which
                    Liberty, and read the build folder in place of SYNTH_DIR.                                                               failed.
-   A10   low       read_corner_liberty stands in seven stage scripts, and      Not changed. The copies are the same, and moving them       This table.
-                   synth_prune.tcl lists the Liberty files again.              changes the global route, ECO and finish stages, which
-                                                                               could not be run again before this change landed.
+   A10   low       read_corner_liberty stands in seven stage scripts, and      kit_liberty_files in platform.tcl gives the Liberty files   The FF Liberty step of the finish stage, run after the
+                   synth_prune.tcl lists the Liberty files again.              of one corner, read_kit_liberty and read_corner_liberty     change on R19's final database, wrote a view identical
+                                                                               read that list, and the seven copies were removed.          byte for byte to R19's.
+                                                                               synth_prune.tcl is a Yosys script, which cannot source the
+                                                                               OpenROAD procedures, and keeps its own list of the SS
+                                                                               files.
    A11   low       Rows U1, U5, U6, U11, W9 and Y2 still read open, and Z9     The rows are brought up to date below.                      This table.
                    did not give the setarch trial.
    A12   low       Comments in the tree stage scripts ran to many lines of     The comments give the action and the reason only, and the   This table.

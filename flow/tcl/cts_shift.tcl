@@ -7,21 +7,6 @@ source [file dirname [info script]]/platform.tcl
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 set out_dir   [stage_dir cts]
 
-proc read_corner_liberty {corner flavours} {
-    global platform_dir macro_masters
-    foreach flavour $flavours {
-        set vt ${flavour}VT
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-        }
-    }
-    foreach master $macro_masters {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
-    }
-}
-
 read_db $out_dir/quarto_ans.odb
 define_corners SS FF
 set flavours [db_flavours]

@@ -14,21 +14,6 @@ if {$step ni {layout views sdc liberty}} {
     error "FINISH_STEP $step: expected layout, views, sdc or liberty"
 }
 
-proc read_corner_liberty {corner flavours} {
-    global platform_dir macro_masters
-    foreach flavour $flavours {
-        set vt ${flavour}VT
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-        }
-    }
-    foreach master $macro_masters {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
-    }
-}
-
 # ======================================================================
 # Layout: fill, database, DEF, GDS and picture
 # ======================================================================

@@ -58,19 +58,35 @@ proc read_kit_lefs {flavours} {
     }
 }
 
-# Slow corner only: SS, 0.63 V, 100 C
-proc read_kit_liberty {flavours} {
+# Liberty files of one corner (SS, TT or FF), cells first, then macros
+proc kit_liberty_files {corner flavours} {
     global platform_dir macro_masters
+    set files {}
     foreach flavour $flavours {
         set vt ${flavour}VT
-        foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                       OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                       SEQ_%s_SS_nldm_220123.lib} {
-            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
         }
     }
     foreach master $macro_masters {
-        read_liberty $platform_dir/lib/NLDM/$master.lib
+        lappend files $platform_dir/lib/NLDM/$master.lib
+    }
+    return $files
+}
+
+# Slow corner only: SS, 0.63 V, 100 C, with no corner defined
+proc read_kit_liberty {flavours} {
+    foreach file [kit_liberty_files SS $flavours] {
+        read_liberty $file
+    }
+}
+
+# One corner of those that define_corners named
+proc read_corner_liberty {corner flavours} {
+    foreach file [kit_liberty_files $corner $flavours] {
+        read_liberty -corner $corner $file
     }
 }
 
