@@ -61,8 +61,8 @@ SCAN_INPUTS := flow/tcl/platform.tcl flow/tcl/scan_swap.tcl
 SCAN_HASH   := $(call input_hash,$(PDN_HASH),$(SCAN_INPUTS))
 SCAN_STAMP  := $(BUILD_DIR)/scan/inputs-$(SCAN_HASH).stamp
 
-PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/scan_en_tree.tcl flow/tcl/scan_stitch.tcl \
-                flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+PLACE_INPUTS := flow/tcl/platform.tcl flow/tcl/place.tcl flow/tcl/place_mirror.tcl flow/tcl/scan_en_tree.tcl \
+                flow/tcl/scan_stitch.tcl flow/tcl/report_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 PLACE_HASH   := $(call input_hash,$(SCAN_HASH) $(PLACE_TIMING_DRIVEN),$(PLACE_INPUTS))
 PLACE_STAMP  := $(BUILD_DIR)/place/inputs-$(PLACE_HASH).stamp
 
@@ -98,12 +98,14 @@ $(SCAN_STAMP): | $(PDN_STAMP)
 	$(OPENROAD) flow/tcl/scan_swap.tcl 2>&1 | tee $(BUILD_DIR)/scan/scan.log
 	echo $(SCAN_HASH) >$@
 
-# Shift timing is read in a session of its own, with only the shift SDC
+# Mirroring runs in a session of its own, where it repeats exactly. Shift
+# timing is read in another, with only the shift SDC.
 $(PLACE_STAMP): | $(SCAN_STAMP)
 	sha256sum $(PLACE_INPUTS) >/dev/null
 	rm -f $(BUILD_DIR)/place/inputs-*.stamp
 	mkdir -p $(BUILD_DIR)/place
 	$(OPENROAD) flow/tcl/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
+	$(OPENROAD) flow/tcl/place_mirror.tcl 2>&1 | tee $(BUILD_DIR)/place/place_mirror.log
 	STAGE=place MODE=shift SDC=$(SHIFT_SDC) \
 	    $(OPENROAD) flow/tcl/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/place/timing_shift.log
 	echo $(PLACE_HASH) >$@

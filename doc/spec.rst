@@ -463,10 +463,14 @@ compares the straps as follows.
 
 Static drop must stay within 3% per rail at 1.25 times the power-virus
 power, which is 2.4% at the measured power, and within 2% per rail (1.6%
-at the measured power) at every clock-tree cell. SRAM power for the IR
-analysis uses the estimates at full access rate: 4 mW for a 2048x39,
-2.5 mW for each 256-word macro and 1.5 mW for the 128x64. These are
-estimates, so every IR figure that rests on them is one too.
+at the measured power) at every clock-tree cell. The power-virus load is
+the steady window of test=workload, in which the token link is saturated
+with random contexts while the previous tile clusters and encodes. The
+measured power is the sign-off power of that window. It adds to each
+SRAM's Liberty power for the run's own accesses the estimate of its power
+at full access rate: 4 mW for a 2048x39, 2.5 mW for each 256-word macro
+and 1.5 mW for the 128x64. These are estimates, so every IR figure that
+rests on them is one too.
 
 11. Test
 ========
