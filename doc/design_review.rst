@@ -728,12 +728,12 @@ except where it says otherwise.
                                                                                every stage.
    Z8    low       A build folder whose path holds a space gives a source      None. The check then fails, which is safe.                  tclsh run with such a path.
                    record that the check cannot read.
-   Z9    medium    The place stage's optimize_mirroring settles two cells      Open. The fault list no longer depends on it (Y1). One      R18 record, section 3. R19 record, section 4.
-                   (_127456_ and u_store.data[7][19]) differently from run to  thread for the legalizer and the mirroring did not make
-                   run. Four runs on the same netlist gave the same cell       three runs agree, nor did three runs with address space
-                   positions and HPWL before mirroring, and differed only in   randomization off (setarch -R), which was then removed
-                   those two orientations (30,487 to 30,489 cells mirrored).   from the flow (A6). The cause was not found.
-                   Every later stage then differs under the same input
+   Z9    medium    The place stage's optimize_mirroring settles two cells      optimize_mirroring runs in a session of its own             R20 record, section 1: six fresh sessions on one legalized
+                   (_127456_ and u_store.data[7][19]) differently from run to  (place_mirror.tcl), which reads the legalized database      database, at 1, 4, 8 and 15 threads, gave R19's
+                   run. Four runs on the same netlist gave the same cell       that place.tcl writes and also gives the stage's checks,    orientations, and the place stage of 7cba692 on R19's scan
+                   positions and HPWL before mirroring, and differed only in   reports and stops. The fault list no longer depends on the  database wrote R19's placed DEF unchanged, where the
+                   those two orientations (30,487 to 30,489 cells mirrored).   mirroring (Y1). The cause inside the tool was not found.    in-session mirroring of a rebuild at a19037a set the two
+                   Every later stage then differs under the same input                                                                     cells the other way.
                    hashes.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
@@ -772,10 +772,10 @@ The table gives the findings of the review.
                    its comment counted finding Q1's 17,294 endpoints as        with every gate timed: 9,364 endpoints had less than 20 ps
                    misses without a run behind it.                             and sign-off passed every one. The R19 record gives the
                                                                                session.
-   A4    medium    The clk_out pad loop ended after 8 rounds without a word    The loop measures before each pad and stops with an error   R19 tree stage: 5 pads, FF gap 110.8 ps. The error was not
-                   when the FF gap was still open, and the eighth pad was      when the gap is still over 120 ps after 8 pads. The         run on a planted input.
-                   never measured.                                             clk_out insertion is judged on the routed database by make
-                                                                               check-clock-route against 350 ps.
+   A4    medium    The clk_out pad loop ended after 8 rounds without a word    The loop measures before each pad and stops with an error   R19 tree stage: 5 pads, FF gap 110.8 ps. A copy of the
+                   when the FF gap was still open, and the eighth pad was      when the gap is still over 120 ps after 8 pads. The         tree stage with the gap limit planted at 10 ps stopped on
+                   never measured.                                             clk_out insertion is judged on the routed database by make  R19's placed database after 8 pads at an FF gap of 76.4 ps
+                                                                               check-clock-route against 350 ps.                           (R20 record, section 2).
    A5    low       mean_clock_arrival comes from the SDC procedures that are   The file of those procedures is an input of the floorplan   By reading.
                    installed with the signoff command, and no stage hash       stage, so every stage reruns when it changes. The help
                    covered them.                                               text of the signoff command (timing, port budgets) gives
@@ -805,6 +805,41 @@ The table gives the findings of the review.
                    endpoint, not only the outputs.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
+
+1.16 Review of the Liberty list and the mirroring session
+---------------------------------------------------------
+
+The changes of commits a19037a and 7cba692 (one list of the Liberty
+files of a corner, the place stage's mirroring in a session of its own,
+and the statement of the power-virus load in section 10 of the
+specification) were reviewed by reading the changed files, the old
+place stage, the Makefile, CI, the own checks and the sign-off
+configuration. The old and new Liberty procedures were compared in
+tclsh. No flow tool was run for the review. Finding Z9 is closed by
+commit 7cba692 and A4's stop was run on a planted input, and their rows
+above give the runs. The table gives the findings of the review.
+
+.. table:: Findings of the review of the Liberty list and the mirroring session
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   B1    low       scripts/shift_skew.tcl and scripts/scan_mode_settle.tcl     Both scripts read the list of kit_liberty_files.            make shift-skew and make check-scan-mode-settle on R19's
+                   still listed the Liberty files of a corner by hand after                                                                build gave the same figures as before the change (R20
+                   finding A10, so a change to kit_liberty_files would leave                                                               record, section 2).
+                   the shift allowances and the scan_mode figures of the
+                   integration notes on other files without a word.
+   B2    medium    The mirroring change was said to close finding Z9 only in   The R20 record gives the trial and the place stage of       R20 record, section 1.
+                   a commit message, with no record of the trial, while row    7cba692 on R19's scan database. Row Z9, the README and the
+                   Z9, the README and the R19 record still called the          runs table were brought up to date.
+                   placement unrepeatable.
+   B3    medium    The specification, section 10, said that sign-off adds      The instance figures of R19's power check were read: the    R19 sign-off power figures (macro_power_mw 62.58) and
+                   each SRAM's estimate to its Liberty power, which counts     11 macros' own Liberty power is 33.08 mW, about 3.0 mW      power/instances.tsv.
+                   SRAM power above the requirements' estimates, and the R11   each, and the macro power of 62.58 mW is that plus the
+                   record said that the macros' power was only their Liberty   29.5 mW of the estimates. Section 10 gives these figures
+                   power.                                                      and says the drop is overstated by them, and the R11
+                                                                               record was corrected. The limits stay as they are.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding
 ======================

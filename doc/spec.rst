@@ -466,11 +466,14 @@ power, which is 2.4% at the measured power, and within 2% per rail (1.6%
 at the measured power) at every clock-tree cell. The power-virus load is
 the steady window of test=workload, in which the token link is saturated
 with random contexts while the previous tile clusters and encodes. The
-measured power is the sign-off power of that window. It adds to each
-SRAM's Liberty power for the run's own accesses the estimate of its power
-at full access rate: 4 mW for a 2048x39, 2.5 mW for each 256-word macro
-and 1.5 mW for the 128x64. These are estimates, so every IR figure that
-rests on them is one too.
+measured power is the sign-off power of that window. Sign-off adds to
+each SRAM's own Liberty power the estimate of its power at full access
+rate: 4 mW for a 2048x39, 2.5 mW for each 256-word macro and 1.5 mW for
+the 128x64. In run R19 the macros' Liberty power was 33.08 mW, about
+3.0 mW each and nearly the same for every macro, and the estimates added
+29.5 mW, so the SRAM power in the IR analysis (62.58 mW) is about twice
+the estimates alone. The drop is overstated rather than understated by
+this. Every IR figure that rests on the estimates is an estimate too.
 
 11. Test
 ========

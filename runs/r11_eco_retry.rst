@@ -150,8 +150,10 @@ The main figures of the run (report.json)::
 
 The power set-up uses the test=workload run over its steady window (12,053
 to 21,268 ns) and the 28 VDD and 30 VSS bump feed points of the floorplan.
-The macros' power is only what their Liberty gives, so power and drop are
-estimates (sign-off's note).
+The macros' power is their own Liberty power with the estimates of the
+specification added to each (macro_mw), so power and drop are estimates.
+An earlier text of this record said that the macros' power was only their
+Liberty power, which the sign-off figures do not bear out.
 
 Own checks
 ==========

@@ -47,16 +47,8 @@ if {$spef_file ne "placement"} {
 }
 
 read_db $db_file
-foreach flavour [db_flavours] {
-    set vt ${flavour}VT
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-    }
-}
-foreach master $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
+foreach file [kit_liberty_files $corner [db_flavours]] {
+    read_liberty $file
 }
 set_kit_parasitics
 set ::clock_tree_built 1

@@ -32,11 +32,13 @@ procedures of the signoff command to the floorplan stage's inputs and runs the p
 setarch again, so a rebuild at that commit or later starts from the
 floorplan stage and places anew.
 
-A build does not repeat another bit for bit, even from the same
-netlist: optimize_mirroring in the place stage settles two cells
-differently from run to run, and every later stage follows. R19, which
-also has the new tree stage, reads +16.8 ps of setup on its routed
-database where R17 read +29.0 ps.
+optimize_mirroring settled two cells differently from run to run while
+it ran in the place stage's main session, and every later stage
+followed, so R19 reads +16.8 ps of setup on its routed database where
+R17 read +29.0 ps. Since commit 7cba692 it runs in a session of its own,
+and the place stage of that commit wrote R19's placed database again,
+both from R19's scan database and from a new synthesis (R20 record,
+section 1).
 flow/routing_faults.txt gives each group of routing faults the digest of
 the routed database it was found on, and the ECO stage applies only its
 own database's group (R18 record, sections 1 and 3).
