@@ -101,6 +101,10 @@ that the stage does not produce.
                                                                                                                                   buffer)
    R19   c72db48  sign-off        +16.8     0         +8.1 (FF, both)    0                 PASS drc, PASS     17,766 (final)      r19_clean_rebuild (SIGNOFF PASS,
                                                                                            routing                                recorded)
+   R20a  c72db48  placement       -28.3     -157      -                  -                 -                  -                   r20_mirroring_session (make signoff at
+                                                                                                                                  a19037a, stopped in the tree stage)
+   R20p  c72db48  placement       -28.3     -157      -                  -                 -                  -                   r20_mirroring_session (place stage of
+                                                                                                                                  7cba692 on R19's scan database)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -141,3 +145,11 @@ the FF gap of the port budgets and times every clock gate in a second
 shift repair pass. R19t is the tree stage of commit 85d70a1, run on
 R19's placed database after the review, which gave the same database.
 The record is r19_clean_rebuild.
+
+Run R20 rebuilds the same RTL with ``make signoff`` at commit 7cba692
+from an empty build folder. Its place stage mirrors the cells in a
+session of its own. R20a was the rebuild at commit a19037a, stopped in
+the tree stage once its in-session mirroring had set two cells
+differently from R19, and R20p is the place stage of 7cba692 on R19's
+scan database, which wrote R19's placed database again. The record is
+r20_mirroring_session.
