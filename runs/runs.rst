@@ -105,6 +105,15 @@ that the stage does not produce.
                                                                                                                                   a19037a, stopped in the tree stage)
    R20p  c72db48  placement       -28.3     -157      -                  -                 -                  -                   r20_mirroring_session (place stage of
                                                                                                                                   7cba692 on R19's scan database)
+   R20   c72db48  placement       -28.3     -157      -                  -                 -                  -                   r20_mirroring_session (make signoff at
+                                                                                                                                  7cba692)
+   R20   c72db48  clock tree      -5.7      -6        +9.9 (FF)          -                 -                  -                   r20_mirroring_session (R19's database)
+   R20   c72db48  global route    +10.6     -         +14.2 (FF)         0                 -                  -                   r20_mirroring_session (after repair)
+   R20   c72db48  detailed route  +16.8     0         +0.9 (FF)          0                 0 (router)         -                   r20_mirroring_session (R19's routed DEF)
+   R20   c72db48  ECO             +16.8     0         +6.2 (FF)          -                 0 (router)         -                   r20_mirroring_session (1 Vt swap, 1 hold
+                                                                                                                                  buffer)
+   R20   c72db48  sign-off        +16.8     0         +8.1 (FF, both)    0                 PASS drc, PASS     17,766 (final)      r20_mirroring_session (SIGNOFF PASS,
+                                                                                           routing                                recorded)
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -151,5 +160,6 @@ from an empty build folder. Its place stage mirrors the cells in a
 session of its own. R20a was the rebuild at commit a19037a, stopped in
 the tree stage once its in-session mirroring had set two cells
 differently from R19, and R20p is the place stage of 7cba692 on R19's
-scan database, which wrote R19's placed database again. The record is
-r20_mirroring_session.
+scan database, which wrote R19's placed database again. R20 gave R19's
+placed, routed and final databases and R19's sign-off figures. The
+record is r20_mirroring_session.
