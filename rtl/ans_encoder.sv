@@ -62,8 +62,12 @@ module ans_encoder (
 
     localparam [31:0] STATE_INIT = 32'h0013_0000;
 
-    localparam QUEUE_DEPTH = 6;
-    localparam QUEUE_BITS = 3;
+    // The row queue holds 10 rows. When all 8 groups fill a row on
+    // consecutive steps, the drain, which takes a row every other cycle,
+    // leaves at most 5 queued, and the credit counts up to 4 steps in
+    // flight, so the queue never holds the encoder while the drain keeps up.
+    localparam QUEUE_DEPTH = 10;
+    localparam QUEUE_BITS = 4;
 
     // u_freq entry fields
     localparam FQ_F   = 0;
