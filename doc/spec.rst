@@ -524,8 +524,8 @@ at every reset. Its runs are listed below.
    ===========================  ============================================================
    Run                          What it covers
    ===========================  ============================================================
-   test=workload                10 full tiles at the full link rate, random contexts;
-                                FIGURE cycles_per_tile over the steady window
+   test=workload                10 full tiles at the full link rate, random contexts,
+                                cycles per tile over at least 3 tile periods
    test=core_reset              rst_core_n alone in mid-traffic, a token waiting when
                                 tok_ready first rises, the same tokens giving the same words
    test=out_reset               rst_out_n alone in mid-header and in mid-payload
@@ -541,21 +541,54 @@ at every reset. Its runs are listed below.
    test=random, seeds 1 and 2   workload tokens with random link gaps and out_ready
    test=random_framing, seed 3  framing cases with random gaps
    test=random_errors, seed 4   error cases with random gaps
-   test=heavy, seed 5           16 raw bits on every token with out_ready high a quarter
-                                of the time, so that encoder regions fill
+   test=heavy, seed 5           23 full tiles with 16 raw bits on every token. The first 20
+                                at the full rate, every other one a single random group
+                                sent 8 times, cycles per tile over at least 16 tile periods.
+                                The last 3 with out_ready high a quarter of the time, so
+                                that encoder regions fill
    ===========================  ============================================================
 
+Two runs measure the throughput. They hold tok_valid high on every
+clk_core cycle from power-up, so that the first word is offered while
+tok_ready is still low, and out_ready high on every clk_out cycle until
+the last full-rate tile has been sent. The clk_core cycle of each tile's
+out_last is recorded. The steady window starts at tile 2 and ends at the
+last full-rate tile that is complete before the last token is accepted.
+The run prints ``FIGURE cycles_per_tile`` as the window's cycles over its
+tile periods, rounded, and fails when the figure is above the 2,500 cycles
+of section 1 or the window is shorter than stated above. In the tiles of
+test=heavy whose 8 groups are the same, every group fills an output row
+at the same token, and the 8 rows fall due on consecutive steps of the
+encoder. The figures on the RTL of commit 6796598 and on that of its
+parent, whose encoder row queue holds 6 rows in place of 10, are given
+below.
+
+.. table:: Cycles per tile
+
+   ===========================  ==============  ==============
+   Run                          6796598         parent
+   ===========================  ==============  ==============
+   test=workload                2,443           2,443
+   test=heavy, seed 5           2,448           2,530 (fails)
+   ===========================  ==============  ==============
+
 The sign-off command runs these on the RTL, measures their line and branch
-coverage (100% and 99.2% at commit eba70e1), and draws mutants. The bench
-catches 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn
-in control logic. The seven survivors are listed below with the reason
-that each one leaves every output unchanged. The reasons come from reading
-the RTL, and assertions for each of them held on a copy of the RTL over
-the 12 bench runs and 12 further random runs. That is no proof, and the
-command's own proof does not settle them within its time limit on a design
-of this size, so they still count as survivors and no test was added. The
-reason given for the cluster 7 mutant rests on the schedule of 8 cost
-lanes and must be checked again if COST_LANES changes.
+coverage (100% of 2,373 lines and 99.2% of 1,165 branches), and draws
+mutants. The bench catches 26 of the 30 mutants drawn over all modules and
+17 of the 20 drawn in control logic. The seven survivors are listed below
+with the reason that each one leaves the output words unchanged. For the
+first six the reasons come from reading the RTL, and assertions for each
+of them held on a copy of the RTL over the 12 bench runs of commit eba70e1
+and 12 further random runs. That is no proof, and the command's own proof
+does not settle them within its time limit on a design of this size, so
+they still count as survivors and no test was added. The reason given for
+the cluster 7 mutant rests on the schedule of 8 cost lanes and must be
+checked again if COST_LANES changes. The tok_intake free_group mutant can
+only hold tok_ready low. Every bench run with it checks the same words as
+without it and ends up to 12 clk_core cycles later, which the throughput
+limit does not resolve. A table_build mutant (build_step dropped from
+last_step) that survived earlier draws is now proved equivalent by the
+command and replaced by a new draw.
 
 .. table:: Surviving mutants
 
@@ -580,8 +613,10 @@ lanes and must be checked again if COST_LANES changes.
    cluster_engine: redo_flag clear condition stuck at 0  redo_flag is set only during assignment, and
                                                          the last decision of a tile clears it
                                                          because no later context has been issued
-   table_build: build_step dropped from last_step        build_count reaches 31 only while
-                                                         build_active is set
+   tok_intake: !reading_half stuck at 0 in free_group    a group end then waits for the encoder's
+                                                         read count even when the encoder is not
+                                                         reading the tile's half, which delays the
+                                                         link but never lets a write pass a read
    ====================================================  ==============================================
 
 The project's own checks cover what the sign-off does not measure: the

@@ -20,8 +20,8 @@ import quarto_model as model
 
 INDEX_MAGIC     = 0x51414E53
 INDEX_DEPTH     = 64
-TOKEN_DEPTH     = 24576
-EXPECTED_DEPTH  = 16384
+TOKEN_DEPTH     = 49152
+EXPECTED_DEPTH  = 24576
 SEED            = 20261221
 
 RESERVED        = 20
@@ -301,16 +301,31 @@ def case_repeat(rng):
     return case
 
 
+HEAVY_RATE_TILES = 20
+HEAVY_SLOW_TILES = 3
+
+
+def heavy_group(rng):
+    words = []
+    for index in range(256):
+        context, symbol = uniform(rng)
+        words.append(token(context, symbol, 16, rng.getrandbits(16), index == 255))
+    return words
+
+
 def case_heavy(rng):
     # 16 raw bits on every token make each group over half an output
-    # buffer region, so a slow output fills the region and stalls the encoder.
+    # buffer region. The first tiles are sent at the full rate for the
+    # throughput figure, and every other one repeats a single group eight
+    # times, so that all 8 groups fill an output row on the same steps. The
+    # last tiles meet a slow output, which fills the regions and stalls the
+    # encoder.
     case = Case("heavy")
-    for _ in range(3):
-        words = []
-        for index in range(2048):
-            context, symbol = uniform(rng)
-            words.append(token(context, symbol, 16, rng.getrandbits(16), index % 256 == 255))
-        case.tile(words)
+    for number in range(HEAVY_RATE_TILES + HEAVY_SLOW_TILES):
+        if number < HEAVY_RATE_TILES and number % 2 == 1:
+            case.tile(heavy_group(rng) * 8)
+        else:
+            case.tile([word for _ in range(8) for word in heavy_group(rng)])
     return case
 
 

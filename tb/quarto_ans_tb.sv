@@ -10,8 +10,8 @@ module quarto_ans_tb;
   // Constants
   // ====================================================================
 
-  localparam int  TOKEN_DEPTH     = 24576;
-  localparam int  EXPECTED_DEPTH  = 16384;
+  localparam int  TOKEN_DEPTH     = 49152;
+  localparam int  EXPECTED_DEPTH  = 24576;
   localparam int  INDEX_DEPTH     = 64;
   localparam int  INDEX_MAGIC     = 32'h51414E53;
   localparam int  SYNC_PATTERN    = 32'h4A584C54;
@@ -42,7 +42,7 @@ module quarto_ans_tb;
   localparam int  IDLE_LIMIT      = 20000;
   localparam int  QUIET_CYCLES    = 400;
   localparam int  STEADY_FIRST    = 2;
-  localparam int  STEADY_MIN      = 3;
+  localparam int  TILE_CYCLES     = 2500;
 
   // ====================================================================
   // Ports and design
@@ -91,10 +91,14 @@ module quarto_ans_tb;
   bit    gaps;
   bit    throttle;
   int    ready_duty;
+  int    rate_tiles;
+  int    steady_min;
+  int    throttle_word;
   real   core_period_ns;
   longint cycle_cap;
   int     steady_last;
   longint steady_tiles;
+  longint cycles_per_tile;
 
   logic [31:0] token_memory    [TOKEN_DEPTH];
   logic [64:0] expected_memory [EXPECTED_DEPTH];
@@ -363,7 +367,7 @@ module quarto_ans_tb;
     // ready
     if (out_hold) begin
       out_ready <= #(DRIVE_NS) 1'b0;
-    end else if (throttle) begin
+    end else if (throttle && word_index >= throttle_word) begin
       if (ready_left == 0) begin
         out_random  = xorshift(out_random);
         ready_level = int'(out_random[2:0]) < ready_duty;
@@ -432,8 +436,10 @@ module quarto_ans_tb;
     gaps       = 1'b0;
     throttle   = 1'b0;
     ready_duty = 5;
+    rate_tiles = 0;
+    steady_min = 0;
     case (test_name)
-      "workload":       begin case_name = "workload"; first_tiles = 10; end
+      "workload":       begin case_name = "workload"; first_tiles = 10; rate_tiles = 10; steady_min = 3; end
       "core_reset":     begin case_name = "workload"; first_tiles = 6; end
       "out_reset":      begin case_name = "workload"; first_tiles = 6; end
       "out_stall":      begin case_name = "workload"; first_tiles = 5; end
@@ -443,7 +449,8 @@ module quarto_ans_tb;
       "random":         begin case_name = "workload"; first_tiles = 3; gaps = 1'b1; throttle = 1'b1; end
       "random_framing": begin case_name = "framing";  first_tiles = 0; gaps = 1'b1; throttle = 1'b1; end
       "random_errors":  begin case_name = "errors";   first_tiles = 0; gaps = 1'b1; throttle = 1'b1; end
-      "heavy":          begin case_name = "heavy";    first_tiles = 0; throttle = 1'b1; ready_duty = 2; end
+      "heavy":          begin case_name = "heavy";    first_tiles = 0; throttle = 1'b1; ready_duty = 2;
+                              rate_tiles = 20; steady_min = 16; end
       default:          fail({"unknown test ", test_name});
     endcase
     if (finished)
@@ -472,6 +479,9 @@ module quarto_ans_tb;
       first_tiles = case_tiles;
     stream_tiles = first_tiles;
     word_end     = tile_start(stream_tiles);
+    if (rate_tiles > first_tiles)
+      fail($sformatf("%0d tiles at the full rate asked, %s has %0d", rate_tiles, case_name, first_tiles));
+    throttle_word = tile_start(rate_tiles);
     cycle_cap    = 60000 + 12000 * longint'(first_tiles);
     note($sformatf("test %s  case %s  seed %0d  clk_core %0.3f ns  tiles %0d", test_name, case_name, seed,
                    core_period_ns, first_tiles));
@@ -534,20 +544,25 @@ module quarto_ans_tb;
 
     note($sformatf("%0d words and %0d tiles checked", words_checked, tiles_done));
 
-    // throughput over completions while the link is still busy
-    if (test_name == "workload") begin
+    // throughput over completions of the full-rate tiles while the link is still busy
+    if (rate_tiles > 0) begin
       steady_last = STEADY_FIRST;
-      for (int i = STEADY_FIRST; i < tiles_done && i < 64; i++)
+      for (int i = STEADY_FIRST; i < tiles_done && i < rate_tiles && i < 64; i++)
         if (done_cycle[i] <= last_token_cycle)
           steady_last = i;
       steady_tiles = longint'(steady_last) - longint'(STEADY_FIRST);
-      if (steady_tiles < longint'(STEADY_MIN))
-        fail($sformatf("steady window holds %0d tile periods, %0d needed", steady_tiles, STEADY_MIN));
+      if (steady_tiles < longint'(steady_min))
+        fail($sformatf("steady window holds %0d tile periods, %0d needed", steady_tiles, steady_min));
       if (!finished) begin
-        $display("FIGURE cycles_per_tile %0d", (done_cycle[steady_last] - done_cycle[STEADY_FIRST]
-                                                + steady_tiles / 2) / steady_tiles);
-        $display("FIGURE steady_start_ns %0d", longint'(done_time[STEADY_FIRST]));
-        $display("FIGURE steady_end_ns %0d", longint'(done_time[steady_last]));
+        cycles_per_tile = (done_cycle[steady_last] - done_cycle[STEADY_FIRST] + steady_tiles / 2) / steady_tiles;
+        note($sformatf("steady window from tile %0d to tile %0d", STEADY_FIRST, steady_last));
+        $display("FIGURE cycles_per_tile %0d", cycles_per_tile);
+        if (test_name == "workload") begin
+          $display("FIGURE steady_start_ns %0d", longint'(done_time[STEADY_FIRST]));
+          $display("FIGURE steady_end_ns %0d", longint'(done_time[steady_last]));
+        end
+        if (cycles_per_tile > TILE_CYCLES)
+          fail($sformatf("%0d cycles per tile, above %0d", cycles_per_tile, TILE_CYCLES));
       end
     end
 
