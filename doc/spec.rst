@@ -517,7 +517,12 @@ every group back and checks the symbols, raw bits and final state. The
 case generator (``model/gen_cases.py``) writes the token inputs and the
 expected output words of each case into ``tests/cases``. The top-level
 testbench compares every output word with them and checks the port rules
-at every reset. Its runs are listed below.
+at every reset. Tiles 0 and 1 after a core reset meet no histogram set or
+token store slot that is still in use (section 8 of the Quarto-ANS
+Interface), so from the first rise of tok_ready until tile 1 ends the
+testbench fails on any low cycle except the one after the last word of
+tile 0. It also fails when tok_ready is high in the cycle after the last
+word of a tile. Its runs are listed below.
 
 .. table:: Testbench runs
 
@@ -575,20 +580,21 @@ below.
 The sign-off command runs these on the RTL, measures their line and branch
 coverage (100% of 2,373 lines and 99.2% of 1,165 branches), and draws
 mutants. The bench catches 26 of the 30 mutants drawn over all modules and
-17 of the 20 drawn in control logic. The seven survivors are listed below
-with the reason that each one leaves the output words unchanged. For the
-first six the reasons come from reading the RTL, and assertions for each
-of them held on a copy of the RTL over the 12 bench runs of commit eba70e1
-and 12 further random runs. That is no proof, and the command's own proof
+18 of the 20 drawn in control logic. The six survivors are listed below
+with the reason that each one leaves the output words unchanged. The
+reasons come from reading the RTL, and assertions for each of them held
+on a copy of the RTL over the 12 bench runs of commit eba70e1 and 12
+further random runs. That is no proof, and the command's own proof
 does not settle them within its time limit on a design of this size, so
 they still count as survivors and no test was added. The reason given for
 the cluster 7 mutant rests on the schedule of 8 cost lanes and must be
-checked again if COST_LANES changes. The tok_intake free_group mutant can
-only hold tok_ready low. Every bench run with it checks the same words as
-without it and ends up to 12 clk_core cycles later, which the throughput
-limit does not resolve. A table_build mutant (build_step dropped from
-last_step) that survived earlier draws is now proved equivalent by the
-command and replaced by a new draw.
+checked again if COST_LANES changes. The tok_intake mutant with
+!reading_half stuck at 0 in free_group survived earlier draws. It holds
+tok_ready low in the cycle after each group that closes in tile 0, before
+the encoder has read anything, and the tok_ready check above catches it
+in all 12 runs. A table_build mutant (build_step dropped from last_step)
+that survived earlier draws is now proved equivalent by the command and
+replaced by a new draw.
 
 .. table:: Surviving mutants
 
@@ -613,10 +619,6 @@ command and replaced by a new draw.
    cluster_engine: redo_flag clear condition stuck at 0  redo_flag is set only during assignment, and
                                                          the last decision of a tile clears it
                                                          because no later context has been issued
-   tok_intake: !reading_half stuck at 0 in free_group    a group end then waits for the encoder's
-                                                         read count even when the encoder is not
-                                                         reading the tile's half, which delays the
-                                                         link but never lets a write pass a read
    ====================================================  ==============================================
 
 The project's own checks cover what the sign-off does not measure: the

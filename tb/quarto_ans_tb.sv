@@ -214,6 +214,8 @@ module quarto_ans_tb;
   int  core_low_edges  = 0;
   int  core_high_edges = 0;
   bit  core_waiting    = 1'b0;
+  int  intake_tile     = 0;
+  bit  tile_closed     = 1'b0;
   longint last_token_cycle = 0;
 
   always @(posedge clk_core) begin
@@ -236,6 +238,15 @@ module quarto_ans_tb;
         core_waiting = 1'b0;
         note($sformatf("tok_ready rose %0d cycles after rst_core_n", core_high_edges));
       end
+
+      // Tiles 0 and 1 meet no histogram set or token store slot that is
+      // still in use, so until tile 1 ends the only low cycle allowed is the
+      // one after the last word of a tile.
+      if (tile_closed && tok_ready === 1'b1)
+        fail($sformatf("tok_ready high in the cycle after the last word of tile %0d", intake_tile - 1));
+      if (!core_waiting && !tile_closed && intake_tile < 2 && tok_ready !== 1'b1)
+        fail($sformatf("tok_ready low at token %0d of tile %0d, with no earlier tile in the block", token_index,
+                       intake_tile));
     end
     if (powered_up && $isunknown(tok_ready))
       fail("tok_ready unknown");
@@ -248,12 +259,19 @@ module quarto_ans_tb;
         token_end       = tile_tokens_end(stream_tiles);
         gap_left        = 0;
       end
+      intake_tile = 0;
+      tile_closed = 1'b0;
       tok_valid <= #(DRIVE_NS) (token_end > 0);
       tok_data  <= #(DRIVE_NS) token_memory[0];
     end else begin
       token_restarted = 1'b0;
+      tile_closed     = 1'b0;
 
       if (tok_valid && tok_ready) begin
+        if (token_index + 1 == tile_tokens_end(intake_tile + 1)) begin
+          tile_closed = 1'b1;
+          intake_tile = intake_tile + 1;
+        end
         token_index      = token_index + 1;
         progress_at      = $realtime;
         last_token_cycle = core_cycle;
