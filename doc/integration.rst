@@ -36,8 +36,9 @@ clk_core enters at the north edge beside the northwest corner, where the
 chip's clock spine ends. clk_out enters on the east edge. The two clocks
 are asynchronous to each other.
 
-Both resets are synchronized inside the block, so both clocks must run
-while a reset is asserted. At power-up both resets must be asserted
+Both resets are synchronized inside the block, so each clock must run
+while its own reset is asserted, and clk_out may stop only as the
+Quarto-ANS Interface, section 2, allows. At power-up both resets must be asserted
 together for at least 8 cycles of each clock. A reset of one domain alone
 is allowed at any time and has the effect given in the Quarto-ANS
 Interface document, section 7.

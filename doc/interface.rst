@@ -32,12 +32,12 @@ prefix.
    ============  ===  =====  ========  ==========================================
    Port          Dir  Width  Clock     Function
    ============  ===  =====  ========  ==========================================
-   clk_core      in   1                core clock, 943 ps
+   clk_core      in   1                core clock, 943 ps or slower
    rst_core_n    in   1      async     core reset, active low
    tok_valid     in   1      clk_core  token word valid
    tok_ready     out  1      clk_core  token word accepted when both are high
    tok_data      in   32     clk_core  token or configuration word
-   clk_out       in   1                output clock, 1,250 ps
+   clk_out       in   1                output clock, 1,250 ps or slower
    rst_out_n     in   1      async     output reset, active low
    out_valid     out  1      clk_out   output word valid
    out_ready     in   1      clk_out   output word accepted when both are high
@@ -55,6 +55,11 @@ rising clock edge where valid and ready are both high. Once valid is
 asserted, the word must be held until it is transferred. The block never
 waits for ready before asserting out_valid, and tok_ready does not depend
 on tok_valid within the same cycle.
+
+Either clock can run slower than its rated period, and the throughput of
+the Quarto-ANS Block Specification, section 1, holds at the rated periods.
+clk_out may stop at any time outside its own reset, and the output then
+waits. A clock must run while its own reset is asserted.
 
 In functional operation scan_mode and scan_en must be 0. scan_in is then
 ignored and scan_out is undefined.
@@ -112,19 +117,19 @@ register, and its end bit is ignored.
 
 .. table:: Configuration registers
 
-   =====  =============  =====  ======  ===================================================
-   ctx    Register       Bits   Reset   Function
-   =====  =============  =====  ======  ===================================================
-   0      CLUSTER_LIMIT  3:0    8       largest number of clusters, 1 to 8
-   1      TILE_END       none           ends the open tile now
-   =====  =============  =====  ======  ===================================================
+   =====  =============  ========  ======  ===================================================
+   ctx    Register       Field     Reset   Function
+   =====  =============  ========  ======  ===================================================
+   0      CLUSTER_LIMIT  raw[3:0]  8       largest number of clusters, 1 to 8
+   1      TILE_END       none              ends the open tile now
+   =====  =============  ========  ======  ===================================================
 
 A CLUSTER_LIMIT write takes effect at the next tile boundary. It applies
 to the open tile if that tile is still in its initial state (group 0 open,
 no token counted and no group closed), and otherwise from the next tile, so
 a limit written ahead of a tile's first token always applies to that tile.
-Only bits 3:0 are read. A value of 0 or above 8 is ignored and sets status
-bit 2.
+The value is raw[3:0] (tok_data[3:0]), and raw[15:4] is ignored. A value
+of 0 or above 8 is ignored and sets status bit 2.
 
 TILE_END closes every group of the open tile that is not yet closed, as it
 stands, and ends the tile. In the initial state of a tile (group 0 open, no
@@ -314,27 +319,36 @@ mapped to cluster 0, f[0] = 4096 for cluster 0, and every length 0.
 rst_core_n resets every clk_core register, the configuration registers and
 the tile number included. The pin passes a two-flop synchronizer, so a word
 can still be accepted at the first two rising edges of clk_core after the
-pin falls, and none after. The same holds for out_valid and rst_out_n on
-clk_out. From then on, and for 259 cycles after rst_core_n rises,
+pin falls, and none after. In the same way an output word can still be
+taken at the first two rising edges of clk_out after rst_out_n falls. From
+then on, and for 259 cycles after rst_core_n rises,
 tok_ready is low: two cycles pass in the reset synchronizer, the
 four histogram memories are cleared in 256, and tok_ready follows from
 registers one cycle later. A
 word offered in the first cycle that tok_ready is high is accepted.
 
-The tiles that were inside the block are lost. If clk_out is running, the
-output side flushes: out_valid goes low with the reset, even if out_ready is
-low and the word was not taken, and stays low until the header of the first
-tile after the reset, which is tile 0. Words of earlier tiles still in the
-FIFO are discarded, so the last tile sent before the reset can lack its
-final words and out_last.
+The tiles that were inside the block are lost. The reset reaches the output
+side through the core reset synchronizer and then a clk_out synchronizer,
+so out_valid can stay high for up to two clk_core cycles and then two
+clk_out cycles after rst_core_n falls, which is four clk_out edges at the
+rated clocks. A word taken then is the next word of the old stream. The
+output side then flushes. out_valid goes low, even if out_ready is low and
+the word was not taken, and stays low until the header of the first tile
+after the reset, which is tile 0. Words of earlier tiles still in the FIFO
+are discarded, so the last tile sent before the reset can lack its final
+words and out_last. With clk_out stopped, the flush waits and ends once
+clk_out runs again.
 
 7.2 Output reset
 ----------------
 
-rst_out_n resets the clk_out registers only. out_valid is low while it is
-low. The core side keeps taking tokens and encoding tiles. The tile whose
-words were leaving at the reset is dropped, with any of its words that were
-still in the FIFO. out_valid stays low until a tile header, and from that
+rst_out_n resets the clk_out registers only. Apart from the two edges of
+section 7.1, out_valid is low while rst_out_n is low. The core side keeps
+taking tokens and encoding tiles. The flush drops every word in the FIFO
+and the tile that the drain was reading, so the tile at the port and, if
+the drain had begun it, the next tile are lost. A tile whose header had
+been written into the FIFO but had not reached the port is lost with them.
+out_valid stays low until a tile header, and from that
 header on every tile is sent complete and in order. Which tile comes first
 depends on where the drain was when the flush arrived, so a receiver must
 take the tile number from the header.
@@ -380,10 +394,15 @@ ports except as the stated stall.
    u_obuf_0, u_obuf_1                  encoder write and drain read                     writes on even cycles, reads on odd cycles; a group whose
                                                                                         region is full stalls the encoder
    u_chist                             clustering, table build and drain                fixed priority in that order; the loser retries next cycle
-   u_chist half and context map        clustering of tile k+2 and header of tile k      clustering of tile k+2 waits until tile k's header is sent
+   u_chist half and context map        clustering of tile k+2 and header of tile k      clustering of tile k+2 waits until tile k's header has been
+                                                                                        written into the output FIFO
    u_freq, u_alias                     table build of tile k+1 and encoder of tile k    table build writes only after the encoder finishes tile k
    configuration register              CLUSTER_LIMIT write in mid-tile                  the open tile keeps its limit; the next tile uses the new one
    histogram lane                      last token of a tile and first of the next on    tok_ready is low for one cycle after the last word of every
                                        the same lane                                    tile, so a lane never takes two updates in consecutive cycles
-   output FIFO                         core reset or output reset alone                 tile in flight dropped; out_valid low until the next header
+   output FIFO                         core reset alone                                 every tile inside the block lost; out_valid low until the
+                                                                                        header of tile 0
+   output FIFO                         output reset alone                               every word in the FIFO and the tile that the drain was
+                                                                                        reading dropped, up to two tiles; out_valid low until the
+                                                                                        next header
    ==================================  ===============================================  ==============================================================
