@@ -547,10 +547,11 @@ word of a tile. Its runs are listed below.
    test=random_framing, seed 3  framing cases with random gaps
    test=random_errors, seed 4   error cases with random gaps
    test=heavy, seed 5           23 full tiles with 16 raw bits on every token. The first 20
-                                at the full rate, every other one a single random group
-                                sent 8 times, cycles per tile over at least 16 tile periods.
-                                The last 3 with out_ready high a quarter of the time, so
-                                that encoder regions fill
+                                at the full rate, every other one a single random group of
+                                all 32 contexts sent 8 times, with the largest count of
+                                every cluster in symbols 0 to 3, cycles per tile over at
+                                least 16 tile periods. The last 3 with out_ready high a
+                                quarter of the time, so that encoder regions fill
    ===========================  ============================================================
 
 Two runs measure the throughput. They hold tok_valid high on every
@@ -564,18 +565,25 @@ tile periods, rounded, and fails when the figure is above the 2,500 cycles
 of section 1 or the window is shorter than stated above. In the tiles of
 test=heavy whose 8 groups are the same, every group fills an output row
 at the same token, and the 8 rows fall due on consecutive steps of the
-encoder. The figures on the RTL of commit 6796598 and on that of its
-parent, whose encoder row queue holds 6 rows in place of 10, are given
-below.
+encoder. The largest count of every cluster in these tiles lies in the
+first u_chist word, where the normalization waits longest (section 6.3),
+and the case generator stops when a cluster of these tiles breaks that
+rule. Tile k and tile k+2 bound the period together (section 6.2), so the
+repeated tiles meet both effects in every pair of periods. The figures
+are given below.
 
 .. table:: Cycles per tile
 
-   ===========================  ==============  ==============
-   Run                          6796598         parent
-   ===========================  ==============  ==============
-   test=workload                2,443           2,443
-   test=heavy, seed 5           2,448           2,530 (fails)
-   ===========================  ==============  ==============
+   ===========================  ===============
+   Run                          Cycles per tile
+   ===========================  ===============
+   test=workload                2,443
+   test=heavy, seed 5           2,472
+   ===========================  ===============
+
+The window of test=heavy includes the settling after the first tiles.
+From tile 14 on, each pair of tile periods at the token link takes 4,961
+to 4,964 cycles, or 2,481 to 2,482 cycles a tile.
 
 The sign-off command runs these on the RTL, measures their line and branch
 coverage (100% of 2,373 lines and 99.2% of 1,165 branches), and draws

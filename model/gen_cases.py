@@ -303,6 +303,7 @@ def case_repeat(rng):
 
 HEAVY_RATE_TILES = 20
 HEAVY_SLOW_TILES = 3
+HEAVY_PEAK_TOKENS = 2
 
 
 def heavy_group(rng):
@@ -313,17 +314,56 @@ def heavy_group(rng):
     return words
 
 
+def peaked_group(rng, raws):
+    # Every context takes 8 tokens. HEAVY_PEAK_TOKENS of them carry its own
+    # peak symbol of 0 to 3 and the rest distinct other symbols.
+    pairs = []
+    for context in range(32):
+        peak = rng.randrange(4)
+        others = rng.sample([symbol for symbol in range(32) if symbol != peak], 8 - HEAVY_PEAK_TOKENS)
+        pairs += [(context, peak)] * HEAVY_PEAK_TOKENS + [(context, symbol) for symbol in others]
+    rng.shuffle(pairs)
+    return [token(context, symbol, 16, raw, index == 255)
+            for index, ((context, symbol), raw) in enumerate(zip(pairs, raws))]
+
+
+def check_peaks(number, words):
+    # The table build is slowest when the largest count of every cluster
+    # lies in the first u_chist word (symbols 0 to 3).
+    tile = model.tiles_from_words(words)[0]
+    result = model.encode_tile(tile)
+    if result.k != model.MAX_CLUSTERS:
+        raise SystemExit("heavy: tile %d has %d clusters, the case needs %d"
+                         % (number, result.k, model.MAX_CLUSTERS))
+    for q in range(result.k):
+        counts = result.histograms[q]
+        freqs = result.freqs[q]
+        count_top = max(range(model.SYMBOLS), key=lambda s: (counts[s], -s))
+        freq_top = max(range(model.SYMBOLS), key=lambda s: (freqs[s], -s))
+        if count_top > 3 or freq_top > 3:
+            raise SystemExit("heavy: tile %d cluster %d has its largest count at symbol %d and its "
+                             "largest frequency at symbol %d, outside 0 to 3"
+                             % (number, q, count_top, freq_top))
+
+
 def case_heavy(rng):
     # 16 raw bits on every token make each group over half an output
     # buffer region. The first tiles are sent at the full rate for the
     # throughput figure, and every other one repeats a single group eight
-    # times, so that all 8 groups fill an output row on the same steps. The
-    # last tiles meet a slow output, which fills the regions and stalls the
-    # encoder.
+    # times, so that all 8 groups fill an output row on the same steps.
+    # The repeated groups also put every cluster's largest count in
+    # symbols 0 to 3. Each takes its raw bits from a group drawn as for the
+    # other tiles, and its contexts and symbols from a generator of its
+    # own, so that the other tiles keep their words. The last tiles meet a
+    # slow output, which fills the regions and stalls the encoder.
     case = Case("heavy")
+    peaked_rng = random.Random("%d heavy peaked" % SEED)
     for number in range(HEAVY_RATE_TILES + HEAVY_SLOW_TILES):
         if number < HEAVY_RATE_TILES and number % 2 == 1:
-            case.tile(heavy_group(rng) * 8)
+            raws = [word & 0xFFFF for word in heavy_group(rng)]
+            words = peaked_group(peaked_rng, raws) * 8
+            check_peaks(number, words)
+            case.tile(words, 0, model.MAX_CLUSTERS)
         else:
             case.tile([word for _ in range(8) for word in heavy_group(rng)])
     return case
