@@ -546,31 +546,40 @@ word of a tile. Its runs are listed below.
    test=random, seeds 1 and 2   workload tokens with random link gaps and out_ready
    test=random_framing, seed 3  framing cases with random gaps
    test=random_errors, seed 4   error cases with random gaps
-   test=heavy, seed 5           23 full tiles with 16 raw bits on every token. The first 20
+   test=heavy, seed 5           31 full tiles with 16 raw bits on every token. The first 28
                                 at the full rate, every other one a single random group of
                                 all 32 contexts sent 8 times, with the largest count of
-                                every cluster in symbols 0 to 3, cycles per tile over at
-                                least 16 tile periods. The last 3 with out_ready high a
-                                quarter of the time, so that encoder regions fill
+                                every cluster in symbols 0 to 3, cycles per tile from tile
+                                11 over at least 16 tile periods. The last 3 with out_ready
+                                high a quarter of the time, so that encoder regions fill
    ===========================  ============================================================
 
 Two runs measure the throughput. They hold tok_valid high on every
 clk_core cycle from power-up, so that the first word is offered while
 tok_ready is still low, and out_ready high on every clk_out cycle until
 the last full-rate tile has been sent. The clk_core cycle of each tile's
-out_last is recorded. The steady window starts at tile 2 and ends at the
-last full-rate tile that is complete before the last token is accepted.
-The run prints ``FIGURE cycles_per_tile`` as the window's cycles over its
-tile periods, rounded, and fails when the figure is above the 2,500 cycles
-of section 1 or the window is shorter than stated above. In the tiles of
+out_last is recorded. The steady window ends at the last full-rate tile
+that is complete before the last token is accepted. It starts at tile 2
+in test=workload and at tile 11 in test=heavy. The run prints
+``FIGURE cycles_per_tile`` as the window's cycles over its tile periods,
+rounded, and fails when the figure is above the 2,500 cycles of section 1
+or the window is shorter than stated above. In the tiles of
 test=heavy whose 8 groups are the same, every group fills an output row
 at the same token, and the 8 rows fall due on consecutive steps of the
 encoder. The largest count of every cluster in these tiles lies in the
 first u_chist word, where the normalization waits longest (section 6.3),
 and the case generator stops when a cluster of these tiles breaks that
 rule. Tile k and tile k+2 bound the period together (section 6.2), so the
-repeated tiles meet both effects in every pair of periods. The figures
-are given below.
+repeated tiles meet both effects in every pair of periods.
+
+The schedule of test=heavy settles slowly after power-up. From tile 13 on,
+the token link takes a uniform tile in 2,346 cycles and a repeated one in
+2,613 to 2,619 cycles, while tiles 2 to 12 swing between 2,346 and 2,815
+cycles. The out_last of tile k comes about 1,150 cycles after the link has
+taken the last token of tile k+2, because the encoder of tile k paces that
+intake (section 6.2). The window from tile 11 to tile 27 therefore holds
+only settled periods, and its 16 periods end at 8 uniform and 8 repeated
+tiles. The figures are given below.
 
 .. table:: Cycles per tile
 
@@ -578,12 +587,8 @@ are given below.
    Run                          Cycles per tile
    ===========================  ===============
    test=workload                2,443
-   test=heavy, seed 5           2,472
+   test=heavy, seed 5           2,481
    ===========================  ===============
-
-The window of test=heavy includes the settling after the first tiles.
-From tile 14 on, each pair of tile periods at the token link takes 4,961
-to 4,964 cycles, or 2,481 to 2,482 cycles a tile.
 
 The sign-off command runs these on the RTL, measures their line and branch
 coverage (100% of 2,373 lines and 99.2% of 1,165 branches), and draws

@@ -19,8 +19,8 @@ import quarto_model as model
 # ======================================================================
 
 INDEX_MAGIC     = 0x51414E53
-INDEX_DEPTH     = 64
-TOKEN_DEPTH     = 49152
+INDEX_DEPTH     = 128
+TOKEN_DEPTH     = 65536
 EXPECTED_DEPTH  = 24576
 SEED            = 20261221
 
@@ -301,7 +301,7 @@ def case_repeat(rng):
     return case
 
 
-HEAVY_RATE_TILES = 20
+HEAVY_RATE_TILES = 28
 HEAVY_SLOW_TILES = 3
 HEAVY_PEAK_TOKENS = 2
 

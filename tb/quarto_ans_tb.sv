@@ -10,9 +10,9 @@ module quarto_ans_tb;
   // Constants
   // ====================================================================
 
-  localparam int  TOKEN_DEPTH     = 49152;
+  localparam int  TOKEN_DEPTH     = 65536;
   localparam int  EXPECTED_DEPTH  = 24576;
-  localparam int  INDEX_DEPTH     = 64;
+  localparam int  INDEX_DEPTH     = 128;
   localparam int  INDEX_MAGIC     = 32'h51414E53;
   localparam int  SYNC_PATTERN    = 32'h4A584C54;
   localparam int  MAX_TILES       = (INDEX_DEPTH - 4) / 2;
@@ -41,7 +41,6 @@ module quarto_ans_tb;
   localparam int  PAYLOAD_STALL_CYCLES = 9000;
   localparam int  IDLE_LIMIT      = 20000;
   localparam int  QUIET_CYCLES    = 400;
-  localparam int  STEADY_FIRST    = 2;
   localparam int  TILE_CYCLES     = 2500;
 
   // ====================================================================
@@ -92,6 +91,7 @@ module quarto_ans_tb;
   bit    throttle;
   int    ready_duty;
   int    rate_tiles;
+  int    steady_first;
   int    steady_min;
   int    throttle_word;
   real   core_period_ns;
@@ -451,11 +451,16 @@ module quarto_ans_tb;
     out_random  = xorshift(32'h7F4A7C15 ^ (seed * 3 + 1));
 
     // test table
-    gaps       = 1'b0;
-    throttle   = 1'b0;
-    ready_duty = 5;
-    rate_tiles = 0;
-    steady_min = 0;
+    gaps         = 1'b0;
+    throttle     = 1'b0;
+    ready_duty   = 5;
+    rate_tiles   = 0;
+    steady_first = 2;
+    steady_min   = 0;
+
+    // The heavy window starts at tile 11 to skip the settling after
+    // power-up. Its link periods alternate steadily from tile 13 on, and
+    // tile 11 completes after the link has taken all of tile 13.
     case (test_name)
       "workload":       begin case_name = "workload"; first_tiles = 10; rate_tiles = 10; steady_min = 3; end
       "core_reset":     begin case_name = "workload"; first_tiles = 6; end
@@ -468,7 +473,7 @@ module quarto_ans_tb;
       "random_framing": begin case_name = "framing";  first_tiles = 0; gaps = 1'b1; throttle = 1'b1; end
       "random_errors":  begin case_name = "errors";   first_tiles = 0; gaps = 1'b1; throttle = 1'b1; end
       "heavy":          begin case_name = "heavy";    first_tiles = 0; throttle = 1'b1; ready_duty = 2;
-                              rate_tiles = 20; steady_min = 16; end
+                              rate_tiles = 28; steady_first = 11; steady_min = 16; end
       default:          fail({"unknown test ", test_name});
     endcase
     if (finished)
@@ -564,19 +569,19 @@ module quarto_ans_tb;
 
     // throughput over completions of the full-rate tiles while the link is still busy
     if (rate_tiles > 0) begin
-      steady_last = STEADY_FIRST;
-      for (int i = STEADY_FIRST; i < tiles_done && i < rate_tiles && i < 64; i++)
+      steady_last = steady_first;
+      for (int i = steady_first; i < tiles_done && i < rate_tiles && i < 64; i++)
         if (done_cycle[i] <= last_token_cycle)
           steady_last = i;
-      steady_tiles = longint'(steady_last) - longint'(STEADY_FIRST);
+      steady_tiles = longint'(steady_last) - longint'(steady_first);
       if (steady_tiles < longint'(steady_min))
         fail($sformatf("steady window holds %0d tile periods, %0d needed", steady_tiles, steady_min));
       if (!finished) begin
-        cycles_per_tile = (done_cycle[steady_last] - done_cycle[STEADY_FIRST] + steady_tiles / 2) / steady_tiles;
-        note($sformatf("steady window from tile %0d to tile %0d", STEADY_FIRST, steady_last));
+        cycles_per_tile = (done_cycle[steady_last] - done_cycle[steady_first] + steady_tiles / 2) / steady_tiles;
+        note($sformatf("steady window from tile %0d to tile %0d", steady_first, steady_last));
         $display("FIGURE cycles_per_tile %0d", cycles_per_tile);
         if (test_name == "workload") begin
-          $display("FIGURE steady_start_ns %0d", longint'(done_time[STEADY_FIRST]));
+          $display("FIGURE steady_start_ns %0d", longint'(done_time[steady_first]));
           $display("FIGURE steady_end_ns %0d", longint'(done_time[steady_last]));
         end
         if (cycles_per_tile > TILE_CYCLES)
