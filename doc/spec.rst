@@ -193,23 +193,66 @@ exists.
 
 The period P is set by three bounds, where C is the clustering time, B the
 whole table build, B_w its writes after the previous encode, and d the
-distance by which tile k+2's intake trails the encoder of tile k.
+distance by which tile k+2's intake trails the encoder of tile k. The
+table gives each bound at 8 lanes for the slowest tiles measured, the
+repeated-group tiles of test=heavy (section 6.3).
 
 .. table:: Period bounds
 
    ===============================  ==============================================  ==========
    Bound                            Reason                                          8 lanes
    ===============================  ==============================================  ==========
-   P >= C                           one clustering engine                           see 6.3
-   P >= 2,048 + B_w                 u_freq and u_alias are single-buffered          see 6.3
-   2P >= 2,048 + C + B + d          tile k+2 trails the encoder of tile k           see 6.3
+   P >= C                           one clustering engine                           2,222
+   P >= 2,048 + B_w                 u_freq and u_alias are single-buffered          2,334
+   2P >= 2,048 + C + B + d          tile k+2 trails the encoder of tile k           2,477
    ===============================  ==============================================  ==========
+
+The third bound sets the period. Tiles k and k+2 share it, so the tiles
+of each parity form a chain, and the slower chain sets the period when
+the two kinds of tile alternate. The measured periods lie within 7 cycles
+of the bound taken with the mean C and B of the slower chain.
 
 6.3 Measured cycles
 -------------------
 
-The schedule model and the RTL give the cycle counts below. They are filled
-from the named runs.
+The cycle counts below are measured on the RTL at 8 lanes by
+``make stage-cycles``, which runs the testbench with a wrapper that times
+each unit's handshakes, over the window of each run (tiles 2 to 9 of
+test=workload, 11 to 27 of test=heavy). C runs from the intake's
+handover of a tile to the cluster result, B from that result to the
+encoder's start, without the wait for the encoder to finish the tile
+before, and B_w is the table writes of B. E runs from the encoder's first
+step of a tile to the end of its last row, and d from the encoder's last
+step of tile k to the last token of tile k+2. The period is the testbench
+figure ``cycles_per_tile``. The schedule model (``model/schedule.py``)
+gives the figures of its last column for the worst of 8 random full tiles.
+
+.. table:: Stage cycles at 8 lanes
+
+   ======  ================  ================  ==============
+   Item    test=workload     test=heavy        schedule model
+   ======  ================  ================  ==============
+   C       2,212 to 2,221    2,213 to 2,222    2,250
+   B       606 to 650        620 to 688        516
+   B_w     286               286               260
+   E       2,058             2,058             2,050
+   d       1                 1                 2
+   P       2,443             2,481             2,408
+   ======  ================  ================  ==============
+
+The table build takes longer in the RTL than in the model. Its
+normalization took 320 to 402 cycles of B in these runs, against the
+model's 256, and depends on where each cluster's largest count lies. The
+u_chist word that holds the largest count is written back only after the
+remainder has been added to it, and the next cluster's feed waits for that
+word. When the largest count of every cluster lies in symbols 0 to 3, as in the
+repeated-group tiles of test=heavy, the first word of every cluster waits,
+and the normalization takes 402 cycles.
+
+The workload's 10 tiles end before the schedule has settled. On 31 tiles
+of the same mix (a trial case, not kept), the window from tile 11 gave
+2,451 and 2,452 cycles per tile, so the figure of test=workload reads
+about 9 cycles low.
 
 7. Output buffer
 ================
@@ -222,6 +265,12 @@ downwards from the group's row pointer, with the end of the stream at bit
 row of the previous tile, wrapping within the region. The drain reads a
 group's rows upwards from its start row and shifts out the pad, so that
 the stream starts at bit 0 of the group's first output word.
+
+Finished rows wait in a queue of 10 rows for the write cycles of u_obuf,
+which fall on even cycles. When all 8 groups finish a row on consecutive
+steps, at most 5 rows are queued, and the encoder's credit also counts up
+to 4 steps in flight, so the queue does not stall the encoder while the
+drain keeps up.
 
 A group region counts its rows in use. The encoder stalls before it writes
 a row into a full region, and the drain releases a group's rows together

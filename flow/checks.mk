@@ -18,7 +18,7 @@ CLOCK_CELLS    := $(CHECKS_DIR)/clock_route/clock_cells.txt
 CHECK_OPENROAD := NUM_THREADS=$(CHECK_THREADS) openroad -no_init -no_splash -exit
 
 .PHONY: checks check-slvt check-clock check-clock-cts check-clock-route check-clock-drop \
-        check-xprop check-scan-shift ir-maps shift-skew check-scan-mode-settle netlist-stat
+        check-xprop check-scan-shift ir-maps shift-skew check-scan-mode-settle netlist-stat stage-cycles
 
 # The clock limits are judged on the final database. After the tree the
 # clock wires are estimated on M5, which read 47 ps above the routed
@@ -82,6 +82,12 @@ check-scan-mode-settle:
 # which synthesis writes into prune_stat.txt
 netlist-stat:
 	grep -i "chip area" $(SYNTH_DIR)/prune_stat.txt | tail -n 1 | grep .
+
+# Cycles of each tile stage in the full-rate bench runs, a report for the
+# specification's schedule
+stage-cycles:
+	mkdir -p $(CHECKS_DIR)
+	scripts/stage_cycles.sh test=workload "test=heavy seed=5" 2>&1 | tee $(CHECKS_DIR)/stage_cycles.log
 
 check-xprop:
 	scripts/xprop_sim.sh rtl
