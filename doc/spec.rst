@@ -571,7 +571,15 @@ token store slot that is still in use (section 8 of the Quarto-ANS
 Interface), so from the first rise of tok_ready until tile 1 ends the
 testbench fails on any low cycle except the one after the last word of
 tile 0. It also fails when tok_ready is high in the cycle after the last
-word of a tile. Its runs are listed below.
+word of a tile.
+
+After rst_out_n falls, the first word must be a tile header, and the
+testbench takes the tile number from it. The number must be that of the
+tile after the one at the port, or the tile after that, since the drain
+may have begun the next tile (section 7.2 of the Quarto-ANS Interface).
+Every word from that header on is compared.
+
+The runs are listed below.
 
 .. table:: Testbench runs
 
@@ -582,7 +590,10 @@ word of a tile. Its runs are listed below.
                                 cycles per tile over at least 3 tile periods
    test=core_reset              rst_core_n alone in mid-traffic, a token waiting when
                                 tok_ready first rises, the same tokens giving the same words
-   test=out_reset               rst_out_n alone in mid-header and in mid-payload
+   test=out_reset               rst_out_n alone in mid-header and in mid-payload, and 4
+                                words before the end of tile 4 after out_ready was low for
+                                7,000 cycles, where the drain has begun tile 5 and the first
+                                header is that of tile 6
    test=out_stall               out_ready low for 7,000 cycles in mid-header and for 9,000
                                 cycles after a complete header (three descriptors waiting)
    test=errors                  reserved counts, a group-end on a reserved word, a 257-token

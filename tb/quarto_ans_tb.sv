@@ -182,6 +182,9 @@ module quarto_ans_tb;
   int  word_end        = 0;
   bit  resync          = 1'b1;
   int  resync_tile     = 0;
+  int  resync_last     = 0;
+  int  port_tile       = -1;
+  int  header_tile     = 0;
   int  flush_edges     = -1;
   int  out_low_edges   = 0;
   bit  out_hold        = 1'b0;
@@ -318,10 +321,15 @@ module quarto_ans_tb;
       out_low_edges = out_low_edges + 1;
       if (out_low_edges > SYNC_EDGES && out_valid === 1'b1)
         fail("out_valid high while rst_out_n is low");
+
+      // The flush drops the tile at the port and, if the drain had begun it,
+      // the next one, so either of the two tiles after it can come first.
       if (out_low_edges == SYNC_EDGES + 1 && !resync) begin
         resync      = 1'b1;
-        resync_tile = (word_index > 0) ? tile_of(word_index - 1) + 1 : 0;
-        note($sformatf("output reset at word %0d, next tile %0d", word_index, resync_tile));
+        resync_tile = port_tile + 1;
+        resync_last = port_tile + 2;
+        note($sformatf("output reset at word %0d in tile %0d, next tile %0d or %0d", word_index, port_tile,
+                       resync_tile, resync_last));
       end
     end else begin
       out_low_edges = 0;
@@ -344,23 +352,33 @@ module quarto_ans_tb;
         flush_edges = -1;
         resync      = 1'b1;
         resync_tile = 0;
+        resync_last = 0;
+        port_tile   = -1;
         word_index  = 0;
         word_end    = tile_start(stream_tiles);
       end
     end
 
-    // after a reset the first word offered must be the awaited header
+    // after a reset the first word offered must be the header of an allowed tile
     if (resync && rst_out_n && out_valid === 1'b1) begin
-      expected = expected_memory[tile_start(resync_tile)];
+      header_tile = int'(out_data[31:16]);
+      if (out_data[63:32] !== SYNC_PATTERN || header_tile < resync_tile || header_tile > resync_last
+          || header_tile >= stream_tiles)
+        fail($sformatf("out_valid before the header of tile %0d%s: got %0h_%016h", resync_tile,
+                       (resync_last > resync_tile) ? $sformatf(" or %0d", resync_last) : "", out_last, out_data));
+      expected = expected_memory[tile_start(header_tile)];
       if ({out_last, out_data} !== expected)
-        fail($sformatf("out_valid before the header of tile %0d: got %0h_%016h, header %0h_%016h",
-                       resync_tile, out_last, out_data, expected[64], expected[63:0]));
+        fail($sformatf("header of tile %0d: got %0h_%016h, expected %0h_%016h", header_tile, out_last,
+                       out_data, expected[64], expected[63:0]));
+      if (resync_last > 0)
+        note($sformatf("first header after the output reset is tile %0d", header_tile));
       resync     = 1'b0;
-      word_index = tile_start(resync_tile);
+      word_index = tile_start(header_tile);
     end
 
     // word check
     if (!resync && out_valid === 1'b1) begin
+      port_tile = tile_of(word_index);
       if (word_index >= word_end)
         fail($sformatf("out_valid high after the last word (%0d words)", word_end));
       else if (out_ready) begin
@@ -464,7 +482,7 @@ module quarto_ans_tb;
     case (test_name)
       "workload":       begin case_name = "workload"; first_tiles = 10; rate_tiles = 10; steady_min = 3; end
       "core_reset":     begin case_name = "workload"; first_tiles = 6; end
-      "out_reset":      begin case_name = "workload"; first_tiles = 6; end
+      "out_reset":      begin case_name = "workload"; first_tiles = 8; end
       "out_stall":      begin case_name = "workload"; first_tiles = 5; end
       "errors":         begin case_name = "errors";   first_tiles = 0; end
       "framing":        begin case_name = "framing";  first_tiles = 0; end
@@ -537,6 +555,18 @@ module quarto_ans_tb;
           @(posedge clk_out);
         out_reset();
         while (!(!resync && word_index >= tile_start(3) + 100))
+          @(posedge clk_out);
+        out_reset();
+
+        // A long stall lets the drain run ahead into the next tile, so a
+        // reset near the end of a tile drops two tiles.
+        while (!(!resync && word_index >= tile_start(4) + 100))
+          @(posedge clk_out);
+        note($sformatf("out_ready low for %0d clk_core cycles", STALL_CYCLES));
+        out_hold = 1'b1;
+        repeat (STALL_CYCLES) @(posedge clk_core);
+        out_hold = 1'b0;
+        while (!(!resync && word_index >= tile_start(5) - 4))
           @(posedge clk_out);
         out_reset();
       end
