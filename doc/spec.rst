@@ -573,11 +573,18 @@ testbench fails on any low cycle except the one after the last word of
 tile 0. It also fails when tok_ready is high in the cycle after the last
 word of a tile.
 
-After rst_out_n falls, the first word must be a tile header, and the
-testbench takes the tile number from it. The number must be that of the
-tile after the one at the port, or the tile after that, since the drain
-may have begun the next tile (section 7.2 of the Quarto-ANS Interface).
-Every word from that header on is compared.
+After rst_core_n falls, the testbench takes words of the old stream for
+two clk_core periods and then two clk_out periods (section 7.1 of the
+Quarto-ANS Interface), and from then on the first word must be the header
+of tile 0. The window is measured in time, because the number of clk_out
+edges that it holds depends on the phase of the two clocks. At the rated
+periods it holds at most four, and where the testbench drops the pin,
+0.21 ns after a clk_out edge, three. After rst_out_n falls, the first word
+must be a tile header, and the testbench takes the tile number from it.
+The number must be that of the tile after the one at the port, or the
+tile after that, since the drain may have begun the next tile (section
+7.2 of the Quarto-ANS Interface). Every word from that header on is
+compared.
 
 The runs are listed below.
 

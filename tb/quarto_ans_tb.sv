@@ -30,10 +30,6 @@ module quarto_ans_tb;
   // falls are allowed and still checked, and none after.
   localparam int  SYNC_EDGES      = 2;
 
-  // A core reset reaches out_valid through the core synchronizer and the
-  // flush request crossing, so the output side gets eight clk_out edges.
-  localparam int  FLUSH_EDGES     = 8;
-
   localparam int  CLEAR_CYCLES    = 256;
   localparam int  POWER_UP_CYCLES = 20;
   localparam int  RESET_CYCLES    = 12;
@@ -186,6 +182,8 @@ module quarto_ans_tb;
   int  port_tile       = -1;
   int  header_tile     = 0;
   int  flush_edges     = -1;
+  realtime flush_start = 0.0;
+  real flush_window_ns = 0.0;
   int  out_low_edges   = 0;
   bit  out_hold        = 1'b0;
   int  ready_left      = 0;
@@ -348,7 +346,8 @@ module quarto_ans_tb;
     // stream restart after a core reset
     if (flush_edges >= 0) begin
       flush_edges = flush_edges + 1;
-      if (flush_edges > FLUSH_EDGES) begin
+      if ($realtime - flush_start > flush_window_ns) begin
+        note($sformatf("old stream allowed on %0d clk_out edges after rst_core_n fell", flush_edges - 1));
         flush_edges = -1;
         resync      = 1'b1;
         resync_tile = 0;
@@ -426,6 +425,7 @@ module quarto_ans_tb;
     @(posedge clk_out);
     #0.21;
     rst_core_n  = 1'b0;
+    flush_start = $realtime;
     flush_edges = 0;
     repeat (RESET_CYCLES) @(posedge clk_core);
     #0.13;
@@ -536,6 +536,12 @@ module quarto_ans_tb;
     rst_core_n  = 1'b1;
     powered_up  = 1'b1;
     progress_at = $realtime;
+
+    // After rst_core_n falls, out_valid can stay high for two clk_core and
+    // then two clk_out cycles. The window is checked in time because the
+    // edges it holds depend on the phase of the two clocks, at most four at
+    // the rated periods.
+    flush_window_ns = 2.0 * core_period_ns + 2.0 * OUT_PERIOD_NS;
 
     // scenario
     // Conditions are polled on clk_out edges rather than with wait(), because
