@@ -602,7 +602,13 @@ The runs are listed below.
                                 7,000 cycles, where the drain has begun tile 5 and the first
                                 header is that of tile 6
    test=out_stall               out_ready low for 7,000 cycles in mid-header and for 9,000
-                                cycles after a complete header (three descriptors waiting)
+                                cycles after a complete header (three descriptors waiting),
+                                in 5 workload tiles. Then 4 tiles of 33 rows a group
+                                (context 0 and symbol 0 with 16 raw bits) and a tile as in
+                                test=heavy, with out_ready low for 10,000 cycles from word
+                                10 of the first, so that the second fills every group
+                                region and the encoder's flush waits on a full row queue
+                                (section 7)
    test=errors                  reserved counts, a group-end on a reserved word, a 257-token
                                 group, invalid configuration words
    test=framing                 short, empty and early-ended groups and tiles, one-token and
@@ -620,6 +626,10 @@ The runs are listed below.
                                 11 over at least 16 tile periods. The last 3 with out_ready
                                 high a quarter of the time, so that encoder regions fill
    ===========================  ============================================================
+
+The testbench cannot see the row queue. On a copy of the RTL with a
+counter added, the flush in test=out_stall waited 8,365 cycles with 9 of
+the 10 rows queued.
 
 Two runs measure the throughput. They hold tok_valid high on every
 clk_core cycle from power-up, so that the first word is offered while

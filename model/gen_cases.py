@@ -369,7 +369,37 @@ def case_heavy(rng):
     return case
 
 
-CASES = [case_workload, case_errors, case_framing, case_repeat, case_heavy]
+STALL_WORKLOAD_TILES = 5
+
+
+def queue_tile(rng, size):
+    # Every token is context 0 and symbol 0 with 16 raw bits, so a group
+    # fills 33 rows. A group of 255 ends with an 8-bit token.
+    words = []
+    for _ in range(8):
+        for index in range(size):
+            last = index == size - 1
+            count = 8 if last and size < 256 else 16
+            words.append(token(0, 0, count, rng.getrandbits(16), last))
+    return words
+
+
+def case_stall(rng):
+    # The first workload tiles, then two pairs of tiles that need 66 rows of
+    # a 64-row region, and a heavy tile. With the drain held at the header
+    # of the first pair, every group region fills and the encoder's flush
+    # waits on a full row queue.
+    case = Case("stall")
+    workload = case_workload(random.Random("%d case_workload" % SEED))
+    for words, status, clusters in workload.tiles[:STALL_WORKLOAD_TILES]:
+        case.tile(words, status, clusters)
+    for size in (256, 255, 256, 255):
+        case.tile(queue_tile(rng, size), 0, 1)
+    case.tile([word for _ in range(8) for word in heavy_group(rng)])
+    return case
+
+
+CASES = [case_workload, case_errors, case_framing, case_repeat, case_heavy, case_stall]
 
 
 # ======================================================================

@@ -35,6 +35,7 @@ module quarto_ans_tb;
   localparam int  RESET_CYCLES    = 12;
   localparam int  STALL_CYCLES    = 7000;
   localparam int  PAYLOAD_STALL_CYCLES = 9000;
+  localparam int  QUEUE_STALL_CYCLES = 10000;
   localparam int  IDLE_LIMIT      = 20000;
   localparam int  QUIET_CYCLES    = 400;
   localparam int  TILE_CYCLES     = 2500;
@@ -483,7 +484,7 @@ module quarto_ans_tb;
       "workload":       begin case_name = "workload"; first_tiles = 10; rate_tiles = 10; steady_min = 3; end
       "core_reset":     begin case_name = "workload"; first_tiles = 6; end
       "out_reset":      begin case_name = "workload"; first_tiles = 8; end
-      "out_stall":      begin case_name = "workload"; first_tiles = 5; end
+      "out_stall":      begin case_name = "stall";    first_tiles = 0; end
       "errors":         begin case_name = "errors";   first_tiles = 0; end
       "framing":        begin case_name = "framing";  first_tiles = 0; end
       "repeat":         begin case_name = "repeat";   first_tiles = 0; end
@@ -591,6 +592,15 @@ module quarto_ans_tb;
         note($sformatf("out_ready low for %0d clk_core cycles", PAYLOAD_STALL_CYCLES));
         out_hold = 1'b1;
         repeat (PAYLOAD_STALL_CYCLES) @(posedge clk_core);
+        out_hold = 1'b0;
+
+        // in the header of the first tile of 33 rows a group, so that the
+        // next tile fills every region and the rows back up into the queue
+        while (!(!resync && word_index >= tile_start(5) + 10))
+          @(posedge clk_out);
+        note($sformatf("out_ready low for %0d clk_core cycles", QUEUE_STALL_CYCLES));
+        out_hold = 1'b1;
+        repeat (QUEUE_STALL_CYCLES) @(posedge clk_core);
         out_hold = 1'b0;
       end
       default: ;
