@@ -94,10 +94,10 @@ target at risk or an undefined outcome, and low for unclear text.
                    plain clear makes the period 2,570.
    C2    medium    Each side deciding on its own whether both were in reset      Every reset of either domain ends in a flush, whether or      Drain unit bench reset_both. Top-level bench: each reset
                    can leave the pointers unequal after a short core reset.      not the other side is in reset.                               alone only.
-   C3    low       The last token of a tile and the first of the next can     t  ok_ready is low for one cycle after the last word of       f  raming (a tile ending on lane 0 with the same word as the
-                   reach one lane in consecutive cycles.                         every tile.                                                   next tile's first token).
-   C4    low       A CLUSTER_LIMIT written before the first tile after reset     A limit written while a tile is in its initial state       f  raming (limit 2 written before a tile's first token).
-                   cannot apply to it.                                           applies to that tile.                                         Model test test_limit_in_initial_state.
+   C3    low       The last token of a tile and the first of the next can reach  tok_ready is low for one cycle after the last word of every   framing (a tile ending on lane 0 with the same word as the
+                   one lane in consecutive cycles.                               tile.                                                         next tile's first token).
+   C4    low       A CLUSTER_LIMIT written before the first tile after reset     A limit written while a tile is in its initial state applies  framing (limit 2 written before a tile's first token).
+                   cannot apply to it.                                           to that tile.                                                 Model test test_limit_in_initial_state.
    C5    low       The port view of a one-sided reset (out_valid dropped,        Stated in the interface specification, section 7.             core_reset, out_reset.
                    FIFO words discarded, which tile comes next) is unstated.
    C6    low       One 257-token group frames every later tile one group         Stated, with TILE_END as the sender's recovery.               errors.
@@ -839,6 +839,75 @@ above give the runs. The table gives the findings of the review.
                    record said that the macros' power was only their Liberty   29.5 mW of the estimates. Section 10 gives these figures
                    power.                                                      and says the drop is overstated by them, and the R11
                                                                                record was corrected. The limits stay as they are.
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+
+1.17 Review of the row queue and the full-rate runs
+---------------------------------------------------
+
+The changes from commit 6796598 to commit dd4fcd8 (the encoder's row
+queue of 10 rows, test=heavy at the full rate with 16 raw bits on every
+token, the testbench check of tok_ready after a core reset, the readings
+settled in the interface and integration notes, and the measured
+schedule of the specification, sections 6.2, 6.3 and 7) were reviewed by
+reading the changed files and the RTL of ans_encoder, async_fifo,
+out_drain, table_build, tok_intake and the reset synchronizers. The
+testbench, instrumented copies of the RTL with queue depths of 6, 8 and
+10, make stage-cycles, a stand-alone testbench of the FIFO and its reset
+synchronizers, and the case generator were run. No flow tool, sign-off
+run, coverage or mutant draw was run for the review. At 8 rows test=heavy
+gave 2,502 cycles per tile, so 10 is the smallest depth that meets the
+target. The table gives the findings of the review.
+
+.. table:: Findings of the review of the row queue and the full-rate runs
+
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   ID    Severity  Failing case                                                Fix                                                         Covered by
+   ====  ========  ==========================================================  ==========================================================  ==========================================================
+   D1    high      The README still called the block signed off and the RTL    The README gives 6796598 as the second RTL change after     R21 record.
+                   frozen at c72db48 after commit 6796598 had changed          the freeze, with its reason, and its status and targets
+                   rtl/ans_encoder.sv, and its targets gave the figures of     come from run R21, which builds that RTL.
+                   the 6-row RTL.
+   D2    medium    The four added queue entries bring 548 flip-flops and 10:1  None in the RTL. R21 shows the area and the timing of the   R21 synthesis, check-floorplan and sign-off timing (R21
+                   selects in front of the u_obuf inputs, about +0.4 points    new RTL.                                                    record).
+                   of utilization and one more select level on paths that had
+                   +16.8 ps of setup at SS.
+   D3    medium    test=workload and test=heavy both print FIGURE              The README's throughput row gives the worst of the          Sign-off bench figures of R21.
+                   cycles_per_tile, while the README gave only the workload's  full-rate runs, test=heavy's 2,481, beside the workload's.
+                   2,443, which is not the worst full-rate figure.             Sign-off reports the workload's figure as
+                                                                               bench_cycles_per_tile and the largest as
+                                                                               bench_max_cycles_per_tile.
+   D4    medium    After an output reset the testbench required the first      The testbench reads the tile number of the first header     test=out_reset, whose third reset is followed by the
+                   header to be tile k+1, while the Interface, section 7.2,    after an output reset and accepts tile k+1 or k+2, k being  header of tile 6 (commit 7a3f260). A copy of the bench
+                   lets the flush drop the next tile as well. A reset 4 words  the last tile at the port. test=out_reset adds a reset 4    that allowed only k+1 failed there.
+                   before a tile's end after a long stall gave tile 3's        words before the end of tile 4 after out_ready was low for
+                   header and a bench failure.                                 7,000 cycles.
+   D5    low       With clk_out stopped across a core reset, up to three       Section 7.1 gives the three words, and the core reset row   A stand-alone testbench of the FIFO and the reset
+                   old-stream words were taken at the first clk_out edges      of section 8 is taken after the edges of section 7.1.       synchronizers, run for the review and not kept.
+                   after the restart, which section 7.1 did not say.
+   D6    low       The testbench accepted old-stream words on up to 8 clk_out  The testbench allows old-stream words only within two       test=core_reset (commit bab6603). A copy of the RTL with
+                   edges after rst_core_n falls, twice what section 7.1 now    clk_core and two clk_out periods after rst_core_n falls     one more clk_out stage on the core reset crossing failed
+                   promises at the rated clocks.                               (4.386 ns at the rated clocks).                             it, and passed the old limit of 8 edges.
+   D7    low       Section 6.3 ended E at the end of the encoder's last row,   E ends at the last state update, the second bound reads P   make stage-cycles (reading of tb/stage_cycles_tb.sv).
+                   while the wrapper ends it at the last state update, and     >= E + B_w (2,344), and the text gives the 19 to 27 cycles
+                   section 6.2 gave the second bound as 2,048 + B_w although   in which the last rows follow.
+                   the table writes start when the encoder frees the tables.
+   D8    low       Section 6.3 took the workload's stage cycles over tiles 2   The counts are taken over each run's testbench window, the  make stage-cycles.
+                   to 9 while its period comes from tiles 2 to 6, called the   workload's figure is said to lie below its bound because
+                   period within 7 cycles of a bound that it lies below, and   its window has not settled, and the trial is given only in
+                   cited a trial that was not kept.                            the R21 record.
+   D9    low       No run made the encoder's flush wait on a full row queue,   test=out_stall runs a case of its own (stall), whose tiles  test=out_stall (commit 23d3a08). A copy of the RTL with a
+                   so the threshold QUEUE_DEPTH - 1 of flush_room was never    of 33 rows a group and a 10,000-cycle stall make the flush  counter showed the flush waiting 8,365 cycles with 9 rows
+                   met.                                                        wait on the queue.                                          queued, and with flush_room tied high the run failed.
+   D10   low       The u_chist row of the conflicts table named only the       The row adds the drop.                                      Reading of rtl/out_drain.sv. test=out_reset resets in
+                   header's write into the FIFO, while out_drain also                                                                      mid-header.
+                   releases the half when an output reset drops tile k before
+                   its header is complete.
+   D11   low       The testbench check of tok_ready in tiles 0 and 1 rests on  Section 2 of the Interface lists them.                      Reading of the ready logic of rtl/tok_intake.sv (set_ok
+                   a list of the causes of tok_ready low that the Interface                                                                and the slot checks). The bench check of commit 792b188.
+                   never gave in one place.
+   D12   low       Section 13 gave coverage and mutant figures of an earlier   Section 13 takes its figures from R21's sign-off run, and   R21 sign-off coverage and mutants.
+                   bench, and the README said that three reports judge         the README says that the reports judge no target.
+                   nothing while one of them fails on a failing run.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 
 2. Checked and holding

@@ -50,7 +50,11 @@ prefix.
    ============  ===  =====  ========  ==========================================
 
 Both links follow the usual valid/ready rules, with the reset exceptions
-of section 7. A word is transferred on a
+of section 7. tok_ready is low only in reset and the histogram clear that
+follows it (section 7.1), in the cycle after the last word of every tile,
+and in the two waits of section 8 (a histogram set not yet cleared for
+tile k+2, and a token-store slot of tile k+2 that the encoder of tile k has
+not yet read). A word is transferred on a
 rising clock edge where valid and ready are both high. Once valid is
 asserted, the word must be held until it is transferred. The block never
 waits for ready before asserting out_valid, and tok_ready does not depend
@@ -337,7 +341,8 @@ the word was not taken, and stays low until the header of the first tile
 after the reset, which is tile 0. Words of earlier tiles still in the FIFO
 are discarded, so the last tile sent before the reset can lack its final
 words and out_last. With clk_out stopped, the flush waits and ends once
-clk_out runs again.
+clk_out runs again, and up to three more words of the old stream can be
+taken at the first rising edges of clk_out after it restarts.
 
 7.2 Output reset
 ----------------
@@ -395,13 +400,14 @@ ports except as the stated stall.
                                                                                         region is full stalls the encoder
    u_chist                             clustering, table build and drain                fixed priority in that order; the loser retries next cycle
    u_chist half and context map        clustering of tile k+2 and header of tile k      clustering of tile k+2 waits until tile k's header has been
-                                                                                        written into the output FIFO
+                                                                                        written into the output FIFO, or tile k has been dropped by
+                                                                                        an output reset
    u_freq, u_alias                     table build of tile k+1 and encoder of tile k    table build writes only after the encoder finishes tile k
    configuration register              CLUSTER_LIMIT write in mid-tile                  the open tile keeps its limit; the next tile uses the new one
    histogram lane                      last token of a tile and first of the next on    tok_ready is low for one cycle after the last word of every
                                        the same lane                                    tile, so a lane never takes two updates in consecutive cycles
-   output FIFO                         core reset alone                                 every tile inside the block lost; out_valid low until the
-                                                                                        header of tile 0
+   output FIFO                         core reset alone                                 every tile inside the block lost; after the edges of section
+                                                                                        7.1, out_valid low until the header of tile 0
    output FIFO                         output reset alone                               every word in the FIFO and the tile that the drain was
                                                                                         reading dropped, up to two tiles; out_valid low until the
                                                                                         next header

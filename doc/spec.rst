@@ -192,8 +192,9 @@ exists.
 ----------
 
 The period P is set by three bounds, where C is the clustering time, B the
-whole table build, B_w its writes after the previous encode, and d the
-distance by which tile k+2's intake trails the encoder of tile k. The
+whole table build, B_w its writes after the previous encode, E the
+encoder's time for a tile, and d the distance by which tile k+2's intake
+trails the encoder of tile k. The
 table gives each bound at 8 lanes for the slowest tiles measured, the
 repeated-group tiles of test=heavy (section 6.3).
 
@@ -203,27 +204,31 @@ repeated-group tiles of test=heavy (section 6.3).
    Bound                            Reason                                          8 lanes
    ===============================  ==============================================  ==========
    P >= C                           one clustering engine                           2,222
-   P >= 2,048 + B_w                 u_freq and u_alias are single-buffered          2,334
+   P >= E + B_w                     u_freq and u_alias are single-buffered          2,344
    2P >= 2,048 + C + B + d          tile k+2 trails the encoder of tile k           2,477
    ===============================  ==============================================  ==========
 
 The third bound sets the period. Tiles k and k+2 share it, so the tiles
 of each parity form a chain, and the slower chain sets the period when
-the two kinds of tile alternate. The measured periods lie within 7 cycles
-of the bound taken with the mean C and B of the slower chain.
+two kinds of tile alternate. With the mean C and B of the slower chain
+the bound is 2,477 cycles for test=heavy, which measures 2,481, and 2,450
+for test=workload. The workload's window ends before the schedule has
+settled, so its figure of 2,443 lies below that bound.
 
 6.3 Measured cycles
 -------------------
 
 The cycle counts below are measured on the RTL at 8 lanes by
 ``make stage-cycles``, which runs the testbench with a wrapper that times
-each unit's handshakes, over the window of each run (tiles 2 to 9 of
-test=workload, 11 to 27 of test=heavy). C runs from the intake's
+each unit's handshakes, over the testbench window of each run (tiles 2 to
+6 of test=workload, 11 to 27 of test=heavy). C runs from the intake's
 handover of a tile to the cluster result, B from that result to the
 encoder's start, without the wait for the encoder to finish the tile
 before, and B_w is the table writes of B. E runs from the encoder's first
-step of a tile to the end of its last row, and d from the encoder's last
-step of tile k to the last token of tile k+2. The period is the testbench
+step of a tile to its last state update, after which the table build may
+write again, and d from the encoder's last step of tile k to the last
+token of tile k+2. The encoder's last rows reach u_obuf up to about 27
+cycles after E ends. The period is the testbench
 figure ``cycles_per_tile``. The schedule model (``model/schedule.py``)
 gives the figures of its last column for the worst of 8 random full tiles.
 
@@ -232,7 +237,7 @@ gives the figures of its last column for the worst of 8 random full tiles.
    ======  ================  ================  ==============
    Item    test=workload     test=heavy        schedule model
    ======  ================  ================  ==============
-   C       2,212 to 2,221    2,213 to 2,222    2,250
+   C       2,216 to 2,220    2,213 to 2,222    2,250
    B       606 to 650        620 to 688        516
    B_w     286               286               260
    E       2,058             2,058             2,050
@@ -248,11 +253,6 @@ remainder has been added to it, and the next cluster's feed waits for that
 word. When the largest count of every cluster lies in symbols 0 to 3, as in the
 repeated-group tiles of test=heavy, the first word of every cluster waits,
 and the normalization takes 402 cycles.
-
-The workload's 10 tiles end before the schedule has settled. On 31 tiles
-of the same mix (a trial case, not kept), the window from tile 11 gave
-2,451 and 2,452 cycles per tile, so the figure of test=workload reads
-about 9 cycles low.
 
 7. Output buffer
 ================
@@ -602,7 +602,8 @@ The runs are listed below.
                                 7,000 cycles, where the drain has begun tile 5 and the first
                                 header is that of tile 6
    test=out_stall               out_ready low for 7,000 cycles in mid-header and for 9,000
-                                cycles after a complete header (three descriptors waiting),
+                                cycles after a complete header (two descriptors waiting
+                                behind the tile at the port),
                                 in 5 workload tiles. Then 4 tiles of 33 rows a group
                                 (context 0 and symbol 0 with 16 raw bits) and a tile as in
                                 test=heavy, with out_ready low for 10,000 cycles from word

@@ -586,7 +586,7 @@ module quarto_ans_tb;
         out_hold = 1'b0;
 
         // after a complete header, long enough for two more tiles to be
-        // encoded, so that three descriptors wait in the drain
+        // encoded, so that two descriptors wait behind the tile at the port
         while (!(!resync && word_index >= tile_start(3) + 100))
           @(posedge clk_out);
         note($sformatf("out_ready low for %0d clk_core cycles", PAYLOAD_STALL_CYCLES));

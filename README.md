@@ -135,7 +135,7 @@ a planted bad input and seen to fail there (`make check-own-bad`, and
 | scripts/scan_shift_sim.sh | a pattern through all 8 chains in shift mode | check-scan-shift |
 | scripts/scan_mode_settle.tcl | every path from scan_mode within one 10 ns tester period at SS (integration notes, section 4), on the SPEF extracted from that database | check-scan-mode-settle |
 
-Three reports judge nothing and stop when they cannot read their inputs.
+Three reports judge no target and stop when they cannot read their inputs.
 scripts/shift_skew.tcl (make shift-skew) reports the shift-mode hold
 slack between the two clock domains, and make netlist-stat the Liberty
 area at SS of the netlist after the prune, from the statistics that
@@ -144,7 +144,7 @@ scripts/ir_map.py (make ir-maps) draws the IR map of each rail from the sign-off
 scripts/stage_cycles.sh (make stage-cycles) builds the testbench inside
 a wrapper, tb/stage_cycles_tb.sv, that times the clustering, the table
 build and the encoder of every tile in test=workload and test=heavy, for
-the Quarto-ANS Specification, section 6.3. It fails when a run does not
+the Quarto-ANS Specification, section 6.3. It stops when a run does not
 pass or prints no stage cycles.
 
 ## Use
