@@ -863,13 +863,13 @@ target. The table gives the findings of the review.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
    ID    Severity  Failing case                                                Fix                                                         Covered by
    ====  ========  ==========================================================  ==========================================================  ==========================================================
-   D1    high      The README still called the block signed off and the RTL    The README gives 6796598 as the second RTL change after     R21 record.
+   D1    high      The README still called the block signed off and the RTL    The README gives 6796598 as the second RTL change after     R21 record, section 3 (SIGNOFF PASS at 6796598).
                    frozen at c72db48 after commit 6796598 had changed          the freeze, with its reason, and its status and targets
                    rtl/ans_encoder.sv, and its targets gave the figures of     come from run R21, which builds that RTL.
                    the 6-row RTL.
-   D2    medium    The four added queue entries bring 548 flip-flops and 10:1  None in the RTL. R21 shows the area and the timing of the   R21 synthesis, check-floorplan and sign-off timing (R21
-                   selects in front of the u_obuf inputs, about +0.4 points    new RTL.                                                    record).
-                   of utilization and one more select level on paths that had
+   D2    medium    The four added queue entries bring 548 flip-flops and 10:1  None in the RTL. R21 shows the area and the timing of the   R21: 97,403 cells after synthesis against 95,810, 54.1%
+                   selects in front of the u_obuf inputs, about +0.4 points    new RTL.                                                    routed utilization, setup +23.9 ps at SS and every own
+                   of utilization and one more select level on paths that had                                                              check passed (R21 record, section 3).
                    +16.8 ps of setup at SS.
    D3    medium    test=workload and test=heavy both print FIGURE              The README's throughput row gives the worst of the          Sign-off bench figures of R21.
                    cycles_per_tile, while the README gave only the workload's  full-rate runs, test=heavy's 2,481, beside the workload's.
@@ -905,8 +905,8 @@ target. The table gives the findings of the review.
    D11   low       The testbench check of tok_ready in tiles 0 and 1 rests on  Section 2 of the Interface lists them.                      Reading of the ready logic of rtl/tok_intake.sv (set_ok
                    a list of the causes of tok_ready low that the Interface                                                                and the slot checks). The bench check of commit 792b188.
                    never gave in one place.
-   D12   low       Section 13 gave coverage and mutant figures of an earlier   Section 13 takes its figures from R21's sign-off run, and   R21 sign-off coverage and mutants.
-                   bench, and the README said that three reports judge         the README says that the reports judge no target.
+   D12   low       Section 13 gave coverage and mutant figures of an earlier   Section 13 takes its figures from R21's sign-off run, and   R21 sign-off coverage and mutants (99.3% of branches, 26
+                   bench, and the README said that three reports judge         the README says that the reports judge no target.           of 30 and 18 of 20 mutants).
                    nothing while one of them fails on a failing run.
    ====  ========  ==========================================================  ==========================================================  ==========================================================
 

@@ -59,7 +59,7 @@ include the 5% OCV derate.
    out_*       625 ps of 1,250  625 ps of 1,250  BUFx2_ASAP7_75t_R, 10 fF
    ==========  ===============  ===============  ================================
 
-The clock arrivals of the routed block at SS (run R19, make
+The clock arrivals of the routed block at SS (run R21, make
 check-clock-route) are given below for the chip's clock balancing. Five
 BUFx2 pads behind the clk_out pin, which the block needs in shift mode,
 are part of the clk_out figures (Quarto-ANS Block Specification,
@@ -70,13 +70,14 @@ section 9).
    =========  ============  ============  ============
    Clock      Earliest      Mean          Latest
    =========  ============  ============  ============
-   clk_core   285.0 ps      316.9 ps      342.4 ps
-   clk_out    269.2 ps      272.3 ps      275.1 ps
+   clk_core   292.9 ps      314.1 ps      338.2 ps
+   clk_out    241.0 ps      243.8 ps      245.4 ps
    =========  ============  ============  ============
 
-The block's worst hold slack at FF is +8.1 ps in both modes (run R19,
-sign-off), from u_fifo.g_slot[1].word[36] to the scan input of
-u_fifo.g_slot[5].word[42]. At SS it is +31.0 ps and at TT +18.6 ps. A chip's flat timing can read hold
+The block's worst hold slack at FF is +4.6 ps in both modes (run R21,
+sign-off), from scan_in[1] to the scan input of
+u_cluster.g_bank[0].g_field[19].field[13]. At SS it is +22.1 ps and at
+TT +13.0 ps. A chip's flat timing can read hold
 inside a block a few picoseconds worse than the block alone, so the chip
 must time both copies flat with their SPEF and repair any such miss at
 its level.
@@ -87,24 +88,22 @@ its level.
 The block has eight scan chains, from scan_in[i] to scan_out[i] on the
 south edge. In shift mode scan_mode and scan_en are 1 and both clock pins
 carry the same 100 MHz tester clock. The tester clock may reach clk_out
-at most 75 ps later and at most 72 ps earlier than clk_core, measured
-at the block's pins. That is the worst hold slack left in shift mode on
-the functional paths between the two domains, at SS and FF, on the
-routed database of run R19 with extracted parasitics (make shift-skew:
-75.8 ps later at SS and 77.0 ps at FF, 284.5 ps and 75.3 ps earlier).
-The earlier allowance is set by run R16c's block, 72.8 ps.
-The
-scan chains themselves cross between the domains through lockup latches
+at most 75 ps later and at most 65 ps earlier than clk_core, measured
+at the block's pins. The worst hold slack left in shift mode on the
+functional paths between the two domains allows 85.5 ps later and 65.7
+ps earlier, at SS and FF, on the routed database of run R21 with
+extracted parasitics (make shift-skew: 97.3 ps later at SS and 85.5 ps
+at FF, 251.2 ps and 65.7 ps earlier). The scan chains themselves cross between the domains through lockup latches
 and hold at any skew below half the tester period. Each chain inverts
 the shifted data at every flip-flop, because SDFHx1 has only an inverting output. The chain
 order is written by the flow into the build folder with each layout.
 
-scan_mode reaches the test enables of the 2,352 clock gates through
+scan_mode reaches the test enables of the 2,419 clock gates through
 chains of buffers in series, and the reset multiplexers of both domains,
 whose outputs feed ordinary logic, from the middle of one chain. No
 timing check in either mode covers these paths, since scan_mode is
 constant in each. The table gives them on the routed database of run
-R19 at SS, with extracted parasitics, the 5% late derate and a BUFx2
+R21 at SS, with extracted parasitics, the 5% late derate and a BUFx2
 driving the pin (make check-scan-mode-settle).
 
 .. table:: Paths from scan_mode at SS
@@ -112,9 +111,9 @@ driving the pin (make check-scan-mode-settle).
    ========================================  ==============================
    Figure                                    Value
    ========================================  ==============================
-   Latest arrival at a clock gate's enable   7.20 ns
-   Endpoints timed                           6,382
-   Worst setup slack, 10 ns tester period    +2.32 ns (tok_ready)
+   Latest arrival at a clock gate's enable   7.47 ns
+   Endpoints timed                           6,490
+   Worst setup slack, 10 ns tester period    +2.15 ns (out_last)
    ========================================  ==============================
 
 Both clocks must be stopped while scan_mode changes and for 10 ns after,

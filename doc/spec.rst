@@ -669,9 +669,9 @@ tiles. The figures are given below.
    ===========================  ===============
 
 The sign-off command runs these on the RTL, measures their line and branch
-coverage (100% of 2,373 lines and 99.2% of 1,165 branches), and draws
-mutants. The bench catches 26 of the 30 mutants drawn over all modules and
-18 of the 20 drawn in control logic. The six survivors are listed below
+coverage, and draws mutants. In the sign-off run of R21 the runs covered
+100% of 2,373 lines and 99.3% of 1,165 branches, and caught 26 of the 30
+mutants drawn over all modules and 18 of the 20 drawn in control logic. The six survivors are listed below
 with the reason that each one leaves the output words unchanged. The
 reasons come from reading the RTL, and assertions for each of them held
 on a copy of the RTL over the 12 bench runs of commit eba70e1 and 12
@@ -680,12 +680,9 @@ does not settle them within its time limit on a design of this size, so
 they still count as survivors and no test was added. The reason given for
 the cluster 7 mutant rests on the schedule of 8 cost lanes and must be
 checked again if COST_LANES changes. The tok_intake mutant with
-!reading_half stuck at 0 in free_group survived earlier draws. It holds
-tok_ready low in the cycle after each group that closes in tile 0, before
-the encoder has read anything, and the tok_ready check above catches it
-in all 12 runs. A table_build mutant (build_step dropped from last_step)
-that survived earlier draws is now proved equivalent by the command and
-replaced by a new draw.
+!reading_half stuck at 0 in free_group holds tok_ready low in the cycle
+after each group that closes in tile 0, and the tok_ready check above
+catches it in all 12 runs.
 
 .. table:: Surviving mutants
 

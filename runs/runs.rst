@@ -114,6 +114,17 @@ that the stage does not produce.
                                                                                                                                   buffer)
    R20   c72db48  sign-off        +16.8     0         +8.1 (FF, both)    0                 PASS drc, PASS     17,766 (final)      r20_mirroring_session (SIGNOFF PASS,
                                                                                            routing                                recorded)
+   R21   6796598  synthesis       -         -         -                  -                 -                  -                   r21_row_queue (97,403 cells, sign-off
+                                                                                                                                  size)
+   R21   6796598  placement       -16.7     -97       -                  -                 -                  -                   r21_row_queue (make signoff at 6796598)
+   R21   6796598  clock tree      +3.4      0         +9.9 (FF)          -                 -                  -                   r21_row_queue (-8.0 ps after the shift
+                                                                                                                                  pass)
+   R21   6796598  global route    +11.3     -         +14.3 (FF)         0                 -                  -                   r21_row_queue (after repair, 7,479 hold
+                                                                                                                                  buffers)
+   R21   6796598  detailed route  +23.9     0         +3.0 (FF)          0                 0 (router)         -                   r21_row_queue
+   R21   6796598  ECO             +21.1     0         +7.6 (FF)          -                 0 (router)         -                   r21_row_queue (nothing to repair)
+   R21   6796598  sign-off        +23.9     0         +4.6 (FF, both)    0                 PASS drc, PASS     18,149 (final)      r21_row_queue (SIGNOFF PASS, recorded)
+                                                                                           routing
    ====  =======  ==============  ========  ========  =================  ================  =================  ==================  =========================================
 
 Run R15 builds the RTL of commit c72db48, synthesized with -nofsm and
@@ -163,3 +174,9 @@ differently from R19, and R20p is the place stage of 7cba692 on R19's
 scan database, which wrote R19's placed database again. R20 gave R19's
 placed, routed and final databases and R19's sign-off figures. The
 record is r20_mirroring_session.
+
+Run R21 builds the RTL of commit 6796598, whose encoder row queue holds
+10 rows, with ``make signoff`` from an empty build folder and the flow of
+commit 7cba692. Its ECO stage had nothing to repair, and the sign-off
+run, with the testbench of commit 87d5390, passed in func and shift at
+every corner. The record is r21_row_queue.

@@ -10,42 +10,38 @@ encoded tile leaves as 64-bit words through an asynchronous FIFO on a
 second clock. The block is one flat level, `quarto_ans`, in ASAP7 at
 1.06 GHz with 11 fakeram macros and full scan.
 
-The block is **signed off**. Run R20 rebuilt the RTL of commit c72db48
-with `make signoff` at commit 7cba692, from a clean clone and an empty
-build folder, in 5 hours 8 minutes. It ended in **SIGNOFF PASS, 29 checks
-passed** (not applicable: frozen, antenna, levels, faults, record), in
-func and shift at SS, TT and FF, and every own check passed. Its placed,
-routed and final databases are those of run R19 (commit 0f55708), and so
-is every figure below (R20 record, section 3). The earlier sign-offs of
-R16c, R17, R18 and R19 are kept in their records.
+The block is **signed off**. Run R21 built the RTL of commit 6796598,
+whose encoder row queue holds 10 rows, with `make signoff` from a clean
+clone and an empty build folder: the stages from synthesis to the
+finished views at commit 6796598, and the sign-off run and the own checks
+with the testbench of commit 87d5390, since the commits between the two
+change no input of a stage. Later commits change only the documents and
+run records. It ended in **SIGNOFF PASS, 29 checks passed** (not
+applicable: frozen, antenna, levels, faults, record), in func and shift
+at SS, TT and FF, and every own check passed. Every figure below is
+R21's (R21 record, section 3). The earlier sign-offs of R16c to R20,
+which built the RTL of c72db48, are kept in their records.
 
-The tree stage of R19 and R20 pads the clk_out pin to the FF gap that the port
-budgets measure, makes the clk_out gate SLVT, and times every clock gate
-in a second shift repair pass. Its ECO stage put one hold buffer behind
-scan_in[2], as in R17, and the worst hold slack at FF is +8.1 ps in
-both modes, from u_fifo.g_slot[1].word[36] to a scan input (Quarto-ANS
-Integration Notes, section 3).
+The flow of R21 is that of commit 7cba692. Its tree stage pads the
+clk_out pin to the FF gap that the port budgets measure, makes the
+clk_out gate SLVT and times every clock gate in a second shift repair
+pass, and its place stage mirrors cells in a session of its own (R20
+record, section 1). The ECO stage found nothing to repair on R21's
+routed database. The worst hold slack at FF is +4.6 ps in both modes,
+from scan_in[1] to a scan input (Quarto-ANS Integration Notes, section
+3).
 
-Commit 7cba692 has R19's flow with three changes: the tree stage's
-checks from the review of 0f55708 (commit 85d70a1), one list of Liberty
-files for every stage (commit a19037a), and the place stage's mirroring
-in a session of its own. Later commits change only two own check
-scripts, whose figures on R19's build were unchanged, and the documents.
-
-optimize_mirroring settled two cells differently from run to run while
-it ran in the place stage's main session, and every later stage
-followed, so R19 reads +16.8 ps of setup on its routed database where
-R17 read +29.0 ps. Since commit 7cba692 it runs in a session of its own,
-and R20 then wrote R19's placed and routed databases again (R20 record,
-sections 1 and 3).
 flow/routing_faults.txt gives each group of routing faults the digest of
 the routed database it was found on, and the ECO stage applies only its
-own database's group (R18 record, sections 1 and 3).
+own database's group (R18 record, sections 1 and 3). Its one group
+belongs to R16's routed database, on which the ECO stage of commit
+6d7e134 repaired it (runs R16c and R16d). Every later build, R21
+included, leaves it out.
 
-The reviews of the changes are sections 1.11 to 1.16 of the Quarto-ANS
-Design Review, and the latest run record is runs/r20_mirroring_session.rst.
+The reviews of the changes are sections 1.11 to 1.17 of the Quarto-ANS
+Design Review, and the latest run record is runs/r21_row_queue.rst.
 
-![Routed block](runs/images/r19_routed.png)
+![Routed block](runs/images/r21_routed.png)
 
 ## RTL freeze
 
@@ -62,36 +58,47 @@ pair index registers of the table build, since bit 1 is a constant that
 synthesis took out of the unreset registers, and the sign-off rtl check
 of run R14 then found u_table.word_max_index[1] unmatched (R14 record).
 The outline is unchanged, and CI at c72db48 passed the sign-off design,
-bench, coverage and mutants checks with 2,443 cycles per tile. The RTL
-is frozen at c72db48, which runs R15b, R16, R17, R19 and R20 built to a
-routed database and sign-off.
+bench, coverage and mutants checks with 2,443 cycles per tile. Runs
+R15b, R16, R17, R19 and R20 built the RTL of c72db48 to a routed
+database and sign-off.
+
+The second followed a failing test: full tiles with 16 raw bits on every
+token ran at 2,559 cycles per tile in test=heavy, above the 2,500 of the
+specification, because the encoder's row queue of 6 rows held the
+encoder while the drain caught up. Commit 6796598 makes the queue 10
+rows deep (R21 record, section 1). The outline is unchanged, and run R21
+built this RTL to sign-off. The RTL is frozen at 6796598.
 
 ## Targets
 
 The table gives each target of the specification against the latest
 measured figure and the run or commit that produced it. Runs are recorded
-in runs/. R20 was built from the RTL of commit c72db48, synthesized with
+in runs/. R21 was built from the RTL of commit 6796598, synthesized with
 -nofsm and -nordff and with its dead flip-flops removed, with the flow of
-commit 7cba692 from synthesis to sign-off, and gave the figures of R19.
+commit 7cba692 from synthesis to sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 2,048-token tile | 2,500 | 2,443 | bench workload, CI at commits a19037a and 0e712ff; sign-off bench in runs R20 and R19 |
-| Setup, func, every corner, sign-off | 0 ps | +16.8 ps (SS), +166.6 ps (TT), +243.3 ps (FF) | runs R20 and R19 |
-| Hold, func, every corner, sign-off | 0 ps | +31.0 ps (SS), +18.6 ps (TT), +8.1 ps (FF) | runs R20 and R19 |
-| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,437.3 ps (SS); hold +31.0 ps (SS), +18.6 ps (TT), +8.1 ps (FF) | runs R20 and R19 |
-| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | runs R20 and R19 |
-| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 342.4 ps and 275.1 ps on the routed database | runs R20 and R19 (make check-clock-route) |
-| Clock skew at SS, clk_core and clk_out | 80 ps | 57.4 ps and 5.8 ps on the routed database | runs R20 and R19 (make check-clock-route) |
-| SLVT cells | 32% | 8.43% of logic cells on the final database | runs R20 and R19 (make check-slvt) |
-| Utilization | 54%, 1.6:1, long side east-west | 53.5% routed, core 308.4 x 192.8 um, 1.600:1 | runs R20 and R19 (sign-off placement) |
-| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.33% (VDD 9.31 mV), 1.48% (VSS 10.33 mV) at the workload's 93.11 mW | runs R20 and R19 (sign-off ir) |
-| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.221%, VSS 1.475%, both at clk_trunk_26770 | runs R20 and R19 (make check-clock-drop) |
-| Routed design with no violation | 0 | 0 router violations; sign-off drc (its deck on 128 of the die's 640 windows) and routing passed | runs R20 and R19 |
-| Cells | about 50,000 (estimate) | 95,810 after synthesis, 113,297 routed | runs R20 and R19 |
-| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage in runs R20 and R19 |
-| Mutants caught | 85% overall, 70% control | 86.7%, 85.0% | sign-off mutants in runs R20 and R19 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | runs R20 and R19 |
+| Throughput, cycles per 2,048-token tile | 2,500 | 2,481 (test=heavy, 16 raw bits on every token, the worst full-rate run), 2,443 (test=workload) | sign-off bench in run R21 (bench_max_cycles_per_tile and bench_cycles_per_tile) |
+| Setup, func, every corner, sign-off | 0 ps | +23.9 ps (SS), +179.1 ps (TT), +257.9 ps (FF) | run R21 |
+| Hold, func, every corner, sign-off | 0 ps | +22.1 ps (SS), +13.0 ps (TT), +4.6 ps (FF) | run R21 |
+| Setup and hold, shift, every corner, sign-off | 0 ps | setup +1,479.8 ps (SS); hold +21.1 ps (SS), +12.6 ps (TT), +4.6 ps (FF) | run R21 |
+| Slew 320 ps and load, every corner, sign-off | 0 pins over | 0 pins over (sign-off electrical passed) | run R21 |
+| Clock insertion delay at SS, clk_core and clk_out | 350 ps | 338.2 ps and 245.4 ps on the routed database | run R21 (make check-clock-route) |
+| Clock skew at SS, clk_core and clk_out | 80 ps | 45.3 ps and 4.4 ps on the routed database | run R21 (make check-clock-route) |
+| SLVT cells | 32% | 7.42% of logic cells on the final database | run R21 (make check-slvt) |
+| Utilization | 54%, 1.6:1, long side east-west | 54.1% routed, core 308.4 x 192.8 um, 1.600:1 | run R21 (sign-off placement) |
+| Static IR drop per rail | 3% at 1.25x power-virus power (2.4% at the measured power) | 1.34% (VDD 9.37 mV), 1.39% (VSS 9.76 mV) at the workload's 93.50 mW | run R21 (sign-off ir) |
+| Drop at clock-tree cells | 1.6% per rail at the measured power | VDD 1.221% at clk_l1_84, VSS 1.239% at clk_trunk_27515 | run R21 (make check-clock-drop) |
+| Routed design with no violation | 0 | 0 router violations; sign-off drc and routing passed | run R21 |
+| Cells | about 50,000 (estimate) | 97,403 after synthesis, 115,460 routed | run R21 |
+| Coverage of RTL lines and branches | 90% | lines 100%, branches 99.3% | sign-off coverage in run R21 |
+| Mutants caught | 85% overall, 70% control | 86.7%, 90.0% | sign-off mutants in run R21 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run with `--record`) | run R21 |
+
+The workload's 10 tiles end before the schedule has settled, so its
+figure is not the steady rate of that mix, and test=heavy gives the
+binding figure (Quarto-ANS Specification, section 6.3).
 
 The block is one level, `quarto_ans`, with no hardened block inside, so
 flat timing across a hierarchy does not apply.
